@@ -1,0 +1,309 @@
+Interface
+=========
+
+Sosnar-ATTN is seen from outside through two streams on the core clock, an
+AHB-Lite slave on the fabric clock, one interrupt and the test ports. This
+note gives what a user sees at those ports and registers, exactly enough to
+write a checker from. The numbers that the data goes through are in the
+plan (see *Number formats* there).
+
+Top ports
+---------
+
+========================  ====  =====  ================================================
+Port                      Dir   Width  Meaning
+========================  ====  =====  ================================================
+``core_clk``              in    1      core clock, 850 MHz
+``core_rst_n``            in    1      core reset, active low, may assert at any time
+``rx_valid``              in    1      inbound beat offered
+``rx_ready``              out   1      inbound beat taken when both are high
+``rx_data``               in    256    16 BF16 values, element ``i`` in ``[16i+15:16i]``
+``rx_sb``                 in    8      sideband, see below
+``tx_valid``              out   1      outbound beat offered
+``tx_ready``              in    1      outbound beat taken when both are high
+``tx_data``               out   256    16 BF16 values, element ``i`` in ``[16i+15:16i]``
+``fab_clk``               in    1      fabric clock, 500 MHz, asynchronous to ``core_clk``
+``fab_rst_n``             in    1      fabric reset, active low, may assert at any time
+``ahb_hsel``              in    1      AHB-Lite slave select
+``ahb_haddr``             in    12     byte address
+``ahb_htrans``            in    2      IDLE, BUSY, NONSEQ, SEQ
+``ahb_hwrite``            in    1      write
+``ahb_hsize``             in    3      only word (``3'b010``) is accepted
+``ahb_hwdata``            in    32     write data
+``ahb_hready``            in    1      bus ready, previous data phase over
+``ahb_hrdata``            out   32     read data
+``ahb_hreadyout``         out   1      this slave's data phase ends
+``ahb_hresp``             out   1      0 OKAY, 1 ERROR
+``irq``                   out   1      level interrupt on ``fab_clk``
+``test_mode``             in    1      scan test; 0 in functional use
+``scan_en``               in    1      scan shift enable; 0 in functional use
+``scan_in``               in    24     scan chain inputs
+``scan_out``              out   24     scan chain outputs
+========================  ====  =====  ================================================
+
+In functional use ``test_mode`` and ``scan_en`` are held at 0 and
+``scan_in`` is ignored.
+
+Inbound stream
+--------------
+
+A beat moves on a rising edge of ``core_clk`` where ``rx_valid`` and
+``rx_ready`` are both high. ``rx_valid`` may rise without waiting for
+``rx_ready``, and once high it must stay high with ``rx_data`` and ``rx_sb``
+unchanged until the beat is taken. ``rx_ready`` may fall at any time that
+no beat is taken.
+
+A message is one 64-element vector sent as four beats, elements 0 to 15
+first. The sideband is read as follows.
+
+=========  ======  ========================================================
+Bits       Name    Meaning
+=========  ======  ========================================================
+``[2:0]``  kind    1 key, 2 value, 3 query; 0 and 4 to 7 are reserved
+``[4:3]``  tile    target tile of a key or value; ignored for a query
+``[5]``    last    1 on the fourth beat of a message, 0 on the others
+``[7:6]``  --      reserved, ignored
+=========  ======  ========================================================
+
+Kind and tile are taken from the first beat of a message; on later beats they
+are ignored. Messages take effect in stream order: a query is scored against
+every key and value load that came before it in the stream and against none
+that came after it.
+
+Framing and reserved codes
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The message ends at the first beat with ``last`` set, or at its fourth beat,
+whichever comes first. A message whose ``last`` is not on exactly its fourth
+beat is a framing error: ``STATUS.FRAME`` is set, a query is discarded, and
+a key or value load does not advance its slot pointer and leaves the slot's
+scale word unchanged (mantissa words already written stay written). A message
+of a reserved kind is taken from the stream and discarded, and sets
+``STATUS.KIND``. The next beat after a message starts a new message.
+
+Slots
+~~~~~
+
+Each tile has a key slot pointer and a value slot pointer, both 0 after a
+core reset. A key message for tile ``t`` writes key slot ``KEY_PTR[t]``;
+after its fourth beat the pointer advances by one and wraps from 63 to 0.
+Value messages do the same with ``VAL_PTR[t]``. Queries leave the pointers
+unchanged. Loading keys and values in any order, or far apart, pairs key
+slot ``n`` with value slot ``n`` of the same tile.
+
+A query row is scored over all 64 slots of all four tiles. The user must load
+all 256 keys and values after a core reset before the first query; a row that
+reads a slot never loaded since the reset gives an undefined result.
+
+Inf and NaN
+~~~~~~~~~~~
+
+A BF16 value whose exponent field is 255 (infinity or NaN) is replaced by the
+largest finite value of its sign before conversion, and ``STATUS.NAN`` is
+set. The rest of its block converts as usual. BF16 subnormals count as zero.
+
+Outbound stream
+---------------
+
+Each query gives one output row of four beats, elements 0 to 15 first, in the
+order in which the queries were received. ``tx_valid`` follows the same rule
+as ``rx_valid``: once high it stays high with ``tx_data`` unchanged until the
+beat is taken. There is no sideband; every fourth beat ends a row.
+
+AHB-Lite slave
+--------------
+
+The slave follows AHB-Lite. A transfer is taken in its address phase where
+``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high. IDLE and BUSY
+get a zero-wait OKAY. The response is ERROR, in the usual two cycles, for a
+size other than word, an address whose two low bits are not 0, an unmapped
+address, and any access to a core register while the core is in reset.
+Fabric registers answer with no wait state. Core registers are reached
+through a handshake with the core clock and add wait states (about ten
+fabric cycles); a second access waits for the first.
+
+Registers
+~~~~~~~~~
+
+============  ==========  ======  ======  ===========  ===========================================
+Offset        Name        Domain  Access  Reset        Fields
+============  ==========  ======  ======  ===========  ===========================================
+``0x000``     ``ID``      fabric  RO      see fields   ``[31:16]`` 0x534E, ``[15:8]`` 0x01 version, ``[7:0]`` LANES
+``0x004``     ``IRQ_EN``  fabric  RW      0            ``[2:0]`` enable of ``STATUS[2:0]`` onto ``irq``
+``0x010``     ``CTRL``    core    RW      1            ``[0]`` RX_EN: 0 holds ``rx_ready`` low
+``0x014``     ``STATUS``  core    RW1C    0            ``[0]`` NAN, ``[1]`` FRAME, ``[2]`` KIND, ``[8]`` BUSY (RO)
+``0x018``     ``ROWS``    core    RO      0            ``[31:0]`` rows sent on ``tx``, wrapping
+``0x01C``     ``KEY_PTR`` core    RO      0            ``[6t+5:6t]`` key slot pointer of tile ``t``
+``0x020``     ``VAL_PTR`` core    RO      0            ``[6t+5:6t]`` value slot pointer of tile ``t``
+============  ==========  ======  ======  ===========  ===========================================
+
+Unused bits read 0. Writes to read-only registers and read-only fields are
+ignored and answered OKAY. ``STATUS[2:0]`` bits are sticky and are cleared
+by writing 1. ``BUSY`` is 1 while any message, row or output beat is in the
+engine. ``ROWS`` counts a row when its fourth beat is taken on ``tx``.
+
+``irq`` is high while any ``STATUS[2:0]`` bit and its ``IRQ_EN`` bit are both
+set. A status bit reaches ``irq`` two or three fabric cycles after it is set
+in the core domain, and leaves it as long after it is cleared.
+
+Requests that meet
+~~~~~~~~~~~~~~~~~~
+
+- A STATUS bit that is set by the stream in the same core cycle as an AHB
+  write clears it ends set: the event wins.
+- A write to ``CTRL.RX_EN`` takes effect for the beat after the core cycle of
+  the write; a beat taken in that cycle is kept.
+- ``ROWS``, ``KEY_PTR`` and ``VAL_PTR`` are read in one core cycle, so a read
+  sees either the old or the new value, never a mix.
+- Key and value loads and query rows never meet on one memory: a load waits
+  until every query received before it has finished its row in all tiles, and
+  a query starts after every load before it has been written. Loads and
+  queries therefore act in stream order, as stated above.
+- Two AHB accesses never overlap: a core access holds ``ahb_hreadyout`` low
+  until its handshake ends.
+
+Interrupt and status crossing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``STATUS[2:0]`` and the core-reset state pass to the fabric domain through
+two-flop synchronizers. Register accesses cross by a four-phase request and
+acknowledge handshake in which the address, write data and read data are
+held stable while they are sampled. The fabric side raises a new request only
+while the synchronized acknowledge is low.
+
+Resets
+------
+
+Each domain has its own reset pin, which may assert and release at any time
+relative to either clock. Inside, each pin passes through a two-flop
+synchronizer of its own domain, and the logic of that domain is reset
+synchronously from the synchronizer's output, so both assertion and release
+are seen by every register on the same edge. ``test_mode`` bypasses the
+synchronizers.
+
+==============  ==========================  =============================================
+Reset           Minimum length              Held for
+==============  ==========================  =============================================
+``core_rst_n``  16 ``core_clk`` cycles      core pipelines and FIFOs, two synchronizer
+                                            stages, and the fabric side seeing it
+``fab_rst_n``   8 ``fab_clk`` cycles        fabric registers and the handshake's
+                                            request reaching the core side low
+==============  ==========================  =============================================
+
+Both clocks run during a reset. Shorter pulses are not allowed.
+
+A core reset alone
+~~~~~~~~~~~~~~~~~~
+
+- ``rx_ready`` and ``tx_valid`` fall on the core edge on which the core
+  logic enters reset (two edges after the pin falls), and stay low until the
+  edge after it leaves reset. No beat is taken or offered in between, and no
+  beat is taken on the edge that enters reset.
+- Every message in flight, every row and a partly sent output row are
+  discarded; the next output beat after the reset is the first beat of the
+  row of the first query sent after the reset.
+- Slot pointers, ``CTRL``, ``STATUS`` and ``ROWS`` return to their reset
+  values. Memory contents are kept but count as not loaded.
+- An AHB access to a core register while the fabric side sees the core in
+  reset ends with ERROR. An access under way when the core reset asserts ends
+  with OKAY or ERROR; either way the core registers hold their reset values
+  afterwards. Fabric registers stay readable and writable.
+- An access in the first fabric cycle after the fabric side sees the core
+  leave reset completes normally.
+
+A fabric reset alone
+~~~~~~~~~~~~~~~~~~~~
+
+- ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no transfer is taken
+  while the fabric logic is in reset. ``IRQ_EN`` returns to 0, so ``irq``
+  falls.
+- An AHB access under way is abandoned. A core register write that reached
+  the core side before the reset completes there; one that did not is lost.
+- The streams and the core registers are not affected.
+- The first access after the reset waits until the handshake's acknowledge is
+  low, then proceeds normally.
+
+Partition ports
+---------------
+
+These are internal, listed here because each partition is hardened and
+checked on its own. Every partition port is registered inside the partition.
+
+``attn_tile``
+~~~~~~~~~~~~~
+
+================  ====  =====  =====================================================
+Port              Dir   Width  Meaning
+================  ====  =====  =====================================================
+``core_clk``      in    1      core clock
+``core_rst_n``    in    1      synchronous reset from the top's synchronizer
+``bc_valid``      in    1      a word for this tile
+``bc_kind``       in    2      1 key, 2 value, 3 query
+``bc_chunk``      in    2      word index within the vector
+``bc_slot``       in    6      slot written by a key or value word
+``bc_data``       in    128    16 INT8 values
+``bc_scale``      in    8      E8M0 scale of the block holding this word
+``pt_ready``      out   1      the row's maximum, sum and reference wait in ``pt_max``, ``pt_sum``, ``pt_ref``
+``pt_max``        out   9      row maximum, signed integer
+``pt_sum``        out   21     row sum, Q7.14
+``pt_ref``        out   8      row value-scale reference
+``pt_take``       in    1      the set has been taken; ``pt_ready`` falls
+``pt_pull``       in    1      send accumulator beat ``pt_beat``
+``pt_beat``       in    2      entries ``16*pt_beat`` to ``16*pt_beat+15``
+``pt_valid``      out   1      ``pt_data`` holds the pulled beat
+``pt_data``       out   448    16 accumulators, entry ``i`` in ``[28i+27:28i]``
+``scan_en``       in    1      scan shift enable
+``test_mode``     in    1      scan test
+``scan_in``       in    4      scan chain inputs
+``scan_out``      out   4      scan chain outputs
+================  ====  =====  =====================================================
+
+Words arrive in order of ``bc_chunk`` within a vector. Key and value words
+are written as they arrive; the slot's scale word is written with the fourth
+word. A query becomes the tile's next row with its fourth word. The tile holds
+up to two queries, so the top sends a third only after the first row's set has
+been taken. ``pt_valid`` rises exactly two cycles after ``pt_pull`` is seen at
+the tile's input pin. ``pt_ready`` rises when a row's last value update is
+done. A beat not yet pulled holds off the next row's first update of those
+entries.
+
+``attn_norm``
+~~~~~~~~~~~~~
+
+==================  ====  =====  =====================================================
+Port                Dir   Width  Meaning
+==================  ====  =====  =====================================================
+``core_clk``        in    1      core clock
+``core_rst_n``      in    1      synchronous reset from the top's synchronizer
+``cv_in_valid``     in    1      one BF16 beat to convert
+``cv_in_second``    in    1      the beat is the second of its block of 32
+``cv_in_data``      in    256    16 BF16 values
+``cv_out_valid``    out   1      one converted word
+``cv_out_data``     out   128    16 INT8 values
+``cv_out_scale``    out   8      the block's E8M0 scale
+``cv_out_nan``      out   1      the block held Inf or NaN
+``pt_ready``        out   1      the merge register is free for a new row
+``pt_set_valid``    in    1      the four tiles' sets, once a row
+``pt_set_max``      in    36     tile ``t`` in ``[9t+8:9t]``
+``pt_set_sum``      in    84     tile ``t`` in ``[21t+20:21t]``
+``pt_set_ref``      in    32     tile ``t`` in ``[8t+7:8t]``
+``pt_acc_valid``    in    1      one accumulator beat
+``pt_acc_tile``     in    2      the beat's tile
+``pt_acc_beat``     in    2      the beat's entries, as ``pt_beat``
+``pt_acc_data``     in    448    as ``pt_data``
+``nm_valid``        out   1      one output beat of 16 BF16 values
+``nm_data``         out   256    output values, element ``i`` in ``[16i+15:16i]``
+``nm_credit``       in    1      one output beat has left the top
+``scan_en``         in    1      scan shift enable
+``test_mode``       in    1      scan test
+``scan_in``         in    4      scan chain inputs
+``scan_out``        out   4      scan chain outputs
+==================  ====  =====  =====================================================
+
+A block's first word leaves on ``cv_out_*`` exactly four cycles after its
+second beat is at ``cv_in_*``, and its second word one cycle later. The first
+beat of a block is the last beat seen with ``cv_in_second`` low. The top sends
+a row's set beat only while ``pt_ready`` is high, then the row's sixteen
+accumulator beats in any order, one per cycle or with gaps. NORM starts with
+four output credits after reset, spends one for each ``nm_valid`` and gets one
+back for each ``nm_credit`` pulse.

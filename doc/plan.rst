@@ -1,0 +1,294 @@
+Design plan
+===========
+
+Sosnar-ATTN computes single-head attention of dimension 64 for one compute
+core, over a window of 256 keys and values held in on-chip SRAM. It is built
+in ASAP7 as a two-level hierarchy: four hardened copies of one tile
+(``attn_tile``, ``u_tile0`` to ``u_tile3``), one hardened normalizer
+(``attn_norm``, ``u_norm``) and a top level (``sosnar_attn``) that owns the
+clock tree, the crossings and the stations between them. The core clock is
+850 MHz (1,176 ps) at SS, 0.63 V, 100 C.
+
+The ports, registers, message rules and resets are in the interface note.
+This note gives the data path, the number formats to the bit, the pipeline,
+the floorplan and the clocking.
+
+Data flow
+---------
+
+- Inbound beats land in the top's ``rx`` boundary register and go to the
+  converter in NORM, which turns each block of 32 BF16 values into 32 INT8
+  values and one E8M0 scale. It returns one 128-bit word and the block's
+  scale per beat.
+- The job sequencer sends key and value words to the tile that the sideband
+  names, with the slot from that tile's pointer, and broadcasts query words
+  to all four tiles. Staging register, branch station and the tile's input
+  register make two cycles for every tile.
+- Each tile stores keys and values in its two 256x128 macros and the block
+  scales in its 256x32 macro. For a query it scores every slot, keeps a
+  running maximum, turns each score into a base-2 weight and accumulates
+  weighted values into 64 accumulators.
+- When a row ends, each tile copies its maximum, sum and value-scale
+  reference into its partial output register. The sequencer sends the four
+  sets to NORM in one beat, then pulls the accumulators, 16 a beat, through a
+  spine station (two cycles from tile to NORM).
+- NORM merges the four partial sets into one 64-entry register, forms one
+  reciprocal of the merged sum, scales every entry by it and returns BF16
+  through the top's ``tx`` station.
+
+Number formats
+--------------
+
+Every step below is exact integer arithmetic, so the reference model and the
+RTL agree bit for bit. ``>>`` is a logical shift of an unsigned value and
+``>>>`` an arithmetic shift of a signed one (rounding toward minus
+infinity). ``sat_n(x)`` clamps ``x`` to the range of an ``n``-bit signed
+integer.
+
+Conversion to MXINT8
+~~~~~~~~~~~~~~~~~~~~
+
+A block is 32 consecutive elements of a vector (elements 0 to 31 or 32 to 63),
+which is two beats. For each BF16 value with sign ``s``, exponent field ``e``
+and fraction ``f`` (7 bits):
+
+1. If ``e = 255`` the value is replaced by ``e = 254, f = 127`` with its sign,
+   and the block's NaN flag is set.
+2. If ``e = 0`` the value is zero.
+3. The block scale ``E`` is the largest ``e`` of the block (0 for a block of
+   zeros).
+4. For a value with ``e > 0``, ``d = E - e`` and
+   ``mag = min(127, ((128 + f) + (1 << d)) >> (d + 1))`` for ``d <= 8``, and
+   ``mag = 0`` for ``d > 8``. The element is ``-mag`` if ``s`` is set,
+   else ``mag``.
+
+An element ``q`` with scale ``E`` stands for ``q * 2^(E - 133)``. Rounding is
+to nearest with ties away from zero, and the largest magnitude saturates at
+127, so -128 never appears. The scale never takes the E8M0 NaN code 255.
+
+Score
+~~~~~
+
+With query elements ``q_i``, query scales ``Eq_0, Eq_1``, key elements
+``k_i`` and key scales ``Ek_0, Ek_1``:
+
+1. ``P_b`` is the sum of ``q_i * k_i`` over block ``b`` (21-bit signed).
+2. ``x_b = Eq_b + Ek_b - 258``.
+3. ``t_b = sat_17(P_b << min(x_b, 17))`` if ``x_b >= 0``, else
+   ``t_b = sat_17(P_b >>> min(-x_b, 31))``.
+4. ``s = sat_16(t_0 + t_1)``.
+
+``s`` is the score in Q8.8: its value is ``s / 256`` and equals the dot
+product of the dequantized vectors in base-2 exponent units, because the
+producer pre-scales each query by log2(e)/8 before sending it.
+
+Running maximum
+~~~~~~~~~~~~~~~
+
+The maximum ``m`` is a 9-bit signed integer. Keeping it whole means that a
+rise is a whole power of two, so the sum and the accumulators rescale by
+exact shifts. For the ``n``-th slot of a row:
+
+1. ``d = s - 256 * m`` (17 bits, which cannot wrap).
+2. For the first slot of the row, ``m = ceil(s / 256)`` and ``r = 0``.
+   Otherwise ``r = ceil(d / 256)`` if ``d > 0``, else ``r = 0``, and
+   ``m = m + r``.
+3. ``a = s - 256 * m`` with the new ``m``; ``a <= 0``.
+
+The compare, the rise and the update are one loop of one cycle: ``d``,
+``r`` and the new ``m`` come from one subtract and one add.
+
+Base-2 weight
+~~~~~~~~~~~~~
+
+``p = exp2(a)`` in Q1.14 (15 bits, at most 16384):
+
+1. ``ip = a >>> 8`` and ``fp = a & 255``, so ``a = 256 * ip + fp``.
+2. ``i = fp >> 4`` and ``j = fp & 15``.
+3. ``mant = T[i] + (((T[i+1] - T[i]) * j) >> 4)``, with
+   ``T[i] = round(16384 * 2^(i/16))``:
+   16384, 17109, 17867, 18658, 19484, 20347, 21247, 22188, 23170, 24196,
+   25268, 26386, 27554, 28774, 30048, 31379, 32768.
+4. ``p = mant >> (-ip)``, which is 0 for ``-ip >= 16``.
+
+Sum
+~~~
+
+``l`` is unsigned Q7.14 (21 bits). The first slot gives ``l = p``; each later
+slot gives ``l = (l >> min(r, 31)) + p``. Sixty-four weights of at most 1.0
+fit.
+
+Value reference and accumulators
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each tile aligns its values to a reference ``R``, the largest value scale read
+so far in the row. It restarts with each row, so a large value that was
+overwritten stops counting at the next row. With value elements ``v_j``
+and value scales ``Ev_0, Ev_1`` of the slot:
+
+1. First slot: ``R = max(Ev_0, Ev_1)`` and ``c = 0``. Later slots:
+   ``R' = max(R, Ev_0, Ev_1)``, ``c = R' - R``, then ``R = R'``.
+2. ``u_j = (p * v_j) >>> min(R - Ev_b, 31)``, with ``b`` the block of
+   element ``j`` (22-bit signed product).
+3. First slot: ``acc_j = u_j``. Later slots:
+   ``acc_j = (acc_j >>> min(r + c, 31)) + u_j``.
+
+``acc_j`` is 28-bit signed and cannot overflow, since its magnitude is at most
+128 times the sum. Only the accumulators take ``c``; the sum does not depend
+on the value scales.
+
+Normalizer
+~~~~~~~~~~
+
+From the four tiles' ``(m_t, l_t, R_t, acc_t)``:
+
+1. ``M = max m_t`` and ``Rm = max R_t``.
+2. ``L = sum over t of (l_t >> min(M - m_t, 31))`` (23 bits unsigned, at least
+   8192 because the tile holding ``M`` has a weight above one half).
+3. ``A_j = sum over t of (acc_t,j >>> min(M - m_t + Rm - R_t, 31))``
+   (30-bit signed).
+4. ``kL`` is the position of the leading one of ``L``,
+   ``Ln = L << (22 - kL)`` and ``rq = floor((2^38 - 1) / Ln)``, which lies in
+   32768 to 65535.
+5. For ``A_j = 0`` the output is +0. Otherwise ``mag = |A_j|``, ``kA`` is the
+   position of its leading one, and ``ma = mag >> (kA - 15)`` if ``kA >= 15``,
+   else ``mag << (15 - kA)``.
+6. ``prod = ma * rq`` (32 bits). ``h`` is 31 if bit 31 of ``prod`` is set,
+   else 30. The BF16 significand is ``prod[h:h-7]``, rounded to nearest even
+   on ``prod[h-8]`` with the bits below as sticky. A carry out of the
+   rounding gives significand 128 and ``h + 1``.
+7. The biased exponent is ``h + kA - kL + Rm - 37``. At 255 or more the
+   output is the largest finite value of its sign (``0x7F7F`` or ``0xFF7F``);
+   at 0 or less it is zero of its sign.
+
+Widths
+~~~~~~
+
+==================  =====================  =============================
+Quantity            Format                 Bits
+==================  =====================  =============================
+INT8 element        signed                 8
+block scale         E8M0                   8
+chunk partial       signed                 20
+block dot product   signed                 21
+score ``s``         signed Q8.8            16
+difference ``d``    signed Q9.8            17
+maximum ``m``       signed integer         9
+weight ``p``        unsigned Q1.14         15
+sum ``l``           unsigned Q7.14         21
+product ``p*v``     signed                 22
+accumulator         signed                 28
+merged sum ``L``    unsigned               23
+merged entry        signed                 30
+==================  =====================  =============================
+
+Accuracy
+~~~~~~~~
+
+Against double-precision attention over the same dequantized MXINT8 inputs
+the bit-exact model stays within the bound given by ``make model-check``,
+which the model's own test asserts. The error comes from the Q8.8 score, the
+interpolated exponential, truncated weights and shifts, and the BF16
+rounding of the result.
+
+Tile pipeline
+-------------
+
+With ``LANES`` lanes a tile finishes a key every ``64 / LANES`` cycles, so the
+four tiles score one key per cycle at 16 lanes and a row over 256 keys takes
+``256 * 16 / LANES`` cycles plus fill.
+
+- **Score side.** The tile reads one key word a cycle (address ``4*slot +
+  chunk``) and the slot's key scales, forms ``LANES`` INT8 products and an
+  adder tree, adds the chunks of each block, and applies the scales. The
+  running maximum follows in one cycle, then the exponential. The same side
+  reads the slot's value scales (word ``64 + slot``) and passes them with
+  the weight.
+- **Value side.** A short queue decouples it from the score side. It reads
+  one value word a cycle, multiplies by the weight, aligns to ``R`` and
+  updates ``LANES`` accumulators, so four (or eight) cycles cover the 64
+  entries.
+- **Queries.** Two query buffers per tile let the next row start while the
+  previous one drains.
+- **Partials.** At row end the set moves into the partial output register at
+  once. An accumulator beat that has not been pulled holds off only the next
+  row's first update of its entries.
+
+Fill in sustained traffic comes mostly from that hold-off, because the
+fourth tile's last beat is pulled about 17 cycles after the row ends. Our
+target is 32 cycles or fewer; the bench measures it as ``row_cycles``.
+
+Partitions and sizes
+--------------------
+
+==================  ===================  =======  ==========  ===========
+Level               Cells (plan)         Macros   Routing     Utilization
+==================  ===================  =======  ==========  ===========
+``attn_tile`` x 4   27,000               3        M1 to M6    52%
+``attn_norm``       18,000               0        M1 to M6    58%
+``sosnar_attn``     9,000 of its own     0        M1 to M7    --
+==================  ===================  =======  ==========  ===========
+
+Utilization is standard-cell area over the core area less macros and their
+halos. Measured counts are in the runs table.
+
+Floorplan
+---------
+
+The die is a 1.6:1 rectangle. The tiles form a 2 x 2 array with their pin
+edges facing a central column, and NORM sits at the south of that column
+beside the stream pins and the clock entry. The spine above NORM holds the
+broadcast staging, the branch stations, the result stations and the
+sequencer. The AHB slave and the crossing sit at the west end of the channel
+between ``u_tile0`` and ``u_tile2``.
+
+- The monitor keep-out is 40 x 40 um, its south-west corner 10 um east and
+  10 um north of the die centre. No cell and no M1 to M4 wire lie in it.
+- Over the keep-out only M6 runs east to west, too few tracks for the tile's
+  bus, so every tile copy has its bus pins and clock port in the upper half
+  of its pin edge and ``u_tile3``'s buses pass north of the keep-out.
+- The east tiles are mirrored (MY) copies of the one tile layout.
+- Plain channels between partitions are 12 um or less.
+- Inside a tile the key macro faces the score datapath and the value macro
+  faces the value datapath and accumulators, back to back. Every macro lies
+  flush with the core edge or leaves 14 um or more beside it.
+
+Clocks
+------
+
+``core_clk`` enters at the middle of the south edge and runs up the spine on
+M5 to M7. A branch goes to each partition's clock port at the middle of the
+upper half of its pin edge, matched in delay.
+
+==============================================  ==================================
+Segment                                         Budget at SS
+==============================================  ==================================
+``core_clk`` port to every partition clock port 260 ps, all within 20 ps
+partition clock port to its sinks               240 ps, spread 60 ps or less
+``core_clk`` port to the top's own flip-flops   500 ps, matched to the partitions
+worst insertion delay (limit 600 ps)            530 ps or less
+skew over every core-domain sink (limit 100)    80 ps or less
+==============================================  ==================================
+
+Each partition is built and timed with 260 ps assumed at its clock port. SRAM
+clock pins are taken off the tree before it is built and hung on leaves of
+their own afterwards. ``fab_clk`` reaches only the top's fabric region.
+
+Test
+----
+
+Flip-flops are swapped for scan cells after the floorplan and stitched by
+location after global placement. Each tile and NORM has four chains and the
+top three core-domain chains and one fabric-domain chain, 24 in all. No chain
+mixes clock domains or ends on a synchronizer stage. Clock gates use the
+``clock_gate`` wrapper with its test enable on ``scan_en``. In ``shift`` both
+clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
+
+Power
+-----
+
+Partitions have M1 rails, M5 and M6 straps and pins on M6. The SRAMs get a
+macro grid of M5 straps across their M4 supply pins. The top carries M7, M8
+and M9 and joins each partition's M6 pins from M7. The 3% drop limit is shared
+as 1.0% inside each partition and 2.0% in the top. SRAM power is 4.0 mW for
+each 256x128 and 1.2 mW for each 256x32.
