@@ -1,12 +1,14 @@
 // Block scale memory: one 256x32 macro with a registered read port.
-module sram_256x32 (
+module sram_256x32 #(
+  parameter int READ_BITS = 32              // low bits that are read back
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
-  input  logic [31:0] wdata,
-  output logic [31:0] rdata
+  input  logic [31:0]  wdata,
+  output logic [READ_BITS-1:0] rdata
 );
 
   logic [31:0] macro_rdata;
@@ -32,7 +34,7 @@ module sram_256x32 (
 
   always_ff @(posedge clk) begin
     if (read_done) begin
-      rdata <= macro_rdata;
+      rdata <= macro_rdata[READ_BITS-1:0];
     end
   end
 
