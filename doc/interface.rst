@@ -79,7 +79,14 @@ beat is a framing error: ``STATUS.FRAME`` is set, a query is discarded, and
 a key or value load does not advance its slot pointer and leaves the slot's
 scale word unchanged (mantissa words already written stay written). A message
 of a reserved kind is taken from the stream and discarded, and sets
-``STATUS.KIND``. The next beat after a message starts a new message.
+``STATUS.KIND`` (and ``STATUS.FRAME`` too if it is badly framed). The next
+beat after a message starts a new message.
+
+A badly framed load writes the mantissa words of its complete blocks except
+the fourth word, so the slot must be loaded again before a query uses it.
+``STATUS.NAN`` is set by every complete block of a key, value or query
+message that holds Inf or NaN, even when the message is then discarded for
+framing. Reserved kinds are not converted and never set it.
 
 Slots
 ~~~~~
@@ -119,8 +126,8 @@ get a zero-wait OKAY. The response is ERROR, in the usual two cycles, for a
 size other than word, an address whose two low bits are not 0, an unmapped
 address, and any access to a core register while the core is in reset.
 Fabric registers answer with no wait state. Core registers are reached
-through a handshake with the core clock and add wait states (about ten
-fabric cycles); a second access waits for the first.
+through a handshake with the core clock and add wait states (six fabric
+cycles at the nominal clocks); a second access waits for the first.
 
 Registers
 ~~~~~~~~~
@@ -306,4 +313,6 @@ beat of a block is the last beat seen with ``cv_in_second`` low. The top sends
 a row's set beat only while ``pt_ready`` is high, then the row's sixteen
 accumulator beats in any order, one per cycle or with gaps. NORM starts with
 four output credits after reset, spends one for each ``nm_valid`` and gets one
-back for each ``nm_credit`` pulse.
+back for each ``nm_credit`` pulse. ``pt_ready`` falls within two cycles of the
+set beat at NORM's pins, and the top waits 16 cycles before it reads
+``pt_ready`` again.

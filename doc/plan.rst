@@ -95,8 +95,11 @@ exact shifts. For the ``n``-th slot of a row:
    ``m = m + r``.
 3. ``a = s - 256 * m`` with the new ``m``; ``a <= 0``.
 
-The compare, the rise and the update are one loop of one cycle: ``d``,
-``r`` and the new ``m`` come from one subtract and one add.
+The compare, the rise and the update are one loop of one cycle. Because
+``m`` is whole, ``ceil(d / 256) = ceil(s / 256) - m``, so the stage ahead of
+the loop forms ``ceil(s / 256)`` and the loop itself is one 10-bit compare
+and subtract: ``r`` is the positive difference and the new ``m`` the larger
+of the two. Nothing else joins the loop.
 
 Base-2 weight
 ~~~~~~~~~~~~~
@@ -292,3 +295,56 @@ macro grid of M5 straps across their M4 supply pins. The top carries M7, M8
 and M9 and joins each partition's M6 pins from M7. The 3% drop limit is shared
 as 1.0% inside each partition and 2.0% in the top. SRAM power is 4.0 mW for
 each 256x128 and 1.2 mW for each 256x32.
+
+Port budgets
+------------
+
+Every partition port is registered on both sides, so a boundary path is one
+hop from a register in the top to a register in the partition, or back. The
+budgets count from the mean clock arrival at the partition's own registers,
+as sign-off measures them. We take the slow corner for the maximum and the
+fast corner for the minimum, with these figures:
+
+- A boundary register (``DFFHQNx2``, LVT, 20 ps slew, 6 fF) takes 81 ps from
+  clock to output at SS and 44 ps at FF. Its setup is 12 ps at SS and its
+  hold under 3 ps at FF.
+- The branch stations and the result station sit at the partitions' pin
+  edges, and NORM faces the ``rx`` and ``tx`` strip and the spine, so no
+  boundary wire is longer than about 40 um. With one buffer that is about
+  30 ps at SS and at least 5 ps at FF.
+- A top register may be clocked up to 80 ps (the skew target) away from the
+  partition's mean arrival, and a partition register up to 30 ps (half of
+  its 60 ps spread).
+- The setup uncertainty of 35 ps leaves 1,141 ps for the hop.
+
+For the maximum, the top's half of an input path needs 81 + 30 + 80 ps, or
+about 200 ps with the 5% derate. The partition's half needs an input buffer,
+the wire to its input register, the setup and that register's own offset,
+about 80 ps. Outputs mirror this. The two halves need under 300 ps of the
+1,141 ps, so we split the hop evenly at 570 ps, which leaves each side more
+than 350 ps for stations that end up further away than planned.
+
+For the minimum, hold is repaired at the receiving register. An input can
+change 44 + 5 - 80 = -31 ps from the partition's mean arrival, which we
+round to -40 ps. Outputs feed a station of the top, which repairs its own
+hold, so their minimum is 0.
+
+The scan ports of a partition run straight to the chip's scan pins without a
+station. In ``shift`` they take the test-port budget of 3.0 ns, and their
+minimum is -80 ps, because the chip's scan pins count from the top's mean
+arrival, which may lie the whole skew target away from the partition's.
+Functional ports keep their values in ``shift``, since the tree is the same.
+
+==============================================================  ======  ================  ================
+Ports                                                           Mode    Input min, max    Output min, max
+==============================================================  ======  ================  ================
+``core_rst_n``, ``bc_*``, ``pt_*``, ``cv_*`` and ``nm_*``       both    -40, 570 ps       0, 570 ps
+``scan_in`` and ``scan_out``                                    func    -40, 570 ps       0, 570 ps
+``scan_in`` and ``scan_out``                                    shift   -80, 3,000 ps     0, 3,000 ps
+==============================================================  ======  ================  ================
+
+Every partition port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
+10 fF, a station's data pin and 40 um of wire. ``scan_en`` and ``test_mode``
+are held at 0 in ``func``. In ``shift`` they are free in the flow's
+constraints, so that hold repair sees every shift path, and held at 1 at
+sign-off. The budgets stand in each partition's sign-off configuration.
