@@ -1,0 +1,42 @@
+source [file dirname [info script]]/load.tcl
+
+# REPAIR
+# The scan enable and the long scan hops get their buffers here, before the
+# cells are made legal.
+estimate_parasitics -placement
+repair_design
+if {$setting(place.repair_timing)} {
+  repair_timing -setup
+}
+
+# LEGALIZE
+# The density caps beside the macro pins have kept room for hold buffers
+# through global placement. They go now, because the legality check counts
+# the taps and end caps under them as misplaced.
+foreach blockage [$block getBlockages] {
+  if {[$blockage getMaxDensity] > 0} {
+    odb::dbBlockage_destroy $blockage
+  }
+}
+detailed_placement
+improve_placement
+detailed_placement
+check_placement -verbose
+
+# REPORT
+set reports [file dirname $::env(FLOW_OUTPUT)]
+estimate_parasitics -placement
+check_constraints $reports/unconstrained.rpt
+check_supplies
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 5 -digits 1 > $reports/hold.rpt
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage placed
+# Taps carry no logic and stay out of the netlist that equivalence reads.
+write_verilog -remove_cells TAPCELL_ASAP7_75t_R $reports/placed.v

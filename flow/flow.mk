@@ -1,0 +1,191 @@
+# PHYSICAL FLOW
+include tools/pnr.mk
+
+FLOW_THREADS ?= 8
+FLOW_PYTHON ?= python3
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+FLOW_LEVELS := attn_tile attn_norm sosnar_attn
+FLOW_PARTITIONS := attn_tile attn_norm
+
+# LIBRARIES
+FLOW_LEF_DIR := $(PLATFORM_DIR)/lef
+FLOW_LIB_DIR := $(PLATFORM_DIR)/lib/NLDM
+FLOW_CELL_LEFS := $(FLOW_LEF_DIR)/asap7_tech_1x_201209.lef \
+  $(foreach vt,R L SL,$(FLOW_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+FLOW_SRAM_LEFS := $(FLOW_LEF_DIR)/fakeram_256x128.lef $(FLOW_LEF_DIR)/fakeram7_256x32.lef
+FLOW_SRAM_LIBS := $(FLOW_LIB_DIR)/fakeram_256x128.lib $(FLOW_LIB_DIR)/fakeram7_256x32.lib
+
+# $(call flow_corner_libs,SS|TT|FF)
+flow_corner_libs = $(foreach vt,RVT LVT SLVT, \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+  $(FLOW_LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz)
+
+FLOW_VIEW_LEFS := $(foreach level,$(FLOW_PARTITIONS),build/$(level)/views/$(level).lef)
+FLOW_VIEW_SS_LIBS := $(foreach level,$(FLOW_PARTITIONS),build/$(level)/views/$(level)_ss.lib)
+
+FLOW_LEFS_attn_tile := $(FLOW_CELL_LEFS) $(FLOW_SRAM_LEFS)
+FLOW_LEFS_attn_norm := $(FLOW_CELL_LEFS)
+FLOW_LEFS_sosnar_attn := $(FLOW_CELL_LEFS) $(FLOW_VIEW_LEFS)
+FLOW_LIBS_attn_tile := $(call flow_corner_libs,SS) $(FLOW_SRAM_LIBS)
+FLOW_LIBS_attn_norm := $(call flow_corner_libs,SS)
+FLOW_LIBS_sosnar_attn := $(call flow_corner_libs,SS) $(FLOW_VIEW_SS_LIBS)
+
+# INPUTS FROM SYNTHESIS
+# Placement is timed in the functional mode at the real clock.
+flow_netlist = build/$(1)/synth/netlist.v
+flow_sdc = $(or $(FLOW_SDC_$(1)),build/$(1)/synth/func.sdc)
+flow_rtl = $(shell cat rtl/$(1).f 2>/dev/null)
+FLOW_RTL_LIST_attn_tile := tile
+FLOW_RTL_LIST_attn_norm := norm
+FLOW_RTL_LIST_sosnar_attn := top
+
+# FLOORPLAN DATA
+# NORM takes its width from the tile's plan, and the top its die from the
+# partitions' abstracts.
+FLOW_PLAN_INPUTS_attn_tile :=
+FLOW_PLAN_INPUTS_attn_norm := build/attn_tile/floorplan/plan.json
+FLOW_PLAN_INPUTS_sosnar_attn := $(FLOW_VIEW_LEFS)
+FLOW_PLAN_OPTIONS_attn_norm := --tile-plan build/attn_tile/floorplan/plan.json
+
+.SECONDEXPANSION:
+build/%/floorplan/plan.tcl: flow/floorplan.py flow/lefdef.py flow/settings/%.toml flow/settings/sosnar_attn.toml \
+    $$(call flow_netlist,$$*) $$(FLOW_PLAN_INPUTS_$$*) $$(call flow_rtl,$$(FLOW_RTL_LIST_$$*))
+	@$(FLOW_PYTHON) flow/floorplan.py $* --netlist $(call flow_netlist,$*) --out $(@D) \
+	  $(foreach lef,$(FLOW_LEFS_$*),--lef $(lef)) $(FLOW_PLAN_OPTIONS_$*) \
+	  $(foreach file,$(call flow_rtl,$(FLOW_RTL_LIST_$*)),--rtl $(file))
+
+build/%/floorplan/plan.json: build/%/floorplan/plan.tcl ;
+
+# STAGES
+# A stage reads the database of the stage before it, writes its own with a
+# DEF beside it, and reruns only when the hash of its inputs changes. The
+# DEF stands for the database in the hash, since it is written alike.
+# $(call flow_run,LEVEL,SCRIPT,INPUT,OUTPUT_ODB,LIBS[,ENVIRONMENT])
+flow_run = echo "$(1): $(notdir $(2)) -> $(4)" && mkdir -p $(dir $(4)) && \
+  PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_LEFS='$(strip $(FLOW_LEFS_$(1)))' FLOW_LIBS='$(strip $(5))' \
+  FLOW_PLAN=build/$(1)/floorplan/plan.tcl FLOW_NETLIST=$(call flow_netlist,$(1)) FLOW_SDC=$(FLOW_SDC) \
+  FLOW_INPUT=$(3) FLOW_OUTPUT=$(4) FLOW_THREADS=$(FLOW_THREADS) $(6) \
+  $(PNR_RUN) $(2) > $(basename $(4)).log 2>&1 \
+  || { tail -n 40 $(basename $(4)).log; exit 1; }; \
+  $(call pnr_log_check,$(basename $(4)).log)
+
+# $(call flow_stage,LEVEL,FOLDER,NAME,SCRIPT,INPUT_DEF)
+# INPUT_DEF empty means the synthesized netlist.
+define flow_stage
+build/$(1)/$(2)/inputs.sha256: FORCE $(or $(5),$(call flow_netlist,$(1))) build/$(1)/floorplan/plan.tcl \
+    $(filter build/%,$(FLOW_LEFS_$(1)) $(FLOW_LIBS_$(1)))
+	$$(call write_stamp,$(4) flow/load.tcl build/$(1)/floorplan/plan.tcl $(or $(5),$(call flow_netlist,$(1))) \
+	  $(call flow_sdc,$(1)) $(FLOW_LEFS_$(1)) $(FLOW_LIBS_$(1)),$$(PNR_VERSION))
+
+build/$(1)/$(2)/$(3).def: FLOW_SDC = $(call flow_sdc,$(1))
+build/$(1)/$(2)/$(3).def: build/$(1)/$(2)/inputs.sha256
+	@$$(call flow_run,$(1),$(4),$(if $(5),$(5:.def=.odb),netlist),build/$(1)/$(2)/$(3).odb,$(FLOW_LIBS_$(1)))
+
+build/$(1)/$(2)/$(3).odb: build/$(1)/$(2)/$(3).def ;
+endef
+
+define flow_level
+$(call flow_stage,$(1),floorplan,floorplan,flow/floorplan.tcl,)
+$(call flow_stage,$(1),pdn,pdn,flow/pdn.tcl,build/$(1)/floorplan/floorplan.def)
+$(call flow_stage,$(1),scan,swapped,flow/scan_swap.tcl,build/$(1)/pdn/pdn.def)
+$(call flow_stage,$(1),gplace,gplace,flow/global_place.tcl,build/$(1)/scan/swapped.def)
+$(call flow_stage,$(1),stitch,stitched,flow/scan_stitch.tcl,build/$(1)/gplace/gplace.def)
+$(call flow_stage,$(1),place,placed,flow/detail_place.tcl,build/$(1)/stitch/stitched.def)
+
+build/$(1)/place/placed.v: build/$(1)/place/placed.def ;
+build/$(1)/stitch/chains.txt: build/$(1)/stitch/stitched.def ;
+
+.PHONY: floorplan-$(1) pdn-$(1) swap-$(1) gplace-$(1) stitch-$(1) place-$(1) picture-$(1) check-$(1)
+floorplan-$(1): build/$(1)/floorplan/floorplan.def
+pdn-$(1): build/$(1)/pdn/pdn.def
+swap-$(1): build/$(1)/scan/swapped.def
+gplace-$(1): build/$(1)/gplace/gplace.def
+stitch-$(1): build/$(1)/stitch/stitched.def
+place-$(1): build/$(1)/place/placed.def
+picture-$(1): build/$(1)/place/placed.png
+check-$(1): build/$(1)/place/check.txt
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
+
+# PARTITION VIEWS
+# One session for each corner, from an SDC without drivers, since several
+# corners in one session give every view the slow clock-to-output, and a
+# driver would be counted into every arc. The slow session also writes the
+# LEF abstract.
+# $(call flow_view,LEVEL,CORNER)
+define flow_view
+build/$(1)/views/$(1)_$(2).lib: FLOW_SDC = build/$(1)/views/views.sdc
+build/$(1)/views/$(1)_$(2).lib: build/$(1)/views/inputs.sha256
+	@$$(call flow_run,$(1),flow/views.tcl,build/$(1)/place/placed.odb,build/$(1)/views/$(1)_$(2).odb,$$(call flow_corner_libs,$(FLOW_CORNER_$(2))) $(if $(filter attn_tile,$(1)),$(FLOW_SRAM_LIBS)),FLOW_CORNER=$(2))
+endef
+
+FLOW_CORNER_ss := SS
+FLOW_CORNER_tt := TT
+FLOW_CORNER_ff := FF
+
+define flow_views
+build/$(1)/views/views.sdc: $(call flow_sdc,$(1))
+	mkdir -p $$(@D)
+	sed '/set_driving_cell/d' $$< > $$@
+
+build/$(1)/views/inputs.sha256: FORCE build/$(1)/place/placed.def build/$(1)/views/views.sdc
+	$$(call write_stamp,flow/views.tcl flow/load.tcl build/$(1)/place/placed.def build/$(1)/views/views.sdc,$$(PNR_VERSION))
+
+$(call flow_view,$(1),ss)
+$(call flow_view,$(1),tt)
+$(call flow_view,$(1),ff)
+
+build/$(1)/views/$(1).lef: build/$(1)/views/$(1)_ss.lib flow/abstract.py flow/lefdef.py
+	$(FLOW_PYTHON) flow/abstract.py build/$(1)/views/$(1)_raw.lef $$@ --layers $(FLOW_BLOCKED_LAYERS)
+
+.PHONY: views-$(1)
+views-$(1): build/$(1)/views/$(1).lef build/$(1)/views/$(1)_tt.lib build/$(1)/views/$(1)_ff.lib
+endef
+
+FLOW_BLOCKED_LAYERS := M1 M2 M3 M4 M5 M6
+$(foreach level,$(FLOW_PARTITIONS),$(eval $(call flow_views,$(level))))
+
+# PICTURES
+# The router's database cannot be read by the open tools, so pictures come
+# from the DEF. Each is kept small enough for a README.
+FLOW_PICTURE_WIDTH_attn_tile := 480
+FLOW_PICTURE_WIDTH_attn_norm := 520
+FLOW_PICTURE_WIDTH_sosnar_attn := 640
+FLOW_PICTURE_NAMES_sosnar_attn := 1
+FLOW_PICTURE_DENSITY_sosnar_attn := 1
+FLOW_PICTURE_BYTES := 300000
+
+build/%/place/placed.png: build/%/place/placed.def flow/picture.tcl
+	@echo "$*: picture -> $@"
+	@PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_LEFS='$(strip $(FLOW_LEFS_$*))' FLOW_DEF=$< FLOW_PICTURE=$@ \
+	  FLOW_PICTURE_WIDTH=$(FLOW_PICTURE_WIDTH_$*) FLOW_PICTURE_NAMES=$(or $(FLOW_PICTURE_NAMES_$*),0) \
+	  FLOW_PICTURE_DENSITY=$(or $(FLOW_PICTURE_DENSITY_$*),0) \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit flow/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -n 20 $(@D)/picture.log; exit 1; }
+	@size=$$(stat -c %s $@); if [ $$size -gt $(FLOW_PICTURE_BYTES) ]; then \
+	  echo "$@ is $$size bytes, over $(FLOW_PICTURE_BYTES)"; rm -f $@; exit 1; fi
+
+# FLOORPLAN AND SCAN CHECK
+build/%/place/check.txt: build/%/place/placed.def build/%/floorplan/floorplan.def build/%/floorplan/plan.json \
+    build/%/stitch/chains.txt flow/check_floorplan.py flow/lefdef.py flow/settings/%.toml
+	$(FLOW_PYTHON) flow/check_floorplan.py $* --floorplan build/$*/floorplan/floorplan.def \
+	  --placed build/$*/place/placed.def --plan build/$*/floorplan/plan.json \
+	  $(foreach lef,$(FLOW_LEFS_$*),--lef $(lef)) $(foreach file,$(call flow_rtl,$(FLOW_RTL_LIST_$*)),--rtl $(file)) > $@.new || { cat $@.new; rm -f $@.new; exit 1; }
+	mv $@.new $@
+	cat $@
+
+# GROUPS
+.PHONY: place pictures views checks
+place: $(foreach level,$(FLOW_LEVELS),place-$(level))
+pictures: $(foreach level,$(FLOW_LEVELS),picture-$(level))
+views: $(foreach level,$(FLOW_PARTITIONS),views-$(level))
+checks: $(foreach level,$(FLOW_LEVELS),check-$(level))
+
+# CI runs the tile through detailed placement, whose netlist the equivalence
+# check reads, and holds it to the floorplan and scan targets.
+FLOW_CI_TARGETS := place-attn_tile
+FLOW_CHECK_TARGETS := check-attn_tile
