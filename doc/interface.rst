@@ -132,17 +132,17 @@ cycles at the nominal clocks); a second access waits for the first.
 Registers
 ~~~~~~~~~
 
-============  ==========  ======  ======  ===========  ===========================================
-Offset        Name        Domain  Access  Reset        Fields
-============  ==========  ======  ======  ===========  ===========================================
-``0x000``     ``ID``      fabric  RO      see fields   ``[31:16]`` 0x534E, ``[15:8]`` 0x01 version, ``[7:0]`` LANES
-``0x004``     ``IRQ_EN``  fabric  RW      0            ``[2:0]`` enable of ``STATUS[2:0]`` onto ``irq``
-``0x010``     ``CTRL``    core    RW      1            ``[0]`` RX_EN: 0 holds ``rx_ready`` low
-``0x014``     ``STATUS``  core    RW1C    0            ``[0]`` NAN, ``[1]`` FRAME, ``[2]`` KIND, ``[8]`` BUSY (RO)
-``0x018``     ``ROWS``    core    RO      0            ``[31:0]`` rows sent on ``tx``, wrapping
-``0x01C``     ``KEY_PTR`` core    RO      0            ``[6t+5:6t]`` key slot pointer of tile ``t``
-``0x020``     ``VAL_PTR`` core    RO      0            ``[6t+5:6t]`` value slot pointer of tile ``t``
-============  ==========  ======  ======  ===========  ===========================================
+============  ===========  ======  ======  ===========  ==========================================================
+Offset        Name         Domain  Access  Reset        Fields
+============  ===========  ======  ======  ===========  ==========================================================
+``0x000``     ``ID``       fabric  RO      see fields   ``[31:16]`` 0x534E, ``[15:8]`` 0x01 version, ``[7:0]`` LANES
+``0x004``     ``IRQ_EN``   fabric  RW      0            ``[2:0]`` enable of ``STATUS[2:0]`` onto ``irq``
+``0x010``     ``CTRL``     core    RW      1            ``[0]`` RX_EN: 0 holds ``rx_ready`` low
+``0x014``     ``STATUS``   core    RW1C    0            ``[0]`` NAN, ``[1]`` FRAME, ``[2]`` KIND, ``[8]`` BUSY (RO)
+``0x018``     ``ROWS``     core    RO      0            ``[31:0]`` rows sent on ``tx``, wrapping
+``0x01C``     ``KEY_PTR``  core    RO      0            ``[6t+5:6t]`` key slot pointer of tile ``t``
+``0x020``     ``VAL_PTR``  core    RO      0            ``[6t+5:6t]`` value slot pointer of tile ``t``
+============  ===========  ======  ======  ===========  ==========================================================
 
 Unused bits read 0. Writes to read-only registers and read-only fields are
 ignored and answered OKAY. ``STATUS[2:0]`` bits are sticky and are cleared

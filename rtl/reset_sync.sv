@@ -15,6 +15,14 @@ module reset_sync (
     stage2 <= stage1;
   end
 
-  assign rst_out_n = test_mode ? rst_in_n : stage2;
+  // TEST BYPASS
+  // The two terms are kept apart so that synthesis builds no consensus term,
+  // which would let the raw pin reach the logic with test_mode at 0.
+  (* keep *) logic bypass_term;
+  (* keep *) logic synchronized_term;
+
+  assign bypass_term = test_mode & rst_in_n;
+  assign synchronized_term = ~test_mode & stage2;
+  assign rst_out_n = bypass_term | synchronized_term;
 
 endmodule

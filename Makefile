@@ -1,0 +1,124 @@
+SHELL := bash
+.SHELLFLAGS := -eu -o pipefail -c
+.DELETE_ON_ERROR:
+.SECONDARY:
+
+include tools/tools.mk
+-include flow/flow.mk
+
+LEVELS := attn_tile attn_norm sosnar_attn
+SIGNOFF_CORES ?= 4
+
+# LEVELS
+RTL_LIST_attn_tile := rtl/tile.f
+RTL_LIST_attn_norm := rtl/norm.f
+RTL_LIST_sosnar_attn := rtl/tile.f rtl/norm.f rtl/top.f
+
+LIBS_attn_tile := $(SYNTH_LIBS) $(SRAM_LIBS)
+LIBS_attn_norm := $(SYNTH_LIBS)
+LIBS_sosnar_attn := $(SYNTH_LIBS) $(wildcard build/attn_tile/views/attn_tile_ss.lib build/attn_norm/views/attn_norm_ss.lib)
+
+EQUIV_LIBS_attn_tile := $(EQUIV_LIBS) $(SRAM_LIBS)
+EQUIV_LIBS_attn_norm := $(EQUIV_LIBS)
+EQUIV_LIBS_sosnar_attn := $(EQUIV_LIBS) $(wildcard build/attn_tile/views/attn_tile_ss.lib build/attn_norm/views/attn_norm_ss.lib)
+
+BLACKBOXES_sosnar_attn := attn_tile attn_norm
+CLOCKS_attn_tile := core_clk
+CLOCKS_attn_norm := core_clk
+CLOCKS_sosnar_attn := core_clk fab_clk
+
+# The placed database of the tile is the layout's; the other levels are
+# judged early on their synthesized netlists.
+PLACED_NETLIST_attn_tile ?= build/attn_tile/place/placed.v
+EARLY_INPUT_attn_tile ?= build/attn_tile/place/placed.def
+EARLY_INPUT_attn_norm ?= build/attn_norm/synth/netlist.v
+EARLY_INPUT_sosnar_attn ?= build/sosnar_attn/synth/netlist.v
+
+rtl_files = $(sort $(shell cat $(RTL_LIST_$(1)) 2>/dev/null))
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the hash of its inputs changes, so stages
+# rebuild on content and not on file dates.
+define write_stamp
+@mkdir -p $(@D)
+@{ echo "$(2)"; sha256sum $(1); } > $@.new
+@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# SYNTHESIS
+.PHONY: synth $(addprefix synth-,$(LEVELS))
+synth: $(addprefix synth-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth/netlist.v))
+
+.SECONDEXPANSION:
+build/%/synth/inputs.sha256: FORCE
+	$(call write_stamp,tools/synth.tcl tools/tools.mk $(RTL_LIST_$*) $(call rtl_files,$*) $(wildcard constraints/$*/*.sdc) $(LIBS_$*),$(SYNTH_VERSION))
+
+build/%/synth/netlist.v: build/%/synth/inputs.sha256
+	rm -rf $(@D)/stages
+	$(call synthesize,$*,$(RTL_LIST_$*),constraints/$*/func.sdc,$(@D),$(LIBS_$*),$(BLACKBOXES_$*))
+	cp constraints/$*/func.sdc constraints/$*/shift.sdc $(@D)/
+	cat $(@D)/results.txt
+
+# EQUIVALENCE
+# The placed netlist, scan included, against the RTL; equiv-synth-LEVEL
+# proves the synthesized netlist alone.
+.PHONY: equiv-attn_tile $(addprefix equiv-synth-,$(LEVELS))
+equiv-attn_tile: build/attn_tile/equiv/placed.pass
+$(foreach level,$(LEVELS),$(eval equiv-synth-$(level): build/$(level)/equiv/synth.pass))
+
+build/attn_tile/equiv/placed.sha256: FORCE $(PLACED_NETLIST_attn_tile)
+	$(call write_stamp,$(PLACED_NETLIST_attn_tile) build/attn_tile/synth/inputs.sha256 tools/equiv.py,$(EQUIV_VERSION))
+
+build/attn_tile/equiv/placed.pass: build/attn_tile/equiv/placed.sha256 build/attn_tile/synth/netlist.v
+	$(call prove_equal,attn_tile,$(PLACED_NETLIST_attn_tile),$(RTL_LIST_attn_tile),build/attn_tile/synth/stages,build/attn_tile/equiv/placed,$(CLOCKS_attn_tile),$(EQUIV_LIBS_attn_tile))
+	touch $@
+
+build/%/equiv/synth.sha256: FORCE
+	$(call write_stamp,build/$*/synth/inputs.sha256 tools/equiv.py,$(EQUIV_VERSION))
+
+build/%/equiv/synth.pass: build/%/equiv/synth.sha256 build/%/synth/netlist.v
+	$(call prove_equal,$*,build/$*/synth/netlist.v,$(RTL_LIST_$*),build/$*/synth/stages,build/$*/equiv/synth,$(CLOCKS_$*),$(EQUIV_LIBS_$*),$(BLACKBOXES_$*))
+	touch $@
+
+# SIGN-OFF
+# ci-LEVEL is the sign-off command's part that CI runs on every landing;
+# early-LEVEL holds the constraints to the limits before routing.
+.PHONY: $(addprefix ci-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) validate lock
+$(foreach level,$(LEVELS),$(eval ci-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/$(level)))
+$(foreach level,$(LEVELS),$(eval early-$(level): $$(EARLY_INPUT_$(level)) ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --early $$< --out build/signoff-early/$(level)))
+$(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES)))
+
+validate:
+	for file in signoff/*.toml; do signoff validate $$file; done
+
+lock:
+	signoff lock
+
+# CI
+# Each step runs on its own and is counted; a failed step does not stop the
+# ones after it.
+TEST_STEPS := validate $(addprefix ci-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) \
+  $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS)
+
+.PHONY: test
+test:
+	@mkdir -p build/test
+	@rm -f build/test/steps.txt
+	@for step in $(TEST_STEPS); do \
+	  start=$$(date +%s); \
+	  if $(MAKE) --no-print-directory $$step > build/test/$$step.log 2>&1; then result=PASS; else result=FAIL; fi; \
+	  echo "$$result $$step $$(( $$(date +%s) - start ))s" | tee -a build/test/steps.txt; \
+	  if [ $$result = FAIL ]; then tail -n 30 build/test/$$step.log | sed 's/^/    /'; fi; \
+	done
+	@passed=$$(grep -c '^PASS' build/test/steps.txt || true); \
+	failed=$$(grep -c '^FAIL' build/test/steps.txt || true); \
+	echo "make test: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+.PHONY: clean
+clean:
+	rm -rf build/attn_tile build/attn_norm build/sosnar_attn build/signoff-ci build/signoff-early build/test

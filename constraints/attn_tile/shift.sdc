@@ -1,0 +1,41 @@
+# CORE CLOCK
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+# The top's tree reaches the tile's clock port about 260 ps after the chip's
+# own core_clk port, so the tile is built with that much source latency.
+set_clock_latency -source 260 [get_clocks core_clk]
+set_clock_uncertainty -setup 35 [get_clocks core_clk]
+set_clock_uncertainty -hold 10 [get_clocks core_clk]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The memory macros have a typical view only, so their delays take 10%.
+set_timing_derate -cell_delay -early 0.90 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+set_timing_derate -cell_delay -late 1.10 [get_lib_cells {*/fakeram_256x128 */fakeram7_256x32}]
+
+# DRIVERS AND LOADS
+# Views for the top are written without drivers, which would else be counted
+# into every arc of the view.
+if {![info exists ::sdc_for_views] || !$::sdc_for_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# BROADCAST AND PARTIAL PORTS
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set inputs [get_ports {core_rst_n bc_* pt_take pt_pull pt_beat*}]
+set outputs [get_ports {pt_ready pt_max* pt_sum* pt_ref* pt_valid pt_data*}]
+set_input_delay {*}$outside -max 570 $inputs
+set_input_delay {*}$outside -min -40 $inputs
+set_output_delay {*}$outside -max 570 $outputs
+set_output_delay {*}$outside -min 0 $outputs
+
+# SCAN PORTS
+# scan_en and test_mode stay free here so that hold repair sees every shift
+# path; only sign-off holds them at 1.
+set test_inputs [get_ports {scan_en test_mode scan_in*}]
+set_input_delay {*}$outside -max 3000 $test_inputs
+set_input_delay {*}$outside -min -80 $test_inputs
+set_output_delay {*}$outside -max 3000 [get_ports scan_out*]
+set_output_delay {*}$outside -min 0 [get_ports scan_out*]

@@ -1,0 +1,80 @@
+# CLOCKS
+# The tester runs both clocks at 10 ns.
+create_clock -name core_clk -period 10000 [get_ports core_clk]
+create_clock -name fab_clk -period 10000 [get_ports fab_clk]
+set_clock_uncertainty -setup 35 [get_clocks {core_clk fab_clk}]
+set_clock_uncertainty -hold 10 [get_clocks {core_clk fab_clk}]
+
+# VARIATION
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+
+# DRIVERS AND LOADS
+# Views for the chip are written without drivers, which would else be
+# counted into every arc of the view.
+if {![info exists ::sdc_for_views] || !$::sdc_for_views} {
+    set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
+set_load 10 [all_outputs]
+
+# STREAMS
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival core_clk]
+set stream_inputs [get_ports {rx_valid rx_data* rx_sb* tx_ready}]
+set stream_outputs [get_ports {rx_ready tx_valid tx_data*}]
+set_input_delay {*}$core_outside -max 3000 $stream_inputs
+set_input_delay {*}$core_outside -min 0 $stream_inputs
+set_output_delay {*}$core_outside -max 3000 $stream_outputs
+set_output_delay {*}$core_outside -min 0 $stream_outputs
+
+# AHB-LITE AND INTERRUPT
+set fab_outside [at_mean_arrival fab_clk]
+set ahb_inputs [get_ports {ahb_hsel ahb_haddr* ahb_htrans* ahb_hwrite ahb_hsize* ahb_hwdata* ahb_hready}]
+set ahb_outputs [get_ports {ahb_hrdata* ahb_hreadyout ahb_hresp irq}]
+set_input_delay {*}$fab_outside -max 3000 $ahb_inputs
+set_input_delay {*}$fab_outside -min 0 $ahb_inputs
+set_output_delay {*}$fab_outside -max 3000 $ahb_outputs
+set_output_delay {*}$fab_outside -min 0 $ahb_outputs
+
+# SCAN PORTS
+# Bit 23 carries the fabric chain, the others the core chains.
+set core_scan_inputs {}
+set core_scan_outputs {}
+for {set bit 0} {$bit < 23} {incr bit} {
+    lappend core_scan_inputs [get_ports "scan_in\[$bit\]"]
+    lappend core_scan_outputs [get_ports "scan_out\[$bit\]"]
+}
+set_input_delay {*}$core_outside -max 3000 $core_scan_inputs
+set_input_delay {*}$core_outside -min 0 $core_scan_inputs
+set_output_delay {*}$core_outside -max 3000 $core_scan_outputs
+set_output_delay {*}$core_outside -min 0 $core_scan_outputs
+set_input_delay {*}$fab_outside -max 3000 [get_ports {scan_in[23]}]
+set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[23]}]
+set_output_delay {*}$fab_outside -max 3000 [get_ports {scan_out[23]}]
+set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[23]}]
+
+# SCAN ENABLE AND TEST MODE
+# Both stay free here so that hold repair sees every shift path; only
+# sign-off holds them at 1. They reach registers of both clocks.
+set test_inputs [get_ports {scan_en test_mode}]
+set_input_delay {*}$core_outside -max 3000 $test_inputs
+set_input_delay {*}$core_outside -min 0 $test_inputs
+set_input_delay {*}$fab_outside -max 3000 -add_delay $test_inputs
+set_input_delay {*}$fab_outside -min 0 -add_delay $test_inputs
+
+# RESET PINS
+# Both resets are asynchronous to either clock. With test_mode high they pass
+# the synchronizers and reach every register, and the tester holds them
+# still while it shifts, so each is bounded by the test-port budget and has
+# no hold check.
+set_max_delay -ignore_clock_latency 3000 -from [get_ports {core_rst_n fab_rst_n}]
+set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
+
+# CLOCK CROSSINGS
+# fab_clk and core_clk stay asynchronous in shift too. Every path between
+# them ends on a synchronizer or on data held stable by the handshake, so
+# each is bounded by one period of its receiving clock and has no hold check.
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency 10000 -from [get_clocks core_clk] -to [get_clocks fab_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]

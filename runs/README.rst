@@ -1,0 +1,17 @@
+Runs
+====
+
+Each row is one run that decided something. Slacks are in ps at the slow
+corner unless the record says otherwise; a dash is a figure that the run did
+not reach.
+
+============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
+Run           Level         Stage       WNS     TNS    Hold    Overflow  DRC  Area (um2)   Record
+============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
+synth-first   attn_tile     synthesis   +4      0      --      --        --   3,738        synth-first.rst
+synth-first   attn_norm     synthesis   +4      0      --      --        --   2,961        synth-first.rst
+synth-first   sosnar_attn   synthesis   +5      0      --      --        --   1,530        synth-first.rst
+============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
+
+Synthesis slacks are the synthesis estimate of the layout under a late
+derate of 1.10, not a timing of a placed design.
