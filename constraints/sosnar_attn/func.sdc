@@ -61,6 +61,11 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[23]}]
 # RESET PINS
 # Both resets are asynchronous to either clock and reach only the two-flop
 # synchronizers. Each is bounded by one core period and has no hold check.
+# A zero input delay on the clock of each pin's own synchronizer gives the
+# timer a start point, so the synchronizers' first stages are not reported
+# as unconstrained. The bound below still governs every path from the pins.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
 set_max_delay -ignore_clock_latency 1176 -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 

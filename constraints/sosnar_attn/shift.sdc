@@ -67,6 +67,11 @@ set_input_delay {*}$fab_outside -min 0 -add_delay $test_inputs
 # the synchronizers and reach every register, and the tester holds them
 # still while it shifts, so each is bounded by the test-port budget and has
 # no hold check.
+# A zero input delay on the clock of each pin's own synchronizer gives the
+# timer a start point, so the synchronizers' first stages are not reported
+# as unconstrained. The bound below still governs every path from the pins.
+set_input_delay 0 -clock core_clk [get_ports core_rst_n]
+set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
 set_max_delay -ignore_clock_latency 3000 -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
