@@ -11,7 +11,13 @@ Run           Level         Stage       WNS     TNS    Hold    Overflow  DRC  Ar
 synth-first   attn_tile     synthesis   +4      0      --      --        --   3,738        synth-first.rst
 synth-first   attn_norm     synthesis   +4      0      --      --        --   2,961        synth-first.rst
 synth-first   sosnar_attn   synthesis   +5      0      --      --        --   1,530        synth-first.rst
+place-first   attn_tile     placement   +78     0      -49     --        --   --           place-first.rst
+place-first   attn_norm     placement   +50     0      -49     --        --   --           place-first.rst
+place-first   sosnar_attn   placement   +110    0      -8      --        --   --           place-first.rst
 ============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
 derate of 1.10, not a timing of a placed design.
+
+Placement slacks are timed with ideal clocks; the top's rest on views of
+the placed partitions. Hold is before any hold repair.
