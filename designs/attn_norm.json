@@ -61,12 +61,13 @@
       "+test=workload",
       "+test=replay",
       "+test=backpressure",
+      "+test=backpressure +seed=2",
       "+test=registers",
       "+test=errors",
       "+test=core_reset",
       "+test=fab_reset",
       "+test=reset_lengths",
-      "+test=onwards"
+      "+test=review_cases"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_norm"

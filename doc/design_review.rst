@@ -24,8 +24,8 @@ argument.
      - high
      - Key scales at word ``slot``, value scales at word ``64 + slot``, read
        twice per slot.
-     - bench ``errors`` (one slot's key and value loaded in both orders and
-       far apart), ``replay`` with the edges vectors
+     - every bench run's window load (one slot's key and value in both
+       orders and far apart), ``replay`` with the edges stream
    * - DR-2
      - In back-to-back rows the next row overwrote a tile's maximum and sum
        before the tile was drained.
@@ -39,14 +39,14 @@ argument.
        arrived one at a time.
      - high
      - The four sets go to NORM in one beat ahead of every accumulator beat.
-     - bench ``extremes`` (tile 3 holds the largest maximum by several
-       units)
+     - bench ``review_cases`` (tile 3 holds the largest maximum by six
+       units), ``replay`` with the workload stream
    * - DR-4
      - The merge ignored each tile's value reference, giving 1.0 or 8.0
        where 2.75 is right.
      - medium
      - Accumulators shift by ``(M - m) + (Rm - R)``, sums by ``M - m``.
-     - bench ``extremes`` (value scales differ between tiles)
+     - bench ``review_cases`` (value scales differ between tiles)
    * - DR-5
      - A lane count other than 8 or 16 splits words and blocks across
        cycles.
@@ -80,7 +80,7 @@ argument.
      - medium
      - The difference is one bit wider than the score; the first key loads
        the maximum; shifts are clamped.
-     - bench ``extremes`` (saturated scores, a rise on every key)
+     - bench ``review_cases`` (saturated scores, a rise on every key)
    * - DR-10
      - Over the keep-out only M6 runs east to west, too few tracks for
        ``u_tile3``'s buses.
@@ -91,14 +91,14 @@ argument.
      - A register behind a gate that is closed during reset is never reset.
      - medium
      - Every clock gate is forced open while its domain is in reset.
-     - bench ``core_reset`` from a random start state
+     - bench ``core_reset``, gate simulation from random start states
    * - DR-12
      - A block holding Inf or NaN would take the E8M0 NaN code as its
        scale.
      - medium
      - Inf and NaN convert as the largest finite value and set
        ``STATUS.NAN``.
-     - bench ``errors``, model test
+     - bench ``errors``, ``replay`` with the edges stream, model test
    * - R2-1
      - With a fractional maximum a rise of 0.5 needs a factor of 0.707
        that a shift cannot give; scores 0 and 0.5 with values 1 and 0 gave
@@ -106,7 +106,8 @@ argument.
      - high
      - The maximum is a whole number (the first key loads ``ceil(s)``), so
        every rise is an exact shift and weights take the fraction.
-     - model test, bench ``extremes``
+     - model test, bench ``replay`` with the integer-maximum stream
+       (scores 0 and 0.5 give 0.414)
    * - R2-2
      - An asynchronously asserted reset reached running logic inside its
        setup window, so flops disagreed on the AHB response and on a beat.
@@ -114,14 +115,15 @@ argument.
      - Each reset pin is synchronized in its own domain for assertion as
        well as release, and that signal resets the domain and clears
        ``rx_ready`` and ``tx_valid``.
-     - bench ``reset_lengths``, crossing check
+     - bench ``reset_lengths``, ``core_reset``, crossing check of the top
    * - R2-3
      - A value reference kept across loads could not fall after its largest
        value was overwritten, so later rows read about zero.
      - high
      - The reference restarts each row as the running maximum of the value
        scales read; each rise shifts the accumulators only.
-     - bench ``extremes`` (large value overwritten), model test
+     - bench ``review_cases`` (large value overwritten), ``replay`` with the
+       edges stream, model test
    * - R2-4
      - No rule said which slot a load writes, so a single pointer paired
        keys and values wrongly.

@@ -221,8 +221,10 @@ A core reset alone
 A fabric reset alone
 ~~~~~~~~~~~~~~~~~~~~
 
-- ``ahb_hreadyout`` is high, ``ahb_hresp`` is OKAY and no transfer is taken
-  while the fabric logic is in reset. ``IRQ_EN`` returns to 0, so ``irq``
+- From the fourth ``fab_clk`` edge after ``fab_rst_n`` falls until the
+  fabric logic leaves reset, ``ahb_hreadyout`` is high, ``ahb_hresp`` is
+  OKAY and no transfer is taken. An access under way on the edges before
+  that may still hold ``ahb_hreadyout`` low. ``IRQ_EN`` returns to 0, so ``irq``
   falls.
 - An AHB access under way is abandoned. A core register write that reached
   the core side before the reset completes there; one that did not is lost.
