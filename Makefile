@@ -3,6 +3,12 @@ SHELL := bash
 .DELETE_ON_ERROR:
 .SECONDARY:
 
+# PLATFORM
+# The installed open flow carries the ASAP7 platform; the sign-off command
+# reads the same variables.
+export FLOW_HOME ?= /opt/orfs/flow
+export PDK_ROOT ?= /opt/pdk
+
 include tools/tools.mk
 -include flow/flow.mk
 
