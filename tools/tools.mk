@@ -39,3 +39,8 @@ prove_equal = python3 tools/equiv.py --top $(1) --netlist $(2) $(foreach list,$(
   --stages $(4) --work $(5) $(foreach lib,$(7),--lib $(lib)) $(foreach clock,$(6),--clock $(clock)) \
   $(foreach box,$(8),--blackbox $(box)) --hold scan_en=0 --remove-port scan_out --threads $(EQUIV_THREADS) \
   > $(5).log 2>&1 || { tail -n 30 $(5).log; exit 1; }
+
+# FOUR-STATE SIMULATION
+# $(call simulate_four_state,FILE_LIST,TOP,LOG)
+# Flops start unknown; the run fails on $error.
+simulate_four_state = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
