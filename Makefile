@@ -90,6 +90,24 @@ build/%/equiv/synth.pass: build/%/equiv/synth.sha256 build/%/synth/netlist.v
 	$(call prove_equal,$*,build/$*/synth/netlist.v,$(RTL_LIST_$*),build/$*/synth/stages,build/$*/equiv/synth,$(CLOCKS_$*),$(EQUIV_LIBS_$*),$(BLACKBOXES_$*))
 	touch $@
 
+# RESET CHECK
+# A four-state simulation from unknown flops: after both resets no control
+# output of the top or of a partition may be unknown.
+.PHONY: reset-check
+reset-check: build/reset_check/run.log
+
+build/reset_check/files.f: FORCE
+	@mkdir -p $(@D)
+	@cat $(RTL_LIST_sosnar_attn) | awk '!seen[$$0]++' > $@.new
+	@ls tb/models/*.v tb/models/*.sv >> $@.new
+	@echo tb/reset_unknown_tb.sv >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+build/reset_check/run.log: build/reset_check/files.f $$(shell cat build/reset_check/files.f 2>/dev/null)
+	$(call simulate_four_state,$<,reset_unknown_tb,$@.new)
+	grep -q "RESET CHECK PASS" $@.new
+	mv $@.new $@
+
 # SIGN-OFF
 # ci-LEVEL is the sign-off command's part that CI runs on every landing;
 # early-LEVEL holds the constraints to the limits before routing.
@@ -108,7 +126,7 @@ lock:
 # Each step runs on its own and is counted; a failed step does not stop the
 # ones after it.
 TEST_STEPS := validate $(addprefix ci-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) \
-  $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS)
+  $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS) reset-check
 
 .PHONY: test
 test:
