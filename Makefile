@@ -108,6 +108,40 @@ build/reset_check/run.log: build/reset_check/files.f $$(shell cat build/reset_ch
 	grep -q "RESET CHECK PASS" $@.new
 	mv $@.new $@
 
+# SCAN SHIFT
+# Shifts a pattern through every chain of a level's netlist, with test_mode
+# and scan_en at 1. The top runs over the partitions' netlists, so its 24
+# chains are checked end to end. Cell models are read from the slow-corner
+# Liberty of every Vt.
+SCAN_LIBS := $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt)))
+SCAN_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
+SCAN_NETLIST_attn_tile ?= build/attn_tile/place/placed.v
+SCAN_NETLIST_attn_norm ?= build/attn_norm/place/placed.v
+SCAN_NETLIST_sosnar_attn ?= build/sosnar_attn/place/placed.v
+SCAN_CHAINS_attn_tile := --chains build/attn_tile/stitch/chains.txt
+SCAN_CHAINS_attn_norm := --chains build/attn_norm/stitch/chains.txt
+SCAN_CHAINS_sosnar_attn := $(foreach offset,0 4 8 12,--chains build/attn_tile/stitch/chains.txt@$(offset)) \
+  --chains build/attn_norm/stitch/chains.txt@16 --chains build/sosnar_attn/stitch/chains.txt
+SCAN_NETLISTS_attn_tile = $(SCAN_NETLIST_attn_tile)
+SCAN_NETLISTS_attn_norm = $(SCAN_NETLIST_attn_norm)
+SCAN_NETLISTS_sosnar_attn = $(SCAN_NETLIST_sosnar_attn) $(SCAN_NETLIST_attn_tile) $(SCAN_NETLIST_attn_norm)
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS)) scan-shift
+scan-shift: $(addprefix scan-shift-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval scan-shift-$(level): build/scan_shift/$(level)/run.log))
+
+build/scan_shift/cells.v: $(SCAN_LIBS)
+	@mkdir -p $(@D)
+	TMPDIR=/tmp yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new" > $(@D)/cells.log 2>&1
+	mv $@.new $@
+
+build/scan_shift/%/run.log: build/scan_shift/cells.v tests/scan_shift.py $$(SCAN_NETLISTS_$$*) FORCE
+	python3 tests/scan_shift.py --top $* $(foreach netlist,$(SCAN_NETLISTS_$*),--netlist $(netlist)) \
+	  $(SCAN_CHAINS_$*) --cells $< $(foreach model,$(SCAN_MODELS),--model $(model)) --out $(@D)
+	$(call simulate_four_state,$(@D)/files.f,scan_shift_tb,$@.new)
+	grep "SCAN SHIFT PASS" $@.new
+	mv $@.new $@
+
 # SIGN-OFF
 # ci-LEVEL is the sign-off command's part that CI runs on every landing;
 # early-LEVEL holds the constraints to the limits before routing.
@@ -126,7 +160,7 @@ lock:
 # Each step runs on its own and is counted; a failed step does not stop the
 # ones after it.
 TEST_STEPS := validate $(addprefix ci-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) \
-  $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS) reset-check
+  $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS) reset-check scan-shift-attn_tile
 
 .PHONY: test
 test:
