@@ -67,7 +67,9 @@
       "+test=core_reset",
       "+test=fab_reset",
       "+test=reset_lengths",
-      "+test=review_cases"
+      "+test=review_cases",
+      "+test=special_values",
+      "+test=sum_range"
     ],
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0"

@@ -199,6 +199,7 @@ package attn_ref_pkg;
     logic [3:0][6:0]  rises;
     logic [15:0]      saturated_high;
     logic [15:0]      saturated_low;
+    logic [4:0]       sum_msb;        // leading one of the merged sum
   } row_stats_t;
 
   class attn_model;
@@ -455,6 +456,7 @@ package attn_ref_pkg;
       for (int t = 0; t < 4; t++) begin
         merged_sum += longint'(tile_sum[t] >> min_int(top_max - tile_max[t], 31));
       end
+      row_stats.sum_msb = 5'(leading_one(merged_sum));
       for (int j = 0; j < 64; j++) begin
         merged = 0;
         for (int t = 0; t < 4; t++) begin

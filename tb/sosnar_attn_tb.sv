@@ -1135,6 +1135,7 @@ module sosnar_attn_tb;
   // TEST: CORE RESET
   task automatic test_core_reset();
     logic [31:0] data;
+    int offsets [12];
     int response;
     int first_okay;
     bit saw_okay;
@@ -1186,6 +1187,26 @@ module sosnar_attn_tb;
     // RELOAD
     load_window();
     send_query(random_query());
+    send_query(random_query());
+    wait_idle();
+    check_core_registers(32'd1);
+
+    // DURING THE NORMALIZER AND A CONVERTER BLOCK
+    // Offsets count from the first beat of one row, so the second row is in the tiles or in
+    // the merge, reciprocal or output stage of NORM. A key message is partly taken each time.
+    offsets = '{0, 5, 11, 100, 225, 232, 239, 246, 253, 260, 267, 274};
+    foreach (offsets[k]) begin
+      repeat (2) send_query(random_query());
+      for (int i = 0; i < 4000 && s_tx_valid !== 1'b1; i++) core_step();
+      if (s_tx_valid !== 1'b1) fail("output row did not start");
+      core_cycles(offsets[k]);
+      send_message(KIND_KEY, k % 4, data_random.vector(120, 127));
+      core_cycles(k % 4);
+      pulse_core_reset(CORE_RESET_CYCLES);
+      settle_after_core_reset();
+      check_core_registers(32'd1);
+      load_window();
+    end
     send_query(random_query());
     wait_idle();
     check_core_registers(32'd1);
@@ -1436,6 +1457,109 @@ module sosnar_attn_tb;
     check_core_registers(32'd1);
   endtask
 
+  // TEST: SPECIAL VALUES
+  // The converter checks each lane of a beat on its own, so Inf and NaN go into every
+  // element position. Values one exponent bit short of 255 must convert as numbers.
+  task automatic test_special_values();
+    logic [15:0] specials [4];
+    logic [1023:0] query;
+    logic [1023:0] data;
+    logic [7:0] exponent;
+    logic [31:0] status;
+
+    specials = '{16'h7F80, 16'hFF80, 16'h7FC1, 16'hFFFF};
+    random_window(120, 127, 110, 134);
+    load_window();
+    check_core_registers(32'd1);
+
+    // ONE INF OR NAN PER QUERY
+    for (int i = 0; i < 64; i++) begin
+      query = random_query();
+      query[16*i +: 16] = specials[(i + i / 16) % 4];
+      send_query(query);
+      wait_idle();
+      if (model.status[0] !== 1'b1) fail($sformatf("bench model missed the NaN in element %0d", i));
+      check_status();
+      clear_status();
+    end
+
+    // ONE EXPONENT BIT SHORT OF 255
+    for (int q = 0; q < 8; q++) begin
+      query = '0;
+      for (int i = 0; i < 64; i++) begin
+        exponent = 8'hFF ^ (8'h01 << ((q + i / 16 + i) % 8));
+        query[16*i +: 16] = {data_random.chance(50), exponent, 7'(data_random.next())};
+      end
+      send_query(query);
+    end
+    wait_idle();
+    ahb_read(ADDR_STATUS, status);
+    if (status[0] !== 1'b0) fail("STATUS.NAN set by finite values");
+    check_core_registers(32'd1);
+
+    // KEYS AND VALUES
+    // Each load overwrites slot 0 of its tile, so the rows below score the special blocks.
+    for (int i = 0; i < 16; i++) begin
+      data = window_keys[i % 4][0];
+      data[16*(4*i+1) +: 16] = specials[i % 4];
+      send_message(KIND_KEY, i % 4, data);
+      data = window_values[(i + 1) % 4][0];
+      data[16*(4*i+2) +: 16] = specials[(i + 2) % 4];
+      send_message(KIND_VALUE, (i + 1) % 4, data);
+      send_query(random_query());
+      wait_idle();
+      check_status();
+      clear_status();
+    end
+    check_core_registers(32'd1);
+  endtask
+
+  // TEST: SUM RANGE
+  // Queries scaled by powers of two run from flat rows, where the merged sum nears 2^22,
+  // to rows that one key decides. Tile 3 scores far above and tile 2 far below the rest.
+  task automatic test_sum_range();
+    int first_stats;
+    int positions [int];
+    int low_position;
+    int gap;
+    int widest_gap;
+    row_stats_t stats;
+
+    random_window(120, 127, 110, 134);
+    for (int n = 0; n < 64; n++) begin
+      window_keys[3][n] = rescale(window_keys[3][n], 3);
+      window_keys[2][n] = rescale(window_keys[2][n], -5);
+    end
+    first_stats = model.stats.size();
+    load_window();
+
+    send_query('0);
+    for (int power = -12; power <= 4; power++) begin
+      repeat (3) send_query(rescale(random_query(), power));
+    end
+    for (int i = 0; i < 16; i++) send_query(rescale(random_query(), -12 + data_random.range(0, 6)));
+    wait_idle();
+    check_core_registers(32'd1);
+
+    // The rows reached the cases they were written for.
+    low_position = 22;
+    widest_gap = 0;
+    for (int r = first_stats; r < model.stats.size(); r++) begin
+      stats = model.stats[r];
+      positions[int'(stats.sum_msb)] = 1;
+      if (int'(stats.sum_msb) < low_position) low_position = int'(stats.sum_msb);
+      for (int t = 0; t < 4; t++) begin
+        gap = int'($signed(stats.maximum[3])) - int'($signed(stats.maximum[t]));
+        if (gap > widest_gap) widest_gap = gap;
+      end
+    end
+    $display("merged sums led at %0d positions, lowest %0d; widest tile maximum gap %0d", positions.num(), low_position, widest_gap);
+    if (model.stats[first_stats].sum_msb != 5'd22) fail("equal scores did not give a merged sum of 2^22");
+    if (positions.num() < 8) fail($sformatf("merged sums led at only %0d positions", positions.num()));
+    if (low_position > 14) fail("no row decided by one key");
+    if (widest_gap < 32) fail("tile maxima never differed by more than the shift clamp");
+  endtask
+
   // TEST: REPLAY
   logic [263:0] replay_rx [0:16383];
   logic [31:0]  replay_status [0:1];
@@ -1529,6 +1653,8 @@ module sosnar_attn_tb;
       "fab_reset": test_fab_reset();
       "reset_lengths": test_reset_lengths();
       "review_cases": test_review_cases();
+      "special_values": test_special_values();
+      "sum_range": test_sum_range();
       default: fail({"unknown test '", test_name, "'"});
     endcase
 
