@@ -13,7 +13,7 @@ include tools/tools.mk
 -include flow/flow.mk
 
 LEVELS := attn_tile attn_norm sosnar_attn
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 8
 
 # LEVELS
 RTL_LIST_attn_tile := rtl/tile.f
@@ -146,7 +146,7 @@ build/scan_shift/%/run.log: build/scan_shift/cells.v tests/scan_shift.py $$(SCAN
 # ci-LEVEL is the sign-off command's part that CI runs on every landing;
 # early-LEVEL holds the constraints to the limits before routing.
 .PHONY: $(addprefix ci-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) validate lock
-$(foreach level,$(LEVELS),$(eval ci-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --only lock,design,bench --out build/signoff-ci/$(level)))
+$(foreach level,$(LEVELS),$(eval ci-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-ci/$(level)))
 $(foreach level,$(LEVELS),$(eval early-$(level): $$(EARLY_INPUT_$(level)) ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --early $$< --out build/signoff-early/$(level)))
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES)))
 

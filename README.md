@@ -53,9 +53,12 @@ Closed:
   and design review table ([doc/design_review.rst](doc/design_review.rst)).
 - Bit-exact reference model with its accuracy test (`model/`).
 - Full RTL of every level at 16 lanes, with all 12 SRAMs behind wrappers.
-- Self-checking testbench with its own reference: ten runs pass on the RTL.
-- Sign-off of lock, design and bench at every level; mutants pass at the
-  tile and the top.
+- Self-checking testbench with its own reference: twelve runs pass on the RTL.
+- Sign-off of lock, design, bench and mutants at every level (NORM 26 of 30
+  and 15 of 20, the tile 30 of 30 and 19 of 20, the top 26 of 30 and 15 of
+  20).
+- Scan shift simulation through all 24 chains of the placed netlists, and a
+  four-state check that no control output is unknown after reset.
 - Synthesis, floorplans, power grids, scan swap and stitch, and placement of
   every level; the floorplan and scan check passes at every level.
 - Equivalence of the placed tile netlist, scan included, with the RTL.
@@ -64,19 +67,18 @@ Closed:
 Open (each is listed in [signoff/pending](signoff/pending) once a sign-off
 run has measured it):
 
-- NORM's mutant draw: 24 of 30 caught where 26 are needed.
 - Clock trees, routing, GDS, extraction and the full sign-off run at every
   level; flat timing across the hierarchy; the clock budget table.
-- Coverage, gate-level simulation, the scan shift simulation and the
-  four-state reset simulation.
+- Coverage and gate-level simulation at every level.
 
 ## Building and testing
 
 `make test` is the test command. It runs, as separate counted steps:
-`signoff` on lock, design and bench at every level, synthesis of every
-level, the tile's layout through detailed placement, equivalence of the
-placed tile with the RTL, the early sign-off of every level and the
-floorplan check. CI calls it from `.ci/run`.
+`signoff` on lock, design, bench and mutants at every level, synthesis of
+every level, the tile's layout through detailed placement, equivalence of
+the placed tile with the RTL, the early sign-off of every level, the
+floorplan check, the four-state reset check and the scan shift simulation
+of the tile. CI calls it from `.ci/run`.
 
 Other targets: `make synth`, `make place` (every level through placement),
 `make views`, `make pictures`, `make checks`, `make signoff-LEVEL`, and
