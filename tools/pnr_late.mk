@@ -1,0 +1,2 @@
+# ROUTER COMMANDS AFTER PLACEMENT
+PNR_LATE_TCL := tools/pnr_late.tcl

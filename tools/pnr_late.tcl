@@ -1,0 +1,30 @@
+# Router commands and options of its own, used from the clock tree on.
+
+# TREE
+proc pnr_tree_options {max_skew} {
+  return [list -max_skew $max_skew -apply_ndr none]
+}
+
+# EXTRACTION
+proc pnr_extract {rules} {
+  extract_parasitics -for_timing -ext_model_file $rules
+}
+
+# REPAIR ON ROUTED WIRES
+proc pnr_routed_repair {setup_margin hold_margin rules} {
+  repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules]
+}
+
+# CHECKS
+proc pnr_route_violations {report} {
+  detailed_route -check_only -output_drc $report
+  set stream [open $report]
+  set count [regexp -all -line {^\s*violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
+proc pnr_wiring_faults {} {
+  return [check_wiring]
+}
