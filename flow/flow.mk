@@ -1,5 +1,6 @@
 # PHYSICAL FLOW
 include tools/pnr.mk
+include tools/pnr_late.mk
 
 FLOW_THREADS ?= 8
 FLOW_PYTHON ?= python3
@@ -116,11 +117,18 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 # corners in one session give every view the slow clock-to-output, and a
 # driver would be counted into every arc. The slow session also writes the
 # LEF abstract.
+#
+# The views come from the placed database unless FLOW_VIEWS_FROM=final,
+# which takes the routed one with extracted wires and its built tree.
+FLOW_VIEWS_FROM ?= place
+flow_view_source = $(if $(filter final,$(FLOW_VIEWS_FROM)),build/$(1)/final/final,build/$(1)/place/placed)
+FLOW_VIEW_SCRIPT := $(if $(filter final,$(FLOW_VIEWS_FROM)),flow/routed_views.tcl,flow/views.tcl)
+FLOW_VIEW_STAMPED := $(FLOW_VIEW_SCRIPT) $(if $(filter final,$(FLOW_VIEWS_FROM)),$(PNR_LATE_TCL))
 # $(call flow_view,LEVEL,CORNER)
 define flow_view
 build/$(1)/views/$(1)_$(2).lib: FLOW_SDC = build/$(1)/views/views.sdc
 build/$(1)/views/$(1)_$(2).lib: build/$(1)/views/inputs.sha256
-	@$$(call flow_run,$(1),flow/views.tcl,build/$(1)/place/placed.odb,build/$(1)/views/$(1)_$(2).odb,$$(call flow_corner_libs,$(FLOW_CORNER_$(2))) $(if $(filter attn_tile,$(1)),$(FLOW_SRAM_LIBS)),FLOW_CORNER=$(2))
+	@$$(call flow_run,$(1),$(FLOW_VIEW_SCRIPT),$(call flow_view_source,$(1)).odb,build/$(1)/views/$(1)_$(2).odb,$$(call flow_corner_libs,$(FLOW_CORNER_$(2))) $(if $(filter attn_tile,$(1)),$(FLOW_SRAM_LIBS)),FLOW_CORNER=$(2) FLOW_TOOL_TCL=$(PNR_LATE_TCL))
 endef
 
 FLOW_CORNER_ss := SS
@@ -132,8 +140,8 @@ build/$(1)/views/views.sdc: $(call flow_sdc,$(1))
 	mkdir -p $$(@D)
 	sed '/set_driving_cell/d' $$< > $$@
 
-build/$(1)/views/inputs.sha256: FORCE build/$(1)/place/placed.def build/$(1)/views/views.sdc
-	$$(call write_stamp,flow/views.tcl flow/load.tcl build/$(1)/place/placed.def build/$(1)/views/views.sdc,$$(PNR_VERSION))
+build/$(1)/views/inputs.sha256: FORCE $(call flow_view_source,$(1)).def build/$(1)/views/views.sdc
+	$$(call write_stamp,$(FLOW_VIEW_STAMPED) flow/load.tcl $(call flow_view_source,$(1)).def build/$(1)/views/views.sdc,$$(PNR_VERSION))
 
 $(call flow_view,$(1),ss)
 $(call flow_view,$(1),tt)
@@ -189,3 +197,63 @@ checks: $(foreach level,$(FLOW_LEVELS),check-$(level))
 # check reads, and holds it to the floorplan and scan targets.
 FLOW_CI_TARGETS := place-attn_tile
 FLOW_CHECK_TARGETS := check-attn_tile
+
+# CLOCK TREE, ROUTING AND FINISH
+# From the tree on, a stage times the slow and the fast corner together and
+# both modes, so it gets each corner's libraries and the shift SDC too.
+FLOW_VIEW_FF_LIBS := $(foreach level,$(FLOW_PARTITIONS),build/$(level)/views/$(level)_ff.lib)
+FLOW_LIBS_SS_attn_tile := $(call flow_corner_libs,SS) $(FLOW_SRAM_LIBS)
+FLOW_LIBS_FF_attn_tile := $(call flow_corner_libs,FF) $(FLOW_SRAM_LIBS)
+FLOW_LIBS_SS_attn_norm := $(call flow_corner_libs,SS)
+FLOW_LIBS_FF_attn_norm := $(call flow_corner_libs,FF)
+FLOW_LIBS_SS_sosnar_attn := $(call flow_corner_libs,SS) $(FLOW_VIEW_SS_LIBS)
+FLOW_LIBS_FF_sosnar_attn := $(call flow_corner_libs,FF) $(FLOW_VIEW_FF_LIBS)
+flow_shift_sdc = build/$(1)/synth/shift.sdc
+
+# $(call flow_late_stage,LEVEL,FOLDER,NAME,SCRIPT,INPUT_DEF)
+define flow_late_stage
+build/$(1)/$(2)/inputs.sha256: FORCE $(5) build/$(1)/floorplan/plan.tcl \
+    $(filter build/%,$(FLOW_LEFS_$(1)) $(FLOW_LIBS_SS_$(1)) $(FLOW_LIBS_FF_$(1)))
+	$$(call write_stamp,$(4) flow/load.tcl flow/load_corners.tcl $(PNR_LATE_TCL) build/$(1)/floorplan/plan.tcl $(5) \
+	  $(call flow_sdc,$(1)) $(call flow_shift_sdc,$(1)) $(FLOW_LEFS_$(1)) $(FLOW_LIBS_SS_$(1)) $(FLOW_LIBS_FF_$(1)),$$(PNR_VERSION))
+
+build/$(1)/$(2)/$(3).def: FLOW_SDC = $(call flow_sdc,$(1))
+build/$(1)/$(2)/$(3).def: build/$(1)/$(2)/inputs.sha256
+	@$$(call flow_run,$(1),$(4),$(5:.def=.odb),build/$(1)/$(2)/$(3).odb,,FLOW_LIBS_SS='$(strip $(FLOW_LIBS_SS_$(1)))' \
+	  FLOW_LIBS_FF='$(strip $(FLOW_LIBS_FF_$(1)))' FLOW_SHIFT_SDC=$(call flow_shift_sdc,$(1)) FLOW_TOOL_TCL=$(PNR_LATE_TCL))
+
+build/$(1)/$(2)/$(3).odb: build/$(1)/$(2)/$(3).def ;
+endef
+
+# The GDS is streamed from the final DEF by KLayout, with the platform's
+# layer map, and every standard cell's layout merged in. The SRAMs have no
+# layout in the platform and stay empty cells.
+FLOW_CELL_GDS := $(foreach vt,R L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+FLOW_LAYER_TECH := $(PLATFORM_DIR)/KLayout/asap7.lyt
+FLOW_BLOCK_GDS_sosnar_attn := $(foreach level,$(FLOW_PARTITIONS),build/$(level)/final/final.gds)
+
+define flow_finish
+$(call flow_late_stage,$(1),cts,cts,flow/clock_tree.tcl,build/$(1)/place/placed.def)
+$(call flow_late_stage,$(1),route,routed,flow/route.tcl,build/$(1)/cts/cts.def)
+$(call flow_late_stage,$(1),final,final,flow/finish.tcl,build/$(1)/route/routed.def)
+
+build/$(1)/final/final.v: build/$(1)/final/final.def ;
+
+build/$(1)/final/final.gds: build/$(1)/final/final.def flow/gds.py $(FLOW_LAYER_TECH) $(FLOW_CELL_GDS) $(FLOW_BLOCK_GDS_$(1))
+	@echo "$(1): gds.py -> $$@"
+	@$(FLOW_PYTHON) flow/gds.py --def $$< --tech $(FLOW_LAYER_TECH) \
+	  $(foreach lef,$(FLOW_LEFS_$(1)),--lef $(lef)) $(foreach gds,$(FLOW_CELL_GDS) $(FLOW_BLOCK_GDS_$(1)),--gds $(gds)) \
+	  --allow-empty 'fakeram.*' --out $$@ > build/$(1)/final/gds.log 2>&1 || { tail -n 20 build/$(1)/final/gds.log; exit 1; }
+
+.PHONY: cts-$(1) route-$(1) final-$(1) gds-$(1)
+cts-$(1): build/$(1)/cts/cts.def
+route-$(1): build/$(1)/route/routed.def
+final-$(1): build/$(1)/final/final.def
+gds-$(1): build/$(1)/final/final.gds
+endef
+
+$(foreach level,$(FLOW_LEVELS),$(eval $(call flow_finish,$(level))))
+
+.PHONY: final gds
+final: $(foreach level,$(FLOW_LEVELS),final-$(level))
+gds: $(foreach level,$(FLOW_LEVELS),gds-$(level))

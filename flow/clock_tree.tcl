@@ -1,0 +1,152 @@
+source [file dirname [info script]]/load_corners.tcl
+
+# PORT BUFFERS
+buffer_ports
+
+# MACRO CLOCK PINS
+# Partitions stay sinks of the tree, which counts their own insertion from
+# their timing views. The SRAM clock pins come off the net before the tree
+# is built, since the builder would put them on a tree of their own that
+# runs well ahead of the registers, and hold into the macros would then
+# cost many buffers.
+set macro_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![string match $setting(clock.sram_masters) [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ([[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk")} {
+      lappend macro_pins [list $iterm $net]
+      $iterm disconnect
+    }
+  }
+}
+puts "clock tree: [llength $macro_pins] macro clock pins taken off"
+
+# TREE
+# Clock wires are estimated on M5, where the upper tree is routed; the
+# platform's default is a lower layer with over twice the resistance.
+set_wire_rc -clock -layer M5
+set_routing_layers -signal $setting(layers.signal) -clock $setting(clock.layers)
+estimate_parasitics -placement
+clock_tree_synthesis -buf_list $setting(clock.buffers) -root_buf $setting(clock.root_buffer) \
+  -sink_clustering_size $setting(clock.cluster_size) -sink_clustering_max_diameter $setting(clock.cluster_diameter) \
+  {*}[pnr_tree_options $setting(clock.max_skew)]
+
+# MACRO LEAVES
+# Each SRAM gets a leaf buffer of its own, a copy of the register leaf
+# nearest its clock pin, driven from that leaf's own input net, so that it
+# sits at the depth of the registers.
+proc clock_leaves {net} {
+  set leaves {}
+  set pending [list $net]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending current]
+    foreach iterm [$current getITerms] {
+      if {![$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      if {[$master isBlock] || [$master isSequential] || [string match ICG* [$master getName]]} {
+        continue
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          set child [$output getNet]
+          set drives_register 0
+          foreach load [$child getITerms] {
+            if {[$load isInputSignal] && [[$load getInst] getMaster] ne "NULL" && [[[$load getInst] getMaster] isSequential]} {
+              set drives_register 1
+            }
+          }
+          if {$drives_register} {
+            lappend leaves $inst
+          }
+          lappend pending $child
+        }
+      }
+    }
+  }
+  return $leaves
+}
+
+set count 0
+foreach entry $macro_pins {
+  lassign $entry iterm net
+  lassign [$iterm getAvgXY] found x y
+  set best ""
+  set best_distance 1e18
+  foreach leaf [clock_leaves $net] {
+    lassign [$leaf getLocation] lx ly
+    set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    if {$distance < $best_distance} {
+      set best $leaf
+      set best_distance $distance
+    }
+  }
+  if {$best eq ""} {
+    $iterm connect $net
+    puts "clock tree: [[$iterm getInst] getName] back on [$net getName], no leaf found"
+    continue
+  }
+  set input_net ""
+  foreach pin [$best getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL"} {
+      set input_net [$pin getNet]
+      set input_name [[$pin getMTerm] getName]
+    }
+    if {[$pin isOutputSignal]} {
+      set output_name [[$pin getMTerm] getName]
+    }
+  }
+  set name "clkleaf_macro_$count"
+  set leaf [odb::dbInst_create $block [$best getMaster] $name]
+  set leaf_net [odb::dbNet_create $block ${name}_net]
+  $leaf_net setSigType CLOCK
+  [$leaf findITerm $input_name] connect $input_net
+  [$leaf findITerm $output_name] connect $leaf_net
+  $iterm connect $leaf_net
+  set dbu [$block getDbUnitsPerMicron]
+  set halo [expr {round($plan(halo) * $dbu)}]
+  set box [[$iterm getInst] getBBox]
+  set leaf_x [expr {[$box xMax] + $halo}]
+  if {$x < [expr {([$box xMin] + [$box xMax]) / 2}]} {
+    set leaf_x [expr {[$box xMin] - $halo - [[$best getMaster] getWidth]}]
+  }
+  $leaf setLocation $leaf_x $y
+  $leaf setPlacementStatus PLACED
+  puts "clock tree: [[$iterm getInst] getName] on $name ([[$best getMaster] getName]) beside [$best getName]"
+  incr count
+}
+global_connect
+detailed_placement
+
+# REPAIR
+# Hold is repaired with a margin for the flat timing of the chip, which
+# reads hold inside a partition a few picoseconds worse than alone.
+read_modes
+estimate_parasitics -placement
+set reports [file dirname $::env(FLOW_OUTPUT)]
+report_clock_tree $reports/clock_built.rpt
+repair_design
+repair_timing -setup -setup_margin $setting(clock.setup_margin)
+report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_before.rpt
+repair_timing -hold -hold_margin $setting(clock.hold_margin) -max_buffer_percent $setting(clock.hold_buffer_percent)
+buffer_ports
+detailed_placement
+check_placement -verbose
+
+# REPORT
+estimate_parasitics -placement
+check_supplies
+report_clock_tree $reports/clock.rpt
+report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -fields {fanout cap slew} \
+  -digits 1 > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 20 -digits 1 > $reports/hold.rpt
+report_scenes
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage cts

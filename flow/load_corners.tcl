@@ -1,0 +1,151 @@
+# CORNERS
+# Repair after the tree sees the slow and the fast corner at once. The
+# corners must exist before any library is read, so the libraries are read
+# here and the common loader gets none.
+define_corners ss ff
+foreach lib $::env(FLOW_LIBS_SS) {
+  read_liberty -corner ss $lib
+}
+foreach lib $::env(FLOW_LIBS_FF) {
+  read_liberty -corner ff $lib
+}
+set ::env(FLOW_LIBS) {}
+source [file dirname [info script]]/load.tcl
+source $::env(FLOW_TOOL_TCL)
+
+# MODES
+# The shift constraints leave scan_en free, so hold repair also sees every
+# path from one scan flop to the next. Once the tree is built both SDCs are
+# read again, so that the port budgets count from the mean arrival. Naming
+# the first mode drops what the loader read.
+proc read_modes {} {
+  set ::clock_tree_built 1
+  read_sdc -mode func $::env(FLOW_SDC)
+  read_sdc -mode shift $::env(FLOW_SHIFT_SDC)
+  foreach corner {ss ff} {
+    define_scene ${corner}_shift -mode shift -liberty $::env(FLOW_LIBS_[string toupper $corner])
+  }
+  set_propagated_clock [all_clocks]
+  set_mode func
+  set_propagated_clock [all_clocks]
+
+  # The platform's delay cells are barred with every other weak cell, but
+  # hold repair needs them at the ports, whose budgets ask for far more
+  # delay than a buffer gives.
+  unset_dont_use $::setting(clock.hold_cells)
+}
+
+# PORT BUFFERS
+# Every port but the clocks must meet a buffer, not logic. Repair buffers
+# ports with several loads, but a port with one gate behind it keeps that
+# gate, and setup repair can take out the buffer that stood at a port, so
+# this runs again after each repair.
+proc buffer_ports {} {
+  set clock_ports {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      lappend clock_ports [get_full_name $source]
+    }
+  }
+  set count 0
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$bterm getName] in $clock_ports} {
+      continue
+    }
+    # An input must reach buffers only; an output needs a buffer as driver.
+    set logic 0
+    foreach iterm [$net getITerms] {
+      set output [$iterm isOutputSignal]
+      if {$output == ([$bterm getIoType] eq "OUTPUT") && ![regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        set logic 1
+      }
+    }
+    if {$logic} {
+      set name [string map {[ _ ] _} [$bterm getName]]
+      insert_buffer -net [$net getName] -buffer_cell $::setting(clock.port_buffer) \
+        -buffer_name port_buffer_$name -net_name port_net_$name
+      incr count
+    }
+  }
+  puts "port buffers: $count ports get a buffer"
+}
+
+# CLOCK REPORT
+# Insertion is taken from the partition clock port, so the source latency
+# that stands for the top's tree is taken off. Each sink counts midway
+# between its early and late arrival, which leaves the derates out.
+proc clock_arrivals {corner} {
+  set found {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]] > 0} {
+      continue
+    }
+    with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
+    if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      dict set found [get_full_name $pin] [expr {($early + $late) / 2 - $::setting(clock.source_latency)}]
+    }
+  }
+  return $found
+}
+
+proc report_clock_tree {report} {
+  set stream [open $report w]
+  foreach corner {ss ff} {
+    set arrivals [clock_arrivals $corner]
+    set times [lsort -real [dict values $arrivals]]
+    dict for {pin time} $arrivals {
+      set inst [$::block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
+        puts $stream [format "%-4s macro %-40s %7.1f" $corner $pin $time]
+      }
+    }
+    set line [format "%-4s sinks %d  insertion %.1f to %.1f  skew %.1f ps" $corner [llength $times] \
+      [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
+    puts $line
+    puts $stream $line
+  }
+  close $stream
+}
+
+proc report_scenes {} {
+  foreach scene {ss ff ss_shift ff_shift} {
+    foreach {side check} {max setup min hold} {
+      set paths [find_timing_paths -path_delay $side -scenes $scene -group_path_count 1]
+      set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+      puts "scene $scene $check worst $slack"
+    }
+  }
+  report_tns
+  report_tns -min
+  report_worst_slack -max
+  report_worst_slack -min
+}
+
+
+# An input that no cell reads is listed as an unconstrained endpoint in a
+# session with both modes; such ports are left out, every other line fails.
+proc check_constraints_read {report} {
+  set unread {}
+  foreach bterm [$::block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] eq "INPUT" && ($net eq "NULL" || [llength [$net getITerms]] == 0)} {
+      lappend unread [$bterm getName]
+    }
+  }
+  check_setup -verbose -unconstrained_endpoints -no_clock > $report
+  set stream [open $report]
+  set open {}
+  foreach line [split [read $stream] "\n"] {
+    set line [string trim $line]
+    if {$line ne "" && ![string match Warning:* $line] && $line ni $unread} {
+      lappend open $line
+    }
+  }
+  close $stream
+  if {[llength $open] > 0} {
+    error "[llength $open] unconstrained endpoints or unclocked registers, first [lrange $open 0 2], listed in $report"
+  }
+  puts "constraints: [llength $unread] unread inputs left out of the endpoint check"
+}
