@@ -65,14 +65,15 @@ set_input_delay {*}$fab_outside -min 0 -add_delay $test_inputs
 # RESET PINS
 # Both resets are asynchronous to either clock. With test_mode high they pass
 # the synchronizers and reach every register, and the tester holds them
-# still while it shifts, so each is bounded by the test-port budget and has
-# no hold check.
+# still while it shifts, so they have no hold check. The bound is the shift
+# period less the 3.0 ns output budget, because in test mode core_rst_n also
+# reaches rx_ready and tx_valid through the bypass and their gate.
 # A zero input delay on the clock of each pin's own synchronizer gives the
 # timer a start point, so the synchronizers' first stages are not reported
 # as unconstrained. The bound below still governs every path from the pins.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
-set_max_delay -ignore_clock_latency 3000 -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay -ignore_clock_latency 7000 -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # CLOCK CROSSINGS
