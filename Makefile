@@ -11,6 +11,7 @@ export PDK_ROOT ?= /opt/pdk
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/measure.mk
 
 LEVELS := attn_tile attn_norm sosnar_attn
 SIGNOFF_CORES ?= 8

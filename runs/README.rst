@@ -14,6 +14,9 @@ synth-first   sosnar_attn   synthesis   +5      0      --      --        --   1,
 place-first   attn_tile     placement   +78     0      -49     --        --   --           place-first.rst
 place-first   attn_norm     placement   +50     0      -49     --        --   --           place-first.rst
 place-first   sosnar_attn   placement   +110    0      -8      --        --   --           place-first.rst
+route-first   attn_tile     sign-off    +83     0      +10     0         0    --           route-first-tile.rst
+route-first   attn_norm     sign-off    +31     0      +10     0         0    --           route-first-norm.rst
+route-first   sosnar_attn   sign-off    +61     --     +12     0         0    --           route-first-top.rst
 ============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
