@@ -147,9 +147,29 @@ build/scan_shift/%/run.log: build/scan_shift/cells.v tests/scan_shift.py $$(SCAN
 # ci-LEVEL is the sign-off command's part that CI runs on every landing;
 # early-LEVEL holds the constraints to the limits before routing.
 .PHONY: $(addprefix ci-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) validate lock
-$(foreach level,$(LEVELS),$(eval ci-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/signoff-ci/$(level)))
+$(foreach level,$(LEVELS),$(eval ci-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-ci/$(level)))
 $(foreach level,$(LEVELS),$(eval early-$(level): $$(EARLY_INPUT_$(level)) ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --early $$< --out build/signoff-early/$(level)))
 $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES)))
+
+# FULL SIGN-OFF
+# Rebuilds every level to GDS, the top over views of the routed partitions,
+# runs the sign-off command on each level and then the project's own
+# checks on the final netlists. Every part runs; the target fails at the end
+# if any part failed.
+SIGNOFF_FINAL_NETLISTS := $(foreach level,$(LEVELS),SCAN_NETLIST_$(level)=build/signoff/$(level)/layout/final.v)
+
+.PHONY: signoff
+signoff:
+	$(MAKE) gds-attn_tile gds-attn_norm FLOW_VIEWS_FROM=final
+	$(MAKE) views FLOW_VIEWS_FROM=final
+	$(MAKE) gds-sosnar_attn FLOW_VIEWS_FROM=final
+	@failed=0; \
+	for level in $(LEVELS); do \
+	  signoff run signoff/$$level.toml -j $(SIGNOFF_CORES) || failed=1; \
+	done; \
+	$(MAKE) -k scan-shift reset-check $(SIGNOFF_FINAL_NETLISTS) || failed=1; \
+	$(MAKE) -k flat-timing measure || failed=1; \
+	exit $$failed
 
 validate:
 	for file in signoff/*.toml; do signoff validate $$file; done
@@ -180,4 +200,5 @@ test:
 
 .PHONY: clean
 clean:
-	rm -rf build/attn_tile build/attn_norm build/sosnar_attn build/signoff-ci build/signoff-early build/test
+	rm -rf build/attn_tile build/attn_norm build/sosnar_attn build/signoff build/signoff-ci build/signoff-early \
+	  build/test build/scan_shift build/reset_check build/measure

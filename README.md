@@ -74,7 +74,7 @@ run has measured it):
 ## Building and testing
 
 `make test` is the test command. It runs, as separate counted steps:
-`signoff` on lock, design, bench and mutants at every level, synthesis of
+`signoff` on lock, design, bench, coverage and mutants at every level, synthesis of
 every level, the tile's layout through detailed placement, equivalence of
 the placed tile with the RTL, the early sign-off of every level, the
 floorplan check, the four-state reset check and the scan shift simulation
