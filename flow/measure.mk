@@ -1,0 +1,86 @@
+# MEASUREMENTS ON THE FINISHED LAYOUTS
+# Sign-off times each level alone. These targets time the chip flat across
+# both levels and hold the layouts to the plan's own targets.
+include tools/measure.mk
+
+MEASURE_DIR := build/measure
+MEASURE_THREADS := 4
+MEASURE_KEEP_GOING ?= 0
+MEASURE_TOP := sosnar_attn
+MEASURE_CORNERS := SS FF
+MEASURE_MODES := func shift
+MEASURE_SDC_func := constraints/sosnar_attn/func.sdc
+MEASURE_SDC_shift := constraints/sosnar_attn/shift_held.sdc constraints/sosnar_attn/shift.sdc
+MEASURE_INSTANCES := u_tile0 u_tile1 u_tile2 u_tile3 u_norm
+$(foreach instance,u_tile0 u_tile1 u_tile2 u_tile3,$(eval MEASURE_LEVEL_$(instance) := attn_tile))
+MEASURE_LEVEL_u_norm := attn_norm
+MEASURE_SRAM_COUNT := 12
+measure_keep_going = $(if $(filter 1,$(MEASURE_KEEP_GOING)),--keep-going)
+
+# CLOCK BUDGETS AND LIMITS (ps)
+MEASURE_CLOCK_TARGETS := --port-budget 260 --port-spread-budget 20 --partition-budget 240 --spread-budget 60 \
+  --top-budget 500 --insertion-budget 530 --insertion-limit 600 --skew-budget 80 --skew-limit 100
+
+# The final netlists and extracted wires are those of each level's sign-off
+# run, so flat timing sees exactly what sign-off timed.
+measure_netlist = build/signoff/$(1)/layout/final.v
+measure_spef = build/signoff/$(1)/parasitics/$(2).spef
+measure_partition_spefs = $(foreach instance,$(MEASURE_INSTANCES),$(instance) $(call measure_spef,$(MEASURE_LEVEL_$(instance)),$(1)))
+MEASURE_NETLISTS := $(call measure_netlist,$(MEASURE_TOP)) $(call measure_netlist,attn_tile) $(call measure_netlist,attn_norm)
+MEASURE_SRAM_MASTERS := $(basename $(notdir $(FLOW_SRAM_LIBS)))
+
+# $(call measure_inputs_present,TARGET,FILES)
+measure_inputs_present = for file in $(2); do \
+  if [ ! -s $$file ]; then echo "$(1): input $$file is missing; run the level's sign-off first"; exit 1; fi; done
+
+# FLAT TIMING
+# One session for each mode and corner.
+# $(call measure_flat,MODE,CORNER)
+define measure_flat
+$(MEASURE_DIR)/flat/$(1)_$(2)/timing.txt: FLOW_THREADS = $(MEASURE_THREADS)
+$(MEASURE_DIR)/flat/$(1)_$(2)/timing.txt: FORCE
+	@$$(call measure_inputs_present,flat-timing $(1) $(2),$(MEASURE_NETLISTS) $(MEASURE_SDC_$(1)) \
+	  $(call measure_spef,$(MEASURE_TOP),$(2)) $(call measure_spef,attn_tile,$(2)) $(call measure_spef,attn_norm,$(2)))
+	@echo "flat timing: $(1) at $(2) -> $$(@D)"
+	@rm -f $$@ && mkdir -p $$(@D)
+	@MEASURE_LEFS='$(FLOW_CELL_LEFS) $(FLOW_SRAM_LEFS)' \
+	  MEASURE_LIBS='$(call flow_corner_libs,$(2)) $(FLOW_SRAM_LIBS)' \
+	  MEASURE_TYPICAL_CELLS='$(MEASURE_SRAM_MASTERS)' MEASURE_TOP=$(MEASURE_TOP) \
+	  MEASURE_NETLISTS='$(MEASURE_NETLISTS)' MEASURE_SPEF=$(call measure_spef,$(MEASURE_TOP),$(2)) \
+	  MEASURE_PARTITION_SPEFS='$(call measure_partition_spefs,$(2))' MEASURE_SDC='$(MEASURE_SDC_$(1))' \
+	  MEASURE_CORNER=$(2) MEASURE_MODE=$(1) MEASURE_OUT=$$(@D) MEASURE_THREADS=$(MEASURE_THREADS) \
+	  $$(PNR_RUN) flow/flat_timing.tcl > $$(@D)/flat_timing.log 2>&1 \
+	  || { tail -n 20 $$(@D)/flat_timing.log; echo "flat timing $(1) $(2) failed, see $$(@D)/flat_timing.log"; exit 1; }
+	@$$(call pnr_log_check,$$(@D)/flat_timing.log)
+	@$$(call pnr_measure_log_check,$$(@D)/flat_timing.log)
+	@test -s $$@ || { echo "flat timing $(1) $(2) wrote no $$@"; exit 1; }
+endef
+
+$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(eval $(call measure_flat,$(mode),$(corner)))))
+
+MEASURE_FLAT_REPORTS := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/flat/$(mode)_$(corner)/timing.txt))
+
+.PHONY: flat-timing
+flat-timing: $(MEASURE_FLAT_REPORTS)
+	$(FLOW_PYTHON) flow/measure_timing.py $^ --out $(MEASURE_DIR)/flat_timing.txt --partitions $(MEASURE_INSTANCES) \
+	  --srams $(MEASURE_SRAM_COUNT) $(MEASURE_CLOCK_TARGETS) $(measure_keep_going)
+
+# LAYOUT TARGETS
+# Hold-buffer area and SLVT share at every level, utilization, and the
+# channels and keep-out at the top, from the final DEFs.
+MEASURE_LEVEL_LEFS_attn_tile := $(FLOW_LEFS_attn_tile)
+MEASURE_LEVEL_LEFS_attn_norm := $(FLOW_LEFS_attn_norm)
+MEASURE_LEVEL_LEFS_sosnar_attn := $(FLOW_LEFS_sosnar_attn)
+MEASURE_LAYOUT_TARGETS := --hold-share-limit 8 --slvt-share-limit 28 --channel-limit 12
+
+.PHONY: measure-layout
+measure-layout:
+	@$(call measure_inputs_present,measure-layout,$(foreach level,$(FLOW_LEVELS),build/$(level)/final/final.def \
+	  build/$(level)/floorplan/plan.json) $(sort $(foreach level,$(FLOW_LEVELS),$(MEASURE_LEVEL_LEFS_$(level)))))
+	$(FLOW_PYTHON) flow/measure_layout.py --out $(MEASURE_DIR)/layout.txt --top $(MEASURE_TOP) \
+	  --settings flow/settings/$(MEASURE_TOP).toml $(MEASURE_LAYOUT_TARGETS) $(measure_keep_going) \
+	  $(foreach level,$(FLOW_LEVELS),--level $(level) build/$(level)/final/final.def build/$(level)/floorplan/plan.json \
+	    '$(MEASURE_LEVEL_LEFS_$(level))')
+
+.PHONY: measure
+measure: flat-timing measure-layout
