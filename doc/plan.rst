@@ -277,6 +277,30 @@ Each partition is built and timed with 260 ps assumed at its clock port. SRAM
 clock pins are taken off the tree before it is built and hung on leaves of
 their own afterwards. ``fab_clk`` reaches only the top's fabric region.
 
+Clock budget from flat timing
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We rebudgeted once from the first flat timing of the routed levels (run
+``flat-first``, func at SS, propagated arrivals without derates). The tree
+balances every core-domain sink flat, so the partition with the shorter tree
+inside gets the later port.
+
+============  ==================  ==================  ==================  ===============
+Partition     Assumed at port     Measured at port    Inside, measured    New budget
+============  ==================  ==================  ==================  ===============
+attn_tile     260 ps              187 to 203 ps       202 ps, spread 37   200 + 205 ps
+attn_norm     260 ps              253 to 255 ps       164 ps, spread 16   255 + 165 ps
+top flops     500 ps              394 to 425 ps       --                  425 ps
+============  ==================  ==================  ==================  ===============
+
+Every sink then lies near 400 ps, the worst insertion is 425.2 ps against 600
+and the flat skew 64.4 ps against 100. The ports miss the rule of all within
+20 ps (they spread by 57.8 ps), which stays a listed miss. Matching them with
+the present partitions would put NORM's sinks about 40 ps ahead of the
+tiles', so the next build lengthens NORM's own tree instead. The partitions
+are still built with 260 ps assumed at their port; the next build takes the
+new figures, which move the port budgets' reference by up to 60 ps.
+
 Test
 ----
 

@@ -5,22 +5,34 @@ Each row is one run that decided something. Slacks are in ps at the slow
 corner unless the record says otherwise; a dash is a figure that the run did
 not reach.
 
-============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
-Run           Level         Stage       WNS     TNS    Hold    Overflow  DRC  Area (um2)   Record
-============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
-synth-first   attn_tile     synthesis   +4      0      --      --        --   3,738        synth-first.rst
-synth-first   attn_norm     synthesis   +4      0      --      --        --   2,961        synth-first.rst
-synth-first   sosnar_attn   synthesis   +5      0      --      --        --   1,530        synth-first.rst
-place-first   attn_tile     placement   +78     0      -49     --        --   --           place-first.rst
-place-first   attn_norm     placement   +50     0      -49     --        --   --           place-first.rst
-place-first   sosnar_attn   placement   +110    0      -8      --        --   --           place-first.rst
-route-first   attn_tile     sign-off    +83     0      +10     0         0    --           route-first-tile.rst
-route-first   attn_norm     sign-off    +31     0      +10     0         0    --           route-first-norm.rst
-route-first   sosnar_attn   sign-off    +61     --     +12     0         0    --           route-first-top.rst
-============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
+==============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
+Run             Level         Stage       WNS     TNS    Hold    Overflow  DRC  Area (um2)   Record
+==============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
+synth-first     attn_tile     synthesis   +4      0      --      --        --   3,738        synth-first.rst
+synth-first     attn_norm     synthesis   +4      0      --      --        --   2,961        synth-first.rst
+synth-first     sosnar_attn   synthesis   +5      0      --      --        --   1,530        synth-first.rst
+place-first     attn_tile     placement   +78     0      -49     --        --   --           place-first.rst
+place-first     attn_norm     placement   +50     0      -49     --        --   --           place-first.rst
+place-first     sosnar_attn   placement   +110    0      -8      --        --   --           place-first.rst
+route-first     attn_tile     sign-off    +83     0      +10     0         0    --           route-first-tile.rst
+route-first     attn_norm     sign-off    +31     0      +10     0         0    --           route-first-norm.rst
+route-first     sosnar_attn   sign-off    +61     --     +12     0         0    --           route-first-top.rst
+signoff-first   attn_tile     sign-off    +83     0      +10     0         0    4,465        signoff-first.rst
+signoff-first   attn_norm     sign-off    +31     0      +10     0         0    3,721        signoff-first.rst
+signoff-first   sosnar_attn   sign-off    +61     0      +11     0         0    2,948        signoff-first.rst
+flat-first      all levels    flat        +31     0      +9      --        --   --           flat-first.rst
+==============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
 derate of 1.10, not a timing of a placed design.
 
 Placement slacks are timed with ideal clocks; the top's rest on views of
 the placed partitions. Hold is before any hold repair.
+
+Sign-off rows give the command's own figures; the flat row is our flat
+timing over both levels, hold at FF. Areas are standard-cell area, the
+top's without its partitions.
+
+The RTL is frozen at commit ``f0a0222``, after the reset synchronizer kept
+its bypass terms apart for the crossing check. Since then an RTL change
+needs a reason from a report, a review finding or a failing test.

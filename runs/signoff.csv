@@ -27,3 +27,19 @@ attn_tile,setup_slack_ns,0.082666
 attn_tile,synth_cells,23888
 attn_tile,timed_endpoints,24058
 attn_tile,wire_length_um,171784
+sosnar_attn,bench_lanes,16
+sosnar_attn,bench_row_cycles,275
+sosnar_attn,cell_area_um2,2948.06
+sosnar_attn,core_area_um2,75491.5
+sosnar_attn,die_area_um2,76762.8
+sosnar_attn,excepted_endpoints,680
+sosnar_attn,exceptions,14
+sosnar_attn,hold_slack_ns,0.01099
+sosnar_attn,max_delays_ns,20.176
+sosnar_attn,period_ns,1.176
+sosnar_attn,power_mw,102.357
+sosnar_attn,row_fill_cycles,19
+sosnar_attn,setup_slack_ns,0.060707
+sosnar_attn,synth_cells,8593
+sosnar_attn,timed_endpoints,19008
+sosnar_attn,wire_length_um,385641

@@ -51,22 +51,57 @@ load_ff = 10
 # Bumps stand on a 40 um grid from (20, 20), VDD and VSS in a checkerboard,
 # each 16 um wide. A bump feeds the one M9 strap of its net under it, which
 # the top's grid puts 8.68 um (VDD) or 6.08 um (VSS) east of the bump centre.
+# Each bump is five points along that strap across the pad's 14 um, since a
+# single point would crowd a whole bump's current into one spot of thin M9.
 [power]
 sources.VDD = [
-  ["M9", 28.68, 20.0], ["M9", 28.68, 100.0], ["M9", 28.68, 180.0], ["M9", 68.68, 60.0],
-  ["M9", 68.68, 140.0], ["M9", 108.68, 20.0], ["M9", 108.68, 100.0], ["M9", 108.68, 180.0],
-  ["M9", 148.68, 60.0], ["M9", 148.68, 140.0], ["M9", 188.68, 20.0], ["M9", 188.68, 100.0],
-  ["M9", 188.68, 180.0], ["M9", 228.68, 60.0], ["M9", 228.68, 140.0], ["M9", 268.68, 20.0],
-  ["M9", 268.68, 100.0], ["M9", 268.68, 180.0], ["M9", 308.68, 60.0], ["M9", 308.68, 140.0],
-  ["M9", 348.68, 20.0], ["M9", 348.68, 100.0], ["M9", 348.68, 180.0],
+  ["M9", 28.68, 13.0], ["M9", 28.68, 16.5], ["M9", 28.68, 20.0], ["M9", 28.68, 23.5], ["M9", 28.68, 27.0],
+  ["M9", 28.68, 93.0], ["M9", 28.68, 96.5], ["M9", 28.68, 100.0], ["M9", 28.68, 103.5], ["M9", 28.68, 107.0],
+  ["M9", 28.68, 173.0], ["M9", 28.68, 176.5], ["M9", 28.68, 180.0], ["M9", 28.68, 183.5], ["M9", 28.68, 187.0],
+  ["M9", 68.68, 53.0], ["M9", 68.68, 56.5], ["M9", 68.68, 60.0], ["M9", 68.68, 63.5], ["M9", 68.68, 67.0],
+  ["M9", 68.68, 133.0], ["M9", 68.68, 136.5], ["M9", 68.68, 140.0], ["M9", 68.68, 143.5], ["M9", 68.68, 147.0],
+  ["M9", 108.68, 13.0], ["M9", 108.68, 16.5], ["M9", 108.68, 20.0], ["M9", 108.68, 23.5], ["M9", 108.68, 27.0],
+  ["M9", 108.68, 93.0], ["M9", 108.68, 96.5], ["M9", 108.68, 100.0], ["M9", 108.68, 103.5], ["M9", 108.68, 107.0],
+  ["M9", 108.68, 173.0], ["M9", 108.68, 176.5], ["M9", 108.68, 180.0], ["M9", 108.68, 183.5], ["M9", 108.68, 187.0],
+  ["M9", 148.68, 53.0], ["M9", 148.68, 56.5], ["M9", 148.68, 60.0], ["M9", 148.68, 63.5], ["M9", 148.68, 67.0],
+  ["M9", 148.68, 133.0], ["M9", 148.68, 136.5], ["M9", 148.68, 140.0], ["M9", 148.68, 143.5], ["M9", 148.68, 147.0],
+  ["M9", 188.68, 13.0], ["M9", 188.68, 16.5], ["M9", 188.68, 20.0], ["M9", 188.68, 23.5], ["M9", 188.68, 27.0],
+  ["M9", 188.68, 93.0], ["M9", 188.68, 96.5], ["M9", 188.68, 100.0], ["M9", 188.68, 103.5], ["M9", 188.68, 107.0],
+  ["M9", 188.68, 173.0], ["M9", 188.68, 176.5], ["M9", 188.68, 180.0], ["M9", 188.68, 183.5], ["M9", 188.68, 187.0],
+  ["M9", 228.68, 53.0], ["M9", 228.68, 56.5], ["M9", 228.68, 60.0], ["M9", 228.68, 63.5], ["M9", 228.68, 67.0],
+  ["M9", 228.68, 133.0], ["M9", 228.68, 136.5], ["M9", 228.68, 140.0], ["M9", 228.68, 143.5], ["M9", 228.68, 147.0],
+  ["M9", 268.68, 13.0], ["M9", 268.68, 16.5], ["M9", 268.68, 20.0], ["M9", 268.68, 23.5], ["M9", 268.68, 27.0],
+  ["M9", 268.68, 93.0], ["M9", 268.68, 96.5], ["M9", 268.68, 100.0], ["M9", 268.68, 103.5], ["M9", 268.68, 107.0],
+  ["M9", 268.68, 173.0], ["M9", 268.68, 176.5], ["M9", 268.68, 180.0], ["M9", 268.68, 183.5], ["M9", 268.68, 187.0],
+  ["M9", 308.68, 53.0], ["M9", 308.68, 56.5], ["M9", 308.68, 60.0], ["M9", 308.68, 63.5], ["M9", 308.68, 67.0],
+  ["M9", 308.68, 133.0], ["M9", 308.68, 136.5], ["M9", 308.68, 140.0], ["M9", 308.68, 143.5], ["M9", 308.68, 147.0],
+  ["M9", 348.68, 13.0], ["M9", 348.68, 16.5], ["M9", 348.68, 20.0], ["M9", 348.68, 23.5], ["M9", 348.68, 27.0],
+  ["M9", 348.68, 93.0], ["M9", 348.68, 96.5], ["M9", 348.68, 100.0], ["M9", 348.68, 103.5], ["M9", 348.68, 107.0],
+  ["M9", 348.68, 173.0], ["M9", 348.68, 176.5], ["M9", 348.68, 180.0], ["M9", 348.68, 183.5], ["M9", 348.68, 187.0],
 ]
 sources.VSS = [
-  ["M9", 26.08, 60.0], ["M9", 26.08, 140.0], ["M9", 66.08, 20.0], ["M9", 66.08, 100.0],
-  ["M9", 66.08, 180.0], ["M9", 106.08, 60.0], ["M9", 106.08, 140.0], ["M9", 146.08, 20.0],
-  ["M9", 146.08, 100.0], ["M9", 146.08, 180.0], ["M9", 186.08, 60.0], ["M9", 186.08, 140.0],
-  ["M9", 226.08, 20.0], ["M9", 226.08, 100.0], ["M9", 226.08, 180.0], ["M9", 266.08, 60.0],
-  ["M9", 266.08, 140.0], ["M9", 306.08, 20.0], ["M9", 306.08, 100.0], ["M9", 306.08, 180.0],
-  ["M9", 346.08, 60.0], ["M9", 346.08, 140.0],
+  ["M9", 26.08, 53.0], ["M9", 26.08, 56.5], ["M9", 26.08, 60.0], ["M9", 26.08, 63.5], ["M9", 26.08, 67.0],
+  ["M9", 26.08, 133.0], ["M9", 26.08, 136.5], ["M9", 26.08, 140.0], ["M9", 26.08, 143.5], ["M9", 26.08, 147.0],
+  ["M9", 66.08, 13.0], ["M9", 66.08, 16.5], ["M9", 66.08, 20.0], ["M9", 66.08, 23.5], ["M9", 66.08, 27.0],
+  ["M9", 66.08, 93.0], ["M9", 66.08, 96.5], ["M9", 66.08, 100.0], ["M9", 66.08, 103.5], ["M9", 66.08, 107.0],
+  ["M9", 66.08, 173.0], ["M9", 66.08, 176.5], ["M9", 66.08, 180.0], ["M9", 66.08, 183.5], ["M9", 66.08, 187.0],
+  ["M9", 106.08, 53.0], ["M9", 106.08, 56.5], ["M9", 106.08, 60.0], ["M9", 106.08, 63.5], ["M9", 106.08, 67.0],
+  ["M9", 106.08, 133.0], ["M9", 106.08, 136.5], ["M9", 106.08, 140.0], ["M9", 106.08, 143.5], ["M9", 106.08, 147.0],
+  ["M9", 146.08, 13.0], ["M9", 146.08, 16.5], ["M9", 146.08, 20.0], ["M9", 146.08, 23.5], ["M9", 146.08, 27.0],
+  ["M9", 146.08, 93.0], ["M9", 146.08, 96.5], ["M9", 146.08, 100.0], ["M9", 146.08, 103.5], ["M9", 146.08, 107.0],
+  ["M9", 146.08, 173.0], ["M9", 146.08, 176.5], ["M9", 146.08, 180.0], ["M9", 146.08, 183.5], ["M9", 146.08, 187.0],
+  ["M9", 186.08, 53.0], ["M9", 186.08, 56.5], ["M9", 186.08, 60.0], ["M9", 186.08, 63.5], ["M9", 186.08, 67.0],
+  ["M9", 186.08, 133.0], ["M9", 186.08, 136.5], ["M9", 186.08, 140.0], ["M9", 186.08, 143.5], ["M9", 186.08, 147.0],
+  ["M9", 226.08, 13.0], ["M9", 226.08, 16.5], ["M9", 226.08, 20.0], ["M9", 226.08, 23.5], ["M9", 226.08, 27.0],
+  ["M9", 226.08, 93.0], ["M9", 226.08, 96.5], ["M9", 226.08, 100.0], ["M9", 226.08, 103.5], ["M9", 226.08, 107.0],
+  ["M9", 226.08, 173.0], ["M9", 226.08, 176.5], ["M9", 226.08, 180.0], ["M9", 226.08, 183.5], ["M9", 226.08, 187.0],
+  ["M9", 266.08, 53.0], ["M9", 266.08, 56.5], ["M9", 266.08, 60.0], ["M9", 266.08, 63.5], ["M9", 266.08, 67.0],
+  ["M9", 266.08, 133.0], ["M9", 266.08, 136.5], ["M9", 266.08, 140.0], ["M9", 266.08, 143.5], ["M9", 266.08, 147.0],
+  ["M9", 306.08, 13.0], ["M9", 306.08, 16.5], ["M9", 306.08, 20.0], ["M9", 306.08, 23.5], ["M9", 306.08, 27.0],
+  ["M9", 306.08, 93.0], ["M9", 306.08, 96.5], ["M9", 306.08, 100.0], ["M9", 306.08, 103.5], ["M9", 306.08, 107.0],
+  ["M9", 306.08, 173.0], ["M9", 306.08, 176.5], ["M9", 306.08, 180.0], ["M9", 306.08, 183.5], ["M9", 306.08, 187.0],
+  ["M9", 346.08, 53.0], ["M9", 346.08, 56.5], ["M9", 346.08, 60.0], ["M9", 346.08, 63.5], ["M9", 346.08, 67.0],
+  ["M9", 346.08, 133.0], ["M9", 346.08, 136.5], ["M9", 346.08, 140.0], ["M9", 346.08, 143.5], ["M9", 346.08, 147.0],
 ]
 
 [[inserted]]
