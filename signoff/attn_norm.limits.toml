@@ -20,3 +20,9 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.035]
+
+# OUTLINE
+# NORM's outline at RTL freeze, from its 58% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 5470

@@ -24,3 +24,9 @@ uncertainty_ns = [0.010, 0.035]
 [power]
 macro_mw.fakeram_256x128 = 4.0
 macro_mw.fakeram7_256x32 = 1.2
+
+# OUTLINE
+# The tile's outline at RTL freeze, from its 52% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 11080

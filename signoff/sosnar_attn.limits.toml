@@ -62,3 +62,9 @@ max = 16
 figure = "row_fill_cycles"
 value = "bench_row_cycles - 4096 / bench_lanes"
 max = 32
+
+# OUTLINE
+# The 1.6:1 outline at RTL freeze, set by the partitions and their channels
+[[goal]]
+figure = "die_area_um2"
+max = 76770
