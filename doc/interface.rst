@@ -315,6 +315,6 @@ beat of a block is the last beat seen with ``cv_in_second`` low. The top sends
 a row's set beat only while ``pt_ready`` is high, then the row's sixteen
 accumulator beats in any order, one per cycle or with gaps. NORM starts with
 four output credits after reset, spends one for each ``nm_valid`` and gets one
-back for each ``nm_credit`` pulse. ``pt_ready`` falls within two cycles of the
+back for each ``nm_credit`` pulse. ``pt_ready`` falls within three cycles of the
 set beat at NORM's pins, and the top waits 16 cycles before it reads
 ``pt_ready`` again.

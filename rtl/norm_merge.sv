@@ -54,8 +54,9 @@ module norm_merge
   end
 
   // ROW CONTROL
-  // ready falls on the second edge after a set beat at the pins, so a set beat in the very
-  // next cycle is dropped. The register is released once the output stage has read it.
+  // ready falls on the third edge after a set beat at the pins. The top sends no set beat
+  // in the 16 cycles after one, so ready needs no term for a set beat in flight.
+  // The register is released once the output stage has read it.
   logic       accept;
   logic       busy;
   logic       merging;
@@ -80,7 +81,7 @@ module norm_merge
       end else if (row_release) begin
         busy <= 1'b0;
       end
-      ready <= !accept && (!busy || row_release);
+      ready <= !busy || row_release;
 
       if (accept) begin
         merging <= 1'b1;
