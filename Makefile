@@ -193,10 +193,15 @@ validate:
 lock:
 	signoff lock
 
+# REFERENCE MODEL
+.PHONY: model-test
+model-test:
+	python3 model/test_model.py
+
 # CI
 # Each step runs on its own and is counted; a failed step does not stop the
 # ones after it.
-TEST_STEPS := validate $(addprefix ci-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) \
+TEST_STEPS := validate model-test $(addprefix ci-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) \
   $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS) reset-check scan-shift-attn_tile
 
 .PHONY: test
