@@ -35,10 +35,15 @@ synthesize = $(SYNTH_TOOL) tools/synth.tcl level $(1) rtl '$(strip $(2))' sdc $(
 # EQUIVALENCE
 # $(call prove_equal,LEVEL,NETLIST,RTL_LISTS,STAGES,WORK_DIR,CLOCKS,LIBS,BLACKBOXES)
 # scan_en is held low and the stitched scan outputs are compared nowhere.
-prove_equal = python3 tools/equiv.py --top $(1) --netlist $(2) $(foreach list,$(3),--rtl-list $(list)) \
+prove_equal_command = python3 tools/equiv.py --top $(1) --netlist $(2) $(foreach list,$(3),--rtl-list $(list)) \
   --stages $(4) --work $(5) $(foreach lib,$(7),--lib $(lib)) $(foreach clock,$(6),--clock $(clock)) \
   $(foreach box,$(8),--blackbox $(box)) --hold scan_en=0 --remove-port scan_out --threads $(EQUIV_THREADS) \
-  > $(5).log 2>&1 || { tail -n 30 $(5).log; exit 1; }
+  > $(5).log 2>&1
+prove_equal = $(prove_equal_command) || { tail -n 30 $(5).log; exit 1; }
+# prove_unequal passes only where the proof ends with a difference found;
+# no answer does not count.
+prove_unequal = if $(prove_equal_command); then echo "$(2): proven equal"; exit 1; fi; \
+  grep "Verdict: NOT-EQUIVALENT" $(5).log
 
 # FOUR-STATE SIMULATION
 # $(call simulate_four_state,FILE_LIST,TOP,LOG)
