@@ -84,12 +84,29 @@ build/attn_tile/equiv/placed.pass: build/attn_tile/equiv/placed.sha256 build/att
 	$(call prove_equal,attn_tile,$(PLACED_NETLIST_attn_tile),$(RTL_LIST_attn_tile),build/attn_tile/synth/stages,build/attn_tile/equiv/placed,$(CLOCKS_attn_tile),$(EQUIV_LIBS_attn_tile))
 	touch $@
 
-build/%/equiv/synth.sha256: FORCE
-	$(call write_stamp,build/$*/synth/inputs.sha256 tools/equiv.py,$(EQUIV_VERSION))
+# The final netlists, with tree, hold and repair cells; the top is proven
+# with the partitions as black boxes. make signoff proves the netlists that
+# sign-off timed, which are the ones handed over.
+.PHONY: equiv-final $(addprefix equiv-final-,$(LEVELS))
+equiv-final: $(addprefix equiv-final-,$(LEVELS))
+$(foreach level,$(LEVELS),$(eval equiv-final-$(level): build/$(level)/equiv/final.pass))
+$(foreach level,$(LEVELS),$(eval EQUIV_FINAL_NETLIST_$(level) ?= build/$(level)/final/final.v))
 
-build/%/equiv/synth.pass: build/%/equiv/synth.sha256 build/%/synth/netlist.v
-	$(call prove_equal,$*,build/$*/synth/netlist.v,$(RTL_LIST_$*),build/$*/synth/stages,build/$*/equiv/synth,$(CLOCKS_$*),$(EQUIV_LIBS_$*),$(BLACKBOXES_$*))
+build/%/equiv/final.sha256: FORCE $$(EQUIV_FINAL_NETLIST_$$*)
+	$(call write_stamp,$(EQUIV_FINAL_NETLIST_$*) build/$*/synth/inputs.sha256 tools/equiv.py,$(EQUIV_VERSION))
+
+build/%/equiv/final.pass: build/%/equiv/final.sha256 build/%/synth/netlist.v
+	$(call prove_equal,$*,$(EQUIV_FINAL_NETLIST_$*),$(RTL_LIST_$*),build/$*/synth/stages,build/$*/equiv/final,$(CLOCKS_$*),$(EQUIV_LIBS_$*),$(BLACKBOXES_$*))
 	touch $@
+
+# A planted fault: one gate of the tile's final netlist changed to another
+# function must make the proof fail.
+.PHONY: equiv-planted
+equiv-planted: $(EQUIV_FINAL_NETLIST_attn_tile) build/attn_tile/synth/netlist.v
+	@mkdir -p build/attn_tile/equiv
+	python3 tests/plant_gate.py $(EQUIV_FINAL_NETLIST_attn_tile) build/attn_tile/equiv/planted.v
+	@$(call prove_unequal,attn_tile,build/attn_tile/equiv/planted.v,$(RTL_LIST_attn_tile),build/attn_tile/synth/stages,build/attn_tile/equiv/planted,$(CLOCKS_attn_tile),$(EQUIV_LIBS_attn_tile))
+	@echo "equiv-planted: the proof failed on the planted gate, as it must"
 
 # RESET CHECK
 # A four-state simulation from unknown flops: after both resets no control
@@ -157,6 +174,7 @@ $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level
 # checks on the final netlists. Every part runs; the target fails at the end
 # if any part failed.
 SIGNOFF_FINAL_NETLISTS := $(foreach level,$(LEVELS),SCAN_NETLIST_$(level)=build/signoff/$(level)/layout/final.v)
+SIGNOFF_FINAL_EQUIV := $(foreach level,$(LEVELS),EQUIV_FINAL_NETLIST_$(level)=build/signoff/$(level)/layout/final.v)
 
 .PHONY: signoff signoff-partitions bump-check
 signoff:
@@ -168,6 +186,7 @@ signoff:
 	$(MAKE) -k -j 2 signoff-partitions || failed=1; \
 	signoff run signoff/sosnar_attn.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || failed=1; \
 	$(MAKE) -k scan-shift reset-check $(SIGNOFF_FINAL_NETLISTS) || failed=1; \
+	$(MAKE) -k equiv-final equiv-planted $(SIGNOFF_FINAL_EQUIV) || failed=1; \
 	$(MAKE) -k flat-timing measure || failed=1; \
 	exit $$failed
 
