@@ -12,6 +12,7 @@ export PDK_ROOT ?= /opt/pdk
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/measure.mk
+-include flow/handoff.mk
 
 LEVELS := attn_tile attn_norm sosnar_attn
 SIGNOFF_CORES ?= 8
@@ -241,4 +242,4 @@ test:
 .PHONY: clean
 clean:
 	rm -rf build/attn_tile build/attn_norm build/sosnar_attn build/signoff build/signoff-ci build/signoff-early \
-	  build/test build/scan_shift build/reset_check build/measure
+	  build/test build/scan_shift build/reset_check build/measure build/handoff build/handoff-work

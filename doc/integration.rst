@@ -61,6 +61,117 @@ Test
   every stage; the pattern tool must follow the chain order written by the
   flow (``build/LEVEL/stitch/chains.txt``).
 
+Hand-off files
+--------------
+
+We hand over one folder, ``build/handoff/``, which ``make handoff`` writes
+from the outputs of the last full ``make signoff`` and the flat timing of
+the same layouts. None of its files is committed. Each level has a folder of
+its own (``attn_tile``, ``attn_norm`` and ``sosnar_attn``) with these files:
+
+============================  ===============================================
+File                          Contents
+============================  ===============================================
+``LEVEL.gds``                 the final layout merged with the layout of every
+                              cell, and at the top with the partitions' GDS
+``LEVEL.v``                   the netlist that sign-off timed, without taps
+                              and fillers
+``LEVEL_lvs.v``               the same netlist with taps, fillers and the
+                              ``VDD`` and ``VSS`` pin of every cell
+``LEVEL_CORNER.spef``         extracted parasitics of each sign-off corner
+                              (``SS``, ``TT``, ``FF``)
+``LEVEL_MODE.sdc``            the constraints of each mode (``func``,
+                              ``shift``), resolved
+============================  ===============================================
+
+The folder also holds ``timing/`` with the flat timing reports,
+``clock-table.rst`` and ``manifest.tsv``, which lists every file with its
+size, SHA-256, the commit that made it (marked ``modified`` when the work
+tree had changes) and the run name given as ``HANDOFF_RUN``.
+
+- The SRAMs have no layout in the platform and stay empty cells in the GDS.
+- One set of RC rules serves every corner, so the three SPEF files of a
+  level are equal.
+- The SDCs need nothing beyond the netlist and the libraries. Every port
+  budget that counts from the mean clock arrival is written as a number
+  against one reference register, the one nearest the mean arrival at both
+  SS and FF, and the clocks are propagated. The ``shift`` SDC holds
+  ``scan_en`` and ``test_mode`` at 1, as sign-off times it.
+- Each SDC was read back against its netlist with no warning, and it gives
+  the same worst slack in every path group at SS and FF as the constraints
+  it was resolved from.
+
+Partition abstracts and budgets
+-------------------------------
+
+Each partition folder adds the abstract and the budget it was built to:
+
+- ``LEVEL.lef``, with M1 to M6 blocked over the partition and pins on M5 and
+  M6;
+- ``LEVEL_ss.lib``, ``LEVEL_tt.lib`` and ``LEVEL_ff.lib``, written from the
+  routed database with extracted wires and the built tree, and from an SDC
+  without driving cells;
+- ``LEVEL_budget.toml``, the clock and port budget.
+
+The budget file gives the latency assumed at the partition clock port
+(200 ps, the same at every corner), the planned insertion from that port to
+any sink (240 ps) and spread (60 ps), the measured insertion and spread of
+every instance at SS and FF from the flat run, and the port delays by mode
+and group against the reference register of the hand-off SDC. The port
+groups are those of the plan's port budgets. In run ``handoff-first`` the
+partitions measured:
+
+==============  ==============  ==============  ==============  ==============
+Partition       Insertion, SS   Spread, SS      Insertion, FF   Spread, FF
+==============  ==============  ==============  ==============  ==============
+``attn_tile``   196.2 ps        30.7 ps         114.0 ps        19.6 ps
+``attn_norm``   199.6 ps        19.4 ps         118.4 ps        15.3 ps
+==============  ==============  ==============  ==============  ==============
+
+Timing the block flat
+---------------------
+
+The block times flat as one design. We link the top's netlist over the
+partitions' netlists, keeping the hierarchy, read the top's SPEF and each
+partition's SPEF under its instance (``u_tile0`` to ``u_tile3``,
+``u_norm``), and read the top's SDC of the mode. The SRAMs have a typical
+view only and take a 10% cell derate both ways. ``timing/`` holds the ten
+worst paths of every path group for setup at SS and hold at SS and FF in
+``func`` and ``shift``, and ``summary.txt``. Run ``handoff-first`` gave:
+
+=======  ============  ============  ==========  ==========
+Mode     Clock         Setup at SS   Hold at SS  Hold at FF
+=======  ============  ============  ==========  ==========
+func     ``core_clk``  +30.6 ps      +28.9 ps    +7.7 ps
+func     ``fab_clk``   +432.3 ps     +32.9 ps    +10.7 ps
+shift    ``core_clk``  +3,505.3 ps   +28.9 ps    +7.7 ps
+shift    ``fab_clk``   +6,485.0 ps   +32.9 ps    +10.7 ps
+=======  ============  ============  ==========  ==========
+
+The worst setup path in ``func`` lies inside NORM's converter. Sign-off,
+which times NORM alone in a timer of its own, reads NORM's worst setup
+slack on the same layout as +33.8 ps.
+
+Clock table
+-----------
+
+The arrival of ``core_clk`` at the five partition clock ports and the
+twelve SRAM clock pins, at SS and FF in ``func``, is kept with the runs as
+a generated table (``make clock-table``). Each port is set against 200 ps
+within 20 ps, and each SRAM clock pin against the 440 ps of port latency
+and insertion. In run ``handoff-first`` at SS:
+
+- the tile ports arrive at 182.1 to 189.4 ps and NORM's at 175.9 ps, 4.1 ps
+  earlier than the budget allows, with 13.5 ps between the five;
+- the SRAM clock pins arrive at 373.5 to 385.6 ps, 191.3 to 196.2 ps after
+  their tile's port;
+- the worst insertion over every core-domain sink is 387.7 ps (limit
+  600 ps) and the skew 41.5 ps (limit 100 ps), and 239.6 ps and 30.5 ps at
+  FF.
+
+The partitions' port budgets count from the mean arrival at their own
+registers, so NORM's early port moves no boundary budget.
+
 Known limits
 ------------
 

@@ -65,6 +65,21 @@ flat-timing: $(MEASURE_FLAT_REPORTS)
 	$(FLOW_PYTHON) flow/measure_timing.py $^ --out $(MEASURE_DIR)/flat_timing.txt --partitions $(MEASURE_INSTANCES) \
 	  --srams $(MEASURE_SRAM_COUNT) $(MEASURE_CLOCK_TARGETS) $(measure_keep_going)
 
+# CLOCK TABLE
+# The arrival at every partition clock port and SRAM clock pin in func at
+# SS and FF, set against the plan's budgets. make clock-table writes the
+# committed copy under runs/, named after the flat run in CLOCK_TABLE_RUN.
+CLOCK_TABLE_RUN ?= unnamed
+CLOCK_TABLE_REPORTS := $(MEASURE_DIR)/flat/func_SS/timing.txt $(MEASURE_DIR)/flat/func_FF/timing.txt
+
+# $(call clock_table,OUTPUT,RUN)
+clock_table = $(FLOW_PYTHON) flow/measure_timing.py $(CLOCK_TABLE_REPORTS) --clock-table $(1) --run $(2) \
+  --partitions $(MEASURE_INSTANCES) --srams $(MEASURE_SRAM_COUNT) $(MEASURE_CLOCK_TARGETS) $(measure_keep_going)
+
+.PHONY: clock-table
+clock-table: $(CLOCK_TABLE_REPORTS)
+	$(call clock_table,runs/clock-table.rst,$(CLOCK_TABLE_RUN))
+
 # LAYOUT TARGETS
 # Hold-buffer area and SLVT share at every level, utilization, and the
 # channels and keep-out at the top, from the final DEFs.

@@ -106,8 +106,9 @@ figures to `runs/signoff.csv`), and then the scan shift on the final
 netlists, the reset check, `make flat-timing` and `make measure`. From a
 clean clone it took 45 minutes (run `signoff-third`).
 Other targets: `make synth`, `make place`, `make gds`, `make pictures`,
-`make routed-pictures`, `make checks`, `make signoff-LEVEL`, and `python3 model/test_model.py` for
-the model.
+`make routed-pictures`, `make checks`, `make signoff-LEVEL`, `make clock-table`,
+`make handoff` (the files for chip integration, after `make signoff`), and
+`python3 model/test_model.py` for the model.
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of the
 installed open flow (`$FLOW_HOME/platforms/asap7`), OpenROAD (pictures),
