@@ -185,21 +185,24 @@ signoff:
 	@failed=0; \
 	$(MAKE) bump-check || failed=1; \
 	$(MAKE) -k -j 2 signoff-partitions || failed=1; \
-	signoff run signoff/sosnar_attn.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) || failed=1; \
+	signoff run signoff/sosnar_attn.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || failed=1; \
 	$(MAKE) -k scan-shift reset-check $(SIGNOFF_FINAL_NETLISTS) || failed=1; \
 	$(MAKE) -k equiv-final equiv-planted $(SIGNOFF_FINAL_EQUIV) || failed=1; \
 	$(MAKE) -k flat-timing measure || failed=1; \
 	exit $$failed
 
 # A full sign-off writes its figures to runs/signoff.csv, which is then
-# committed; SIGNOFF_RECORD= leaves the file as it is.
+# committed; SIGNOFF_RECORD= leaves the file as it is. A release run adds
+# SIGNOFF_RELEASE=--release, so that every level is also judged against the
+# release bars, with no item open.
 SIGNOFF_RECORD ?= --record
+SIGNOFF_RELEASE ?=
 
 # The two partitions are judged side by side, the tile on more cores.
 SIGNOFF_CORES_attn_tile := 8
 SIGNOFF_CORES_attn_norm := 6
 signoff-partitions: $(addprefix signoff-part-,attn_tile attn_norm)
-$(foreach level,attn_tile attn_norm,$(eval signoff-part-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES_$(level)) $(SIGNOFF_RECORD)))
+$(foreach level,attn_tile attn_norm,$(eval signoff-part-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES_$(level)) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)))
 
 # The power sources in the top's sign-off configuration follow its grid.
 # It reads the top's final DEF as it stands and builds nothing.

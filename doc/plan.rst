@@ -263,15 +263,15 @@ Clocks
 M5 to M7. A branch goes to each partition's clock port at the middle of the
 upper half of its pin edge, matched in delay.
 
-================================================  ==================================
+================================================  ====================================================
 Segment                                           Budget at SS
-================================================  ==================================
-``core_clk`` port to every partition clock port   200 ps (first 260), within 20 ps
+================================================  ====================================================
+``core_clk`` port to every partition clock port   200 ps or less (first 260), all five within 20 ps
 partition clock port to its sinks                 240 ps, spread 60 ps or less
 ``core_clk`` port to the top's own flip-flops     500 ps, matched to the partitions
 worst insertion delay (limit 600 ps)              530 ps or less
 skew over every core-domain sink (limit 100)      80 ps or less
-================================================  ==================================
+================================================  ====================================================
 
 Each partition was first built and timed with 260 ps assumed at its clock
 port; the rebudget below sets 200 ps. SRAM clock pins are taken off the tree before it is built and hung on leaves of

@@ -184,14 +184,6 @@ def clock_table(run, args):
 
 # CLOCK TABLE
 
-def against_window(value, centre, tolerance):
-    if value < centre - tolerance:
-        return f"early by {centre - tolerance - value:.1f}"
-    if value > centre + tolerance:
-        return f"late by {value - centre - tolerance:.1f}"
-    return "within"
-
-
 def against_budget(value, budget):
     return "within" if value <= budget else f"over by {value - budget:.1f}"
 
@@ -212,9 +204,8 @@ def arrival_table(runs, judge, args, script, reports):
         pins = [entry[0] for entry in slow.ports[instance]["load"]]
         port_rows.append((f"``{instance}/core_clk``", f"``{pins[0]}``", f"{ports[args.slow][instance]:.1f}",
                           f"{ports[args.fast][instance]:.1f}",
-                          f"{args.port_budget - args.port_spread_budget:.0f} to "
-                          f"{args.port_budget + args.port_spread_budget:.0f}",
-                          against_window(ports[args.slow][instance], args.port_budget, args.port_spread_budget)))
+                          f"{args.port_budget:.0f} or less",
+                          against_budget(ports[args.slow][instance], args.port_budget)))
     spreads = {corner: max(ports[corner].values()) - min(ports[corner].values()) for corner in corners}
     port_rows.append(("spread of the five", "", f"{spreads[args.slow]:.1f}", f"{spreads[args.fast]:.1f}",
                       f"{args.port_spread_budget:.0f}", against_budget(spreads[args.slow], args.port_spread_budget)))
