@@ -59,7 +59,9 @@ Test
   chain.
 - Scan flip-flops have only an inverted output, so each chain inverts at
   every stage; the pattern tool must follow the chain order written by the
-  flow (``build/LEVEL/stitch/chains.txt``).
+  flow, which the hand-off carries as ``LEVEL_chains.txt``. At the top, the
+  chains of ``u_tile0`` to ``u_tile3`` and ``u_norm`` are those of their
+  partition's file under the instance's name.
 
 Hand-off files
 --------------
@@ -82,6 +84,8 @@ File                          Contents
                               (``SS``, ``TT``, ``FF``)
 ``LEVEL_MODE.sdc``            the constraints of each mode (``func``,
                               ``shift``), resolved
+``LEVEL_chains.txt``          the level's scan chains in shift order, one
+                              flip-flop a line (chain, position, register)
 ============================  ===============================================
 
 The folder also holds ``timing/`` with the flat timing reports,

@@ -73,6 +73,9 @@ $(HANDOFF_DIR)/$(1)/$(1).gds: FORCE
 $(HANDOFF_DIR)/$(1)/$(1).v: FORCE
 	@$$(call handoff_copy,build/signoff/$(1)/layout/final.v,$$@)
 
+$(HANDOFF_DIR)/$(1)/$(1)_chains.txt: FORCE
+	@$$(call handoff_copy,build/$(1)/stitch/chains.txt,$$@)
+
 $(HANDOFF_DIR)/$(1)/$(1)_lvs.v: $(HANDOFF_WORK)/$(1)/func/resolved.sdc
 	@$$(call handoff_copy,$(HANDOFF_WORK)/$(1)/lvs.v,$$@)
 
@@ -81,7 +84,7 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(corner).spef: FORCE
 	@$$(call handoff_copy,$(call handoff_spef,$(1),$(corner)),$$@)
 )
 
-HANDOFF_FILES += $(foreach name,.gds .v _lvs.v $(HANDOFF_SPEF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc),$(HANDOFF_DIR)/$(1)/$(1)$(name))
+HANDOFF_FILES += $(foreach name,.gds .v _lvs.v _chains.txt $(HANDOFF_SPEF_CORNERS:%=_%.spef) $(HANDOFF_MODES:%=_%.sdc),$(HANDOFF_DIR)/$(1)/$(1)$(name))
 HANDOFF_CHECKS += $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_WORK)/$(1)/$(mode)/readback.txt)
 endef
 
