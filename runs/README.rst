@@ -32,6 +32,7 @@ signoff-third   attn_tile     sign-off    +43     0      +11     0         0    
 signoff-third   attn_norm     sign-off    +34     0      +10     0         0    3,726        signoff-third.rst
 signoff-third   sosnar_attn   sign-off    +52     0      +8      0         0    2,813        signoff-third.rst
 signoff-third   all levels    flat        +31     0      +8      --        --   --           signoff-third.rst
+verification-3  all levels    bench       --      --     --      --        --   --           verification-third.rst
 ==============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late

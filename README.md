@@ -74,11 +74,13 @@ Closed:
 
 Open and known weaknesses ([signoff/pending](signoff/pending) is empty):
 
-- The mutant draws pass with 16 survivors (1 at the tile, 8 at NORM, 7 at
-  the top). We judge 15 of them equivalent by reading the RTL, which is not
-  a proof. NORM survivor 90 (`pt_ready` held high) is a miss that no run at
-  the top's ports shows
-  ([runs/verification-second.rst](runs/verification-second.rst)).
+- The mutant draws pass with 15 survivors (1 at the tile, 7 at NORM, 7 at
+  the top). By our reading of the RTL, which is not a proof, no legal
+  stimulus at the top's ports shows any of them
+  ([runs/verification-third.rst](runs/verification-third.rst)). The former
+  NORM survivor 90 pointed at a term of NORM's `pt_ready` that no port
+  depended on, and commit `58e54f4` removed it. NORM has not been rebuilt
+  to GDS since that change.
 - Not checked by the bench: the wrap of ROWS, which no short run reaches,
   and a STATUS event meeting a clearing write in the same cycle, which the
   ports cannot time.
@@ -108,7 +110,7 @@ clean clone it took 45 minutes (run `signoff-third`).
 Other targets: `make synth`, `make place`, `make gds`, `make pictures`,
 `make routed-pictures`, `make checks`, `make signoff-LEVEL`, `make clock-table`,
 `make handoff` (the files for chip integration, after `make signoff`), and
-`python3 model/test_model.py` for the model.
+`make model-test` for the model.
 
 The project needs the sign-off command `signoff`, the ASAP7 platform of the
 installed open flow (`$FLOW_HOME/platforms/asap7`), OpenROAD (pictures),
