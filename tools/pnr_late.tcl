@@ -1,8 +1,8 @@
 # Router commands and options of its own, used from the clock tree on.
 
 # TREE
-proc pnr_tree_options {max_skew} {
-  return [list -max_skew $max_skew -apply_ndr none]
+proc pnr_tree_options {max_skew leaf_slew} {
+  return [list -max_skew $max_skew -max_slew $leaf_slew -apply_ndr none]
 }
 
 # EXTRACTION
