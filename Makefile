@@ -188,7 +188,7 @@ signoff:
 	signoff run signoff/sosnar_attn.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || failed=1; \
 	$(MAKE) -k scan-shift reset-check $(SIGNOFF_FINAL_NETLISTS) || failed=1; \
 	$(MAKE) -k equiv-final equiv-planted $(SIGNOFF_FINAL_EQUIV) || failed=1; \
-	$(MAKE) -k flat-timing measure || failed=1; \
+	$(MAKE) -k flat-timing clock-slew measure || failed=1; \
 	exit $$failed
 
 # A full sign-off writes its figures to runs/signoff.csv, which is then

@@ -296,15 +296,60 @@ top flops     500 ps              394 to 425 ps       --                  500 ps
 Every sink then lay near 400 ps, the worst insertion was 425.2 ps against 600
 and the flat skew 64.4 ps against 100, but the ports spread by 57.8 ps
 against 20. Matching the ports with those partitions would have put NORM's
-sinks about 40 ps ahead of the tiles', so NORM's own tree is lengthened
-instead: one buffer stands between its clock port and the root of its tree
-(``root_delay`` in its flow settings), which brings the mean of its sinks to
-within 8 ps of a tile's at SS and 2 ps at FF by the flow's own reports. Both
-partitions are now built and timed with 200 ps assumed at their clock port,
+sinks about 40 ps ahead of the tiles', so NORM's own tree was lengthened
+instead by one buffer between its clock port and the root of its tree
+(``root_delay`` in its flow settings). The SRAM leaves of the clock slew
+limit below took the tile's latest sinks about 15 ps earlier, and with that
+buffer NORM's port then came up to 23 ps before the tiles'. Without it the ports
+spread by 9.9 ps at SS (run ``slew-third``), so NORM has no delay buffer
+now. Both partitions are built and timed with 200 ps assumed at their clock port,
 the measured figure rounded up. Their port budgets count from the mean
 arrival at their own registers, so the assumed latency moves only the
 absolute figures, not the boundary budgets. The arrival table of each later
 flat run is set against these budgets in ``runs/``.
+
+Clock slew limit
+~~~~~~~~~~~~~~~~
+
+Every pin of the clock trees is held to 100 ps of transition at SS: the
+clock ports, the buffers and clock gates of the trees, and the register and
+SRAM clock pins they drive. Each level's SDC sets the limit in both modes
+(``set_max_transition -clock_path``), and ``make clock-slew`` reads every
+such pin on the final layouts, flat, at SS and FF. The limit follows from
+the range over which the sinks are characterized and from what the tree's
+cells give at their loads:
+
+=================================================  ==================
+Item                                               Clock slew at SS
+=================================================  ==================
+flop and ICG tables                                5 to 320 ps
+SRAM tables (two points)                           9 to 227 ps
+BUFx4 into 23 or 46 fF                             41 or 74 ps
+BUFx12f into 23 or 46 fF                           29 or 54 ps
+BUFx16f into 46 or 92 fF                           45 or 83 ps
+worst tree pin, routed (run ``signoff-third``)     84 ps
+limit                                              100 ps
+=================================================  ==================
+
+- A leaf drives at most 24 flop clock pins of 0.46 fF and the wire of a
+  40 um cluster, some 25 fF, into which a BUFx4 gives about 44 ps. Twice a
+  cell's planned load is the most that any cell of the tree should see, and
+  there the tree's cells give 54 to 83 ps.
+- The SRAM models give the clock timing at 9 and 227 ps only, as a straight
+  line between them. 100 ps lies under half of the SRAM's upper point and
+  under a third of the flop's.
+- 100 ps leaves 17 ps over the worst cell at twice its load, and is 8.5% of
+  the 1,176 ps period.
+
+An SRAM clock pin loads 25 fF, fifty times a flop's. Its leaf was a copy of
+the nearest register leaf, a BUFx4, and gave 84 ps at SS, the worst of every
+tree, so each SRAM leaf is now a BUFx12f. The tree builder takes the SDC's
+limit as its aim at the registers unless it is given one, so the leaves
+keep the aim of 37.5 ps that built the earlier trees. Sign-off's own check
+holds the clock pins to 60 ps at the typical corner, which is about 85 ps at
+SS by the ratio of 1.4 between the corners at the registers. That check
+reads the sinks at one corner, and our limit covers every pin of the trees
+at the slow corner.
 
 Test
 ----

@@ -27,12 +27,16 @@ puts "clock tree: [llength $macro_pins] macro clock pins taken off"
 # TREE
 # Clock wires are estimated on M5, where the upper tree is routed; the
 # platform's default is a lower layer with over twice the resistance.
+# The leaves aim at the slew of the settings. Without it the builder aims
+# at the SDC's clock path limit, which bounds every pin of the tree and
+# is no aim for the registers: the tile's largest register slew rose from
+# 44 to 69 ps and its skew from 29 to 38 ps.
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $setting(layers.signal) -clock $setting(clock.layers)
 estimate_parasitics -placement
 clock_tree_synthesis -buf_list $setting(clock.buffers) -root_buf $setting(clock.root_buffer) \
   -sink_clustering_size $setting(clock.cluster_size) -sink_clustering_max_diameter $setting(clock.cluster_diameter) \
-  {*}[pnr_tree_options $setting(clock.max_skew)]
+  {*}[pnr_tree_options $setting(clock.max_skew) $setting(clock.leaf_slew)]
 
 # ROOT DELAY
 # The top's tree balances every sink flat, so a partition whose own tree is
@@ -57,9 +61,11 @@ if {[info exists setting(clock.root_delay)]} {
 }
 
 # MACRO LEAVES
-# Each SRAM gets a leaf buffer of its own, a copy of the register leaf
-# nearest its clock pin, driven from that leaf's own input net, so that it
-# sits at the depth of the registers.
+# Each SRAM gets a leaf buffer of its own beside the register leaf nearest
+# its clock pin, driven from that leaf's own input net, so that it sits at
+# the depth of the registers. An SRAM clock pin loads its leaf about fifty
+# times as much as a flop's, and a copied BUFx4 gave it 84 ps at SS, so the
+# leaf is the stronger cell of the settings.
 proc clock_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -124,7 +130,8 @@ foreach entry $macro_pins {
     }
   }
   set name "clkleaf_macro_$count"
-  set leaf [odb::dbInst_create $block [$best getMaster] $name]
+  set leaf_master [[ord::get_db] findMaster $setting(clock.macro_leaf)]
+  set leaf [odb::dbInst_create $block $leaf_master $name]
   set leaf_net [odb::dbNet_create $block ${name}_net]
   $leaf_net setSigType CLOCK
   [$leaf findITerm $input_name] connect $input_net
@@ -135,11 +142,11 @@ foreach entry $macro_pins {
   set box [[$iterm getInst] getBBox]
   set leaf_x [expr {[$box xMax] + $halo}]
   if {$x < [expr {([$box xMin] + [$box xMax]) / 2}]} {
-    set leaf_x [expr {[$box xMin] - $halo - [[$best getMaster] getWidth]}]
+    set leaf_x [expr {[$box xMin] - $halo - [$leaf_master getWidth]}]
   }
   $leaf setLocation $leaf_x $y
   $leaf setPlacementStatus PLACED
-  puts "clock tree: [[$iterm getInst] getName] on $name ([[$best getMaster] getName]) beside [$best getName]"
+  puts "clock tree: [[$iterm getInst] getName] on $name ([$leaf_master getName]) beside [$best getName]"
   incr count
 }
 global_connect

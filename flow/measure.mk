@@ -22,9 +22,11 @@ MEASURE_CLOCK_TARGETS := --port-budget 200 --port-spread-budget 20 --partition-b
   --top-budget 500 --insertion-budget 530 --insertion-limit 600 --skew-budget 80 --skew-limit 100
 
 # The final netlists and extracted wires are those of each level's sign-off
-# run, so flat timing sees exactly what sign-off timed.
-measure_netlist = build/signoff/$(1)/layout/final.v
-measure_spef = build/signoff/$(1)/parasitics/$(2).spef
+# run, so flat timing sees exactly what sign-off timed. MEASURE_SIGNOFF_DIR
+# points the measurements at another run's outputs.
+MEASURE_SIGNOFF_DIR ?= build/signoff
+measure_netlist = $(MEASURE_SIGNOFF_DIR)/$(1)/layout/final.v
+measure_spef = $(MEASURE_SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
 measure_partition_spefs = $(foreach instance,$(MEASURE_INSTANCES),$(instance) $(call measure_spef,$(MEASURE_LEVEL_$(instance)),$(1)))
 MEASURE_NETLISTS := $(call measure_netlist,$(MEASURE_TOP)) $(call measure_netlist,attn_tile) $(call measure_netlist,attn_norm)
 MEASURE_SRAM_MASTERS := $(basename $(notdir $(FLOW_SRAM_LIBS)))
@@ -79,6 +81,39 @@ clock_table = $(FLOW_PYTHON) flow/measure_timing.py $(CLOCK_TABLE_REPORTS) --clo
 .PHONY: clock-table
 clock-table: $(CLOCK_TABLE_REPORTS)
 	$(call clock_table,runs/clock-table.rst,$(CLOCK_TABLE_RUN))
+
+# CLOCK SLEW
+# The slew at every pin of every clock network, flat, against the clock
+# path limit of the loaded constraints. One session for each mode and corner.
+# $(call measure_clock_slew,MODE,CORNER)
+define measure_clock_slew
+$(MEASURE_DIR)/clock_slew/$(1)_$(2)/slew.txt: FLOW_THREADS = $(MEASURE_THREADS)
+$(MEASURE_DIR)/clock_slew/$(1)_$(2)/slew.txt: FORCE
+	@$$(call measure_inputs_present,clock-slew $(1) $(2),$(MEASURE_NETLISTS) $(MEASURE_SDC_$(1)) \
+	  $(call measure_spef,$(MEASURE_TOP),$(2)) $(call measure_spef,attn_tile,$(2)) $(call measure_spef,attn_norm,$(2)))
+	@echo "clock slew: $(1) at $(2) -> $$(@D)"
+	@rm -f $$@ && mkdir -p $$(@D)
+	@MEASURE_LEFS='$(FLOW_CELL_LEFS) $(FLOW_SRAM_LEFS)' \
+	  MEASURE_LIBS='$(call flow_corner_libs,$(2)) $(FLOW_SRAM_LIBS)' \
+	  MEASURE_SRAM_MASTERS='$(MEASURE_SRAM_MASTERS)' MEASURE_TOP=$(MEASURE_TOP) \
+	  MEASURE_NETLISTS='$(MEASURE_NETLISTS)' MEASURE_SPEF=$(call measure_spef,$(MEASURE_TOP),$(2)) \
+	  MEASURE_PARTITION_SPEFS='$(call measure_partition_spefs,$(2))' MEASURE_SDC='$(MEASURE_SDC_$(1))' \
+	  MEASURE_CORNER=$(2) MEASURE_MODE=$(1) MEASURE_OUT=$$(@D) MEASURE_THREADS=$(MEASURE_THREADS) \
+	  $$(PNR_RUN) flow/clock_slew.tcl > $$(@D)/clock_slew.log 2>&1 \
+	  || { tail -n 20 $$(@D)/clock_slew.log; echo "clock slew $(1) $(2) failed, see $$(@D)/clock_slew.log"; exit 1; }
+	@$$(call pnr_log_check,$$(@D)/clock_slew.log)
+	@$$(call pnr_measure_log_check,$$(@D)/clock_slew.log)
+	@test -s $$@ || { echo "clock slew $(1) $(2) wrote no $$@"; exit 1; }
+endef
+
+$(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(eval $(call measure_clock_slew,$(mode),$(corner)))))
+
+MEASURE_SLEW_REPORTS := $(foreach mode,$(MEASURE_MODES),$(foreach corner,$(MEASURE_CORNERS),$(MEASURE_DIR)/clock_slew/$(mode)_$(corner)/slew.txt))
+
+.PHONY: clock-slew
+clock-slew: $(MEASURE_SLEW_REPORTS)
+	$(FLOW_PYTHON) flow/clock_slew.py $^ --out $(MEASURE_DIR)/clock_slew.txt --partitions $(MEASURE_INSTANCES) \
+	  --srams $(MEASURE_SRAM_COUNT) $(measure_keep_going)
 
 # LAYOUT TARGETS
 # Hold-buffer area and SLVT share at every level, utilization, and the

@@ -33,6 +33,14 @@ signoff-third   attn_norm     sign-off    +34     0      +10     0         0    
 signoff-third   sosnar_attn   sign-off    +52     0      +8      0         0    2,813        signoff-third.rst
 signoff-third   all levels    flat        +31     0      +8      --        --   --           signoff-third.rst
 verification-3  all levels    bench       --      --     --      --        --   --           verification-third.rst
+slew-first      attn_tile     routed      +38     0      +12     0         0    --           clock-slew.rst
+slew-second     attn_tile     sign-off    +41     0      +11     --        --   4,465        clock-slew.rst
+slew-second     attn_norm     sign-off    +41     0      +10     --        --   --           clock-slew.rst
+slew-second     sosnar_attn   sign-off    +56     0      +8      --        --   --           clock-slew.rst
+slew-second     all levels    flat        +36     0      +8      --        --   --           clock-slew.rst
+slew-third      attn_norm     sign-off    +48     0      +10     --        --   3,728        clock-slew.rst
+slew-third      sosnar_attn   sign-off    +54     0      +3      --        --   2,814        clock-slew.rst
+slew-third      all levels    flat        +35     0      +5      --        --   --           clock-slew.rst
 ==============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
@@ -48,7 +56,9 @@ least slack over every group). The ``ir-second`` run judged the drop alone with 
 3.15 mW of power, so its figure is not used.
 
 Sign-off rows give the command's own figures; the flat row is our flat
-timing over both levels, hold at FF. Areas are standard-cell area, the
+timing over both levels, hold at FF. The ``slew-second`` and ``slew-third`` sign-off rows
+ran only its slack and electrical checks, and ``slew-third`` kept the tile
+of ``slew-second``. The ``slew-first`` row is the flow's own final report. Areas are standard-cell area, the
 top's without its partitions.
 
 The RTL is frozen at commit ``f0a0222``, after the reset synchronizer kept

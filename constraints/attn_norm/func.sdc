@@ -7,6 +7,9 @@ create_clock -name core_clk -period 1176 [get_ports core_clk]
 set_clock_latency -source 200 [get_clocks core_clk]
 set_clock_uncertainty -setup 35 [get_clocks core_clk]
 set_clock_uncertainty -hold 10 [get_clocks core_clk]
+# Every pin of the clock tree stays under 100 ps at SS, well inside the
+# clock slews at which the flops and the SRAMs are characterized.
+set_max_transition -clock_path 100 [get_clocks core_clk]
 
 # VARIATION
 set_timing_derate -early 0.95

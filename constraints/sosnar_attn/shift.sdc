@@ -4,6 +4,9 @@ create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name fab_clk -period 10000 [get_ports fab_clk]
 set_clock_uncertainty -setup 35 [get_clocks {core_clk fab_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk fab_clk}]
+# Every pin of the clock tree stays under 100 ps at SS, well inside the
+# clock slews at which the flops and the SRAMs are characterized.
+set_max_transition -clock_path 100 [get_clocks {core_clk fab_clk}]
 
 # VARIATION
 set_timing_derate -early 0.95

@@ -32,6 +32,7 @@ derate, so figures through the SRAMs are estimates.
 | Core-clock insertion delay | <= 600 ps | 387.7 ps at SS | signoff-second | met |
 | Core-domain skew | <= 100 ps | 41.5 ps at SS, 30.5 ps at FF | signoff-second | met |
 | Partition clock ports (plan) | within 20 ps | 13.5 ps at SS, 7.5 ps at FF | signoff-second | met |
+| Clock slew at every clock tree pin (plan) | <= 100 ps at SS | 82.4 ps at SS, 68.3 ps at FF | slew-third | met |
 | Hold buffers | < 8% of cell area | tile 3.06%, NORM 6.36%, top 4.50% | signoff-second | met |
 | SLVT share | <= 28% per level | tile 3.57%, NORM 4.34%, top 7.81% | signoff-second | met |
 | Starting utilization | TILE 52%, NORM 58% | 52.0%, 57.8% | signoff-second | met |
@@ -74,6 +75,12 @@ Closed:
 
 Open and known weaknesses ([signoff/pending](signoff/pending) is empty):
 
+- The clock slew limit rebuilt every level's clock tree
+  ([runs/clock-slew.rst](runs/clock-slew.rst), run `slew-third`). On the new
+  layouts sign-off's slack and electrical checks, flat timing, the clock
+  slew check and the layout measures pass, but no full `make signoff` has
+  run on them yet, so the other figures of the table are still those of
+  the earlier layouts.
 - The mutant draws pass with 15 survivors (1 at the tile, 7 at NORM, 7 at
   the top). By our reading of the RTL, which is not a proof, no legal
   stimulus at the top's ports shows any of them
@@ -105,7 +112,7 @@ simulation of the tile. CI calls it from `.ci/run`.
 partitions, checks the top's bump sources against its grid, runs `signoff`
 on the two partitions side by side and then on the top (each writing its
 figures to `runs/signoff.csv`), and then the scan shift on the final
-netlists, the reset check, `make flat-timing` and `make measure`. From a
+netlists, the reset check, `make flat-timing`, `make clock-slew` and `make measure`. From a
 clean clone it took 45 minutes (run `signoff-third`).
 Other targets: `make synth`, `make place`, `make gds`, `make pictures`,
 `make routed-pictures`, `make checks`, `make signoff-LEVEL`, `make clock-table`,
