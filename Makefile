@@ -193,10 +193,11 @@ signoff:
 
 # A full sign-off writes its figures to runs/signoff.csv, which is then
 # committed; SIGNOFF_RECORD= leaves the file as it is. A release run adds
-# SIGNOFF_RELEASE=--release, so that every level is also judged against the
-# release bars, with no item open.
-SIGNOFF_RECORD ?= --record
+# SIGNOFF_RELEASE=--release, so that every level is judged against the
+# release bars with no item open. It compares its figures with the
+# committed record and so writes none.
 SIGNOFF_RELEASE ?=
+SIGNOFF_RECORD ?= $(if $(SIGNOFF_RELEASE),,--record)
 
 # The two partitions are judged side by side, the tile on more cores.
 SIGNOFF_CORES_attn_tile := 8
