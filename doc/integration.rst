@@ -8,11 +8,30 @@ clocking, floorplan and budgets are in the plan.
 Placement in the core
 ---------------------
 
-- The block is a 1.6:1 rectangle (350.40 x 219.07 um at the first
-  placement). Both streams and ``core_clk`` are on the south edge, with the
+- The block is a 1.6:1 rectangle of 350.40 x 219.07 um (76,763 um2, the
+  outline frozen with the RTL). Both streams and ``core_clk`` are on the south edge, with the
   clock pin at the middle, so the network router should sit to the south.
   The AHB-Lite pins, ``irq``, ``fab_clk`` and ``fab_rst_n`` are on the west
   edge, and the test pins on the north edge.
+- Inside it the partitions are hard macros at fixed places (lower-left
+  corners in um):
+
+  ===========  =============  ================  ===========
+  Instance     Partition      Place             Orientation
+  ===========  =============  ================  ===========
+  ``u_tile0``  ``attn_tile``  (2.16, 2.18)      N
+  ``u_tile1``  ``attn_tile``  (239.42, 2.18)    FN
+  ``u_tile2``  ``attn_tile``  (2.16, 115.01)    N
+  ``u_tile3``  ``attn_tile``  (239.42, 115.01)  FN
+  ``u_norm``   ``attn_norm``  (121.15, 13.06)   N
+  ===========  =============  ================  ===========
+
+  A tile is 108.81 x 101.79 um and NORM 108.27 x 50.49 um. Each routes M1
+  to M6 with its signal pins on M5 and M6. A tile's pins lie on its east
+  edge (west edge when mirrored), broadcast and partial ports in the upper
+  half and reset and test ports in the lower. NORM's converter inputs and
+  output stream are on its south edge and its partial, reset and test
+  ports on the north edge.
 - The process and temperature monitor goes in the 40 x 40 um keep-out whose
   south-west corner lies 10 um east and 10 um north of the block's centre.
   The block places no cell there and routes nothing on M1 to M4 over it.
@@ -28,6 +47,15 @@ Clocks and resets
 - ``core_clk`` (850 MHz) and ``fab_clk`` (500 MHz) are asynchronous to each
   other. The block owns the tree of each from its pin. In scan shift both
   run at 100 MHz.
+- The block's SDC assumes no source latency at its clock pins and an ideal
+  edge there. Its own insertion from the ``core_clk`` pin to any flip-flop or
+  SRAM clock pin is at most 600 ps (530 ps planned), with every core-domain
+  sink within 100 ps (80 ps planned). Every pin of the clock trees, the
+  partitions' included, is held to 100 ps of transition at SS, which the
+  SDC of each level sets with ``set_max_transition -clock_path``.
+- Each partition was built with 200 ps assumed at its clock port and may
+  take up to 240 ps from there to its sinks. The top's tree brings every
+  partition port within 20 ps of the others and no later than 200 ps.
 - ``core_rst_n`` and ``fab_rst_n`` may assert and release at any time. Each
   is synchronized in its own domain, for assertion as well as release, and
   must stay low for at least 16 ``core_clk`` or 8 ``fab_clk`` cycles with

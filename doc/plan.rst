@@ -299,10 +299,12 @@ against 20. Matching the ports with those partitions would have put NORM's
 sinks about 40 ps ahead of the tiles', so NORM's own tree was lengthened
 instead by one buffer between its clock port and the root of its tree
 (``root_delay`` in its flow settings). The SRAM leaves of the clock slew
-limit below took the tile's latest sinks about 15 ps earlier, and with that
-buffer NORM's port then came up to 23 ps before the tiles'. Without it the ports
-spread by 9.9 ps at SS (run ``slew-third``), so NORM has no delay buffer
-now. Both partitions are built and timed with 200 ps assumed at their clock port,
+limit below took the tile's latest sinks about 15 ps earlier, and with a
+BUFx4 there NORM's port then came up to 23 ps before the tiles' (run
+``slew-second``). Without a buffer NORM's sinks ran 20 ps ahead of the
+tiles' and the top's hold margin fell to 3.4 ps (run ``slew-third``). The
+buffer is now a BUFx6f, about 14 ps faster into the root, which gives NORM
+182.9 ps from port to sinks against a tile's 181.4 ps. Both partitions are built and timed with 200 ps assumed at their clock port,
 the measured figure rounded up. Their port budgets count from the mean
 arrival at their own registers, so the assumed latency moves only the
 absolute figures, not the boundary budgets. The arrival table of each later

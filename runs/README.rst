@@ -41,6 +41,12 @@ slew-second     all levels    flat        +36     0      +8      --        --   
 slew-third      attn_norm     sign-off    +48     0      +10     --        --   3,728        clock-slew.rst
 slew-third      sosnar_attn   sign-off    +54     0      +3      --        --   2,814        clock-slew.rst
 slew-third      all levels    flat        +35     0      +5      --        --   --           clock-slew.rst
+slew-fourth     all levels    sign-off    +41     0      +9      --        0    --           clock-slew.rst
+slew-fourth     all levels    flat        +18     0      +9      --        --   --           clock-slew.rst
+signoff-fourth  attn_tile     sign-off    +41     0      +11     0         0    4,465        signoff-fourth.rst
+signoff-fourth  attn_norm     sign-off    +44     0      +10     0         0    3,740        signoff-fourth.rst
+signoff-fourth  sosnar_attn   sign-off    +79     0      +9      0         0    2,805        signoff-fourth.rst
+signoff-fourth  all levels    flat        +41     0      +7      --        --   --           findings-fourth.rst
 ==============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late

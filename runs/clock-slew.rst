@@ -144,3 +144,63 @@ Not run
   reset checks have not run on them, and ``runs/signoff.csv`` is unchanged.
 - Sign-off's own clock check (60 ps at the typical corner) on the new trees.
 - ``slew-first`` went no further than the tile's GDS.
+
+NORM's root delay and the top's scan outputs
+--------------------------------------------
+
+Neither earlier build kept both the plan's port spread and the margins of
+``signoff-third``: ``slew-second`` spread the ports by 22.9 ps against 20,
+and ``slew-third`` left the top's hold at +3.4 ps and the flat hold at
++4.9 ps against +7.7 before. In ``slew-third`` the worst hold paths were the
+top's stream inputs (``rx_data[88]`` into ``u_rx``), whose margin follows
+where the top's tree puts its own registers against NORM's and the tiles'.
+The cause lay in NORM's tree, about 11 ps shorter than a tile's once the
+SRAM leaves were sized: a BUFx4 in front of its root overshot by 16 ps and
+no buffer undershot by 11 ps. A BUFx6f drives NORM's root about 14 ps
+sooner than the BUFx4 (the slow Liberty, same input slew and load), so we
+put that in its place.
+
+The dev build with the BUFx6f (run ``slew-fourth``, a full ``make
+signoff`` on ``a25eaac`` with the BUFx6f not yet committed, every
+level SIGNOFF PASS) balanced the clock but lost flat setup:
+
+.. code-block:: text
+
+   u_norm     port to sinks               182.9           240          within
+   u_tile0    port to sinks               181.4           240          within
+   all ports  port spread                 3.9             20           within
+   func   SS      setup  core_clk  17.7      0.0       0        met
+
+The 17.7 ps path runs from tile 3's last scan flop through its
+``scan_out[2]`` to the chip's ``scan_out[14]``, which the ``func`` SDC
+holds to the stream's 470 ps output delay. The top's repair had strung
+eight buffers, alternating BUFx10 and BUFx2, within 2 um of the tile's pin
+(about 230 ps), and three more up the channel to the north edge. The same
+clump stood in ``signoff-third``, built of SLVT cells, and stayed out of
+the ten worst paths there. By the top's own timer only three scan outputs
+lay under 40 ps (+25.6, +34.8 and +37.7 ps) and every other path of the top
+above 43 ps, so the top now repairs setup to a 40 ps margin. That rebuilt
+the chain of ``scan_out[14]`` as three buffers, and the top's worst setup
+by its flow report went from +25.6 to +75.7 ps.
+
+=======================  ============  ============  ==============
+Figure (ps)              slew-third    slew-fourth   signoff-fourth
+=======================  ============  ============  ==============
+NORM root delay          none          BUFx6f        BUFx6f
+top setup margin         0             0             40
+flat setup at SS         +34.5         +17.7         +40.5
+flat hold at FF          +4.9          +8.6          +7.2
+port spread at SS        9.9           3.9           6.2
+insertion / skew at SS   340.7 / 46.5  337.6 / 32.0  337.4 / 33.3
+worst clock pin SS / FF  82.4 / 68.3   68.4 / 56.7   68.4 / 56.7
+hold share tile (%)      2.74          2.74          2.74
+hold share NORM (%)      6.17          6.29          6.29
+hold share top (%)       5.59          5.18          4.96
+=======================  ============  ============  ==============
+
+The full sign-off of ``5ff93dc`` (run ``signoff-fourth``, see
+``signoff-fourth.rst``) rebuilt every level from a clean clone with both
+changes. Flat setup rose to +40.5 ps, limited now inside the tiles (SRAM
+read data into the value products). Flat hold at FF is +7.2 ps on one
+stream input, 0.5 ps under ``signoff-third``; ``findings-fourth.rst`` gives
+the cause and why it stays.
