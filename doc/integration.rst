@@ -209,6 +209,13 @@ Known limits
 
 - The SRAM models have typical timing only. Every figure that rests on them
   is an estimate and carries a 10% derate at sign-off.
+- The stream inputs' hold at FF has the least margin of the block, +7.2 ps
+  flat (``rx_data`` into ``u_rx``), with the router's minimum input delay
+  taken as 0 ps after the mean clock arrival. A router that launches earlier
+  than that must add its own hold delay.
+- The bench does not reach the wrap of ``ROWS`` or a STATUS event that meets
+  a clearing write in the same cycle. Both follow the rules of the interface
+  note by reading of the RTL only.
 - A badly framed key or value message may leave some mantissa words of its
   slot written. The slot must be loaded again before a query reads it.
 - A window that holds an infinite or NaN value converts it as the largest

@@ -1,5 +1,5 @@
 Full sign-off after the closure findings
-=======================================
+========================================
 
 We ran ``make signoff`` from a fresh clone of commit ``5ff93dc`` with the
 lock folder beside it (42 min 21 s, 15 cores). The tree holds the frozen
