@@ -47,6 +47,7 @@ signoff-fourth  attn_tile     sign-off    +41     0      +11     0         0    
 signoff-fourth  attn_norm     sign-off    +44     0      +10     0         0    3,740        signoff-fourth.rst
 signoff-fourth  sosnar_attn   sign-off    +79     0      +9      0         0    2,805        signoff-fourth.rst
 signoff-fourth  all levels    flat        +41     0      +7      --        --   --           findings-fourth.rst
+release-1.0     all levels    release     +41     0      +7      0         0    --           release-1.0.rst
 ==============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late

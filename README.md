@@ -11,44 +11,49 @@ normalizer (`attn_norm`) and a top level (`sosnar_attn`), with 12 SRAM macros.
 
 ![Top level, routed: four tiles, NORM under the central column, the keep-out north-east of centre](runs/pictures/sosnar_attn-routed.png)
 
-All three levels pass sign-off (SIGNOFF PASS for `attn_tile`, `attn_norm`
-and `sosnar_attn`, the lock included) in one `make signoff` from a clean
-clone of commit `0577002` (run `signoff-third`), and every target below is
-met. The RTL is frozen at commit `f0a0222`.
+Release 1.0 is commit `32e679d`, built and judged in run `release-1.0`:
+one `make signoff` from a clean clone with the lock beside it, with every
+level's sign-off run against the release bars (`--release`), then
+`make handoff`. `attn_tile`, `attn_norm` and `sosnar_attn` each give
+SIGNOFF PASS, every project script in `make signoff` passes, and nothing
+stands in [signoff/pending](signoff/pending). The RTL froze at `f0a0222`;
+one change since, with its reason, is `58e54f4`.
 
 ## Targets
 
-Figures come from the runs named in [runs/](runs/README.rst), on the RTL of
-`f0a0222` and the flow and constraints of `de25e7a`; run `signoff-third`
-(commit `0577002`) rebuilt the same layouts byte for byte. Flat figures link the
-top over both partitions' final netlists with each level's extracted
-parasitics. SRAM timing and power rest on typical-only models with a 10%
-derate, so figures through the SRAMs are estimates.
+Figures come from run `release-1.0` on commit `32e679d`
+([runs/release-1.0.rst](runs/release-1.0.rst)), which rebuilt the layouts
+of run `signoff-fourth` (commit `5ff93dc`). Flat figures link the top over
+both partitions' final netlists with each level's extracted parasitics.
+SRAM timing and power rest on typical-only models with a 10% derate, so
+figures through the SRAMs are estimates.
 
-| Target | Limit | Measured | Run | State |
-|---|---|---|---|---|
-| Setup at SS with 5% OCV, flat | >= 0 | +30.6 ps (func), +3,505 ps (shift) | signoff-second | met |
-| Hold at SS and FF, both modes, flat | >= 0 | +7.7 ps at FF, +28.9 ps at SS | signoff-second | met |
-| Core-clock insertion delay | <= 600 ps | 387.7 ps at SS | signoff-second | met |
-| Core-domain skew | <= 100 ps | 41.5 ps at SS, 30.5 ps at FF | signoff-second | met |
-| Partition clock ports (plan) | within 20 ps | 13.5 ps at SS, 7.5 ps at FF | signoff-second | met |
-| Clock slew at every clock tree pin (plan) | <= 100 ps at SS | 82.4 ps at SS, 68.3 ps at FF | slew-third | met |
-| Hold buffers | < 8% of cell area | tile 3.06%, NORM 6.36%, top 4.50% | signoff-second | met |
-| SLVT share | <= 28% per level | tile 3.57%, NORM 4.34%, top 7.81% | signoff-second | met |
-| Starting utilization | TILE 52%, NORM 58% | 52.0%, 57.8% | signoff-second | met |
-| Plain channels | <= 12 um | 10.00 to 11.04 um | signoff-second | met |
-| Keep-out 40 x 40 um | no cells, no M1 to M4 | none | signoff-second | met |
-| Static IR drop | <= 3% (1% partition, 2% top) | tile 0.27%, NORM 0.19%, top 1.34% | signoff-third | met |
-| Lanes per tile | 8 to 16 | 16 | bench workload | met |
-| Fill per row in sustained traffic | <= 32 cycles | 19 (row_cycles 275) | bench workload | met |
-| Placed cells | about 135,000 and 12 SRAMs | 129,851 placed (place-first); 156,400 routed, 13,414 of them hold cells, without taps and fill | place-first, signoff-second | near plan when placed, 16% over when routed |
+| Target | Limit | Measured | State |
+|---|---|---|---|
+| Setup at SS with 5% OCV, flat | >= 0 | +40.5 ps (func), +3,594 ps (shift) | met |
+| Hold at SS and FF, both modes, flat | >= 0 | +7.2 ps at FF, +30.5 ps at SS | met |
+| Core-clock insertion delay | <= 600 ps | 337.4 ps at SS | met |
+| Core-domain skew | <= 100 ps | 33.3 ps at SS, 26.5 ps at FF | met |
+| Partition clock ports (plan) | <= 200 ps, within 20 ps | 6.2 ps apart at SS | met |
+| Clock slew (plan) | <= 100 ps at every tree pin | 68.4 ps at SS, 56.7 ps at FF | met |
+| Hold buffers | < 8% of cell area | tile 2.74%, NORM 6.29%, top 4.96% | met |
+| SLVT share | <= 28% per level | tile 3.03%, NORM 4.23%, top 7.19% | met |
+| Starting utilization | TILE 52%, NORM 58% | 52.0%, 57.8% | met |
+| Outline (frozen) | tile 11,080, NORM 5,470, top 76,770 um2 | 11,076, 5,466.6, 76,763 um2 | met |
+| Plain channels | <= 12 um | 10.00 to 11.04 um | met |
+| Keep-out 40 x 40 um | no cells, no M1 to M4 | none | met |
+| Static IR drop | <= 3% (1% partition, 2% top) | tile 0.34%, NORM 0.25%, top 1.34% | met |
+| Final netlists equal to RTL | full proof | 851, 435 and 1,844 points, none open | met |
+| Lanes per tile | 8 to 16 | 16 | met |
+| Fill per row in sustained traffic | <= 32 cycles | 19 (row_cycles 275) | met |
+| Placed cells | about 135,000 and 12 SRAMs | 129,851 placed (place-first); 155,156 routed, 12,728 of them hold cells, without taps and fill (signoff-fourth) | near plan when placed, 15% over when routed |
 
 At 16 lanes a tile is 24,528 placed cells (plan 27,000), NORM 18,852 (plan
 18,000) and the top's own logic 12,887 (plan 9,000, of which 4,257 are
 long-wire buffers). 8 lanes would give about 18,450 cells a tile, further
 from the plan, so `LANES` stays 16. Routed, with the clock trees, hold cells
-and repair buffers, a tile is 28,062 cells, NORM 23,305 and the top 20,847
-(run `signoff-second`).
+and repair buffers, a tile is 27,728 cells, NORM 23,435 and the top 20,809
+(run `signoff-fourth`).
 
 ## Status
 
@@ -57,42 +62,47 @@ Closed:
 - Specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)),
   design review table ([doc/design_review.rst](doc/design_review.rst)) and
   integration notes ([doc/integration.rst](doc/integration.rst)).
-- Bit-exact reference model with its accuracy test (`model/`).
-- RTL of every level at 16 lanes with all 12 SRAMs behind wrappers, frozen
-  at `f0a0222`. After the freeze an RTL change needs a reason from a report,
-  a review finding or a failing test.
+- Bit-exact reference model with its accuracy test (`model/`), run in CI.
+- RTL of every level at 16 lanes with all 12 SRAMs behind wrappers.
 - Testbench with its own reference: twelve runs pass on the RTL and on the
-  netlists, and they now also check STATUS after badly framed Inf and NaN
-  messages, the reciprocal's last quotient bit and every row's spacing. Coverage is above 99% of lines and branches at every level, and
+  netlists. Coverage is above 99% of lines and branches at every level, and
   the mutant draws pass at every level.
-- Every level synthesized, floorplanned, placed, clock-tree built, routed and
-  merged to GDS by one `make signoff`, and each passes sign-off.
+- Every level rebuilt to GDS and signed off by one `make signoff`, against
+  the release bars in run `release-1.0`.
+- The clock slew limit of 100 ps at SS in every SDC and mode, the trees
+  built to it and every tree pin read by `make clock-slew`
+  ([runs/clock-slew.rst](runs/clock-slew.rst)).
+- The final netlist of every level proven equal to its RTL, the top with the
+  partitions as black boxes, and a planted wrong gate seen to fail the proof.
 - Flat timing across both levels at SS and FF in `func` and `shift`, the
-  clock arrival table against the rebudgeted plan, and the project's own
-  area, channel and keep-out measures, all met.
+  clock arrival table ([runs/clock-table.rst](runs/clock-table.rst),
+  generated), and the project's own area, channel and keep-out measures.
 - Scan shift through all 24 chains of the final netlists, and a four-state
   check that no control output is unknown after reset.
+- `make handoff`: GDS, timing and LVS netlists, SPEF, resolved SDC, scan
+  chain order, partition abstracts with their budgets, flat reports and a
+  manifest ([doc/integration.rst](doc/integration.rst)).
 
-Open and known weaknesses ([signoff/pending](signoff/pending) is empty):
+Open and known weaknesses:
 
-- The clock slew limit rebuilt every level's clock tree
-  ([runs/clock-slew.rst](runs/clock-slew.rst), run `slew-third`). On the new
-  layouts sign-off's slack and electrical checks, flat timing, the clock
-  slew check and the layout measures pass, but no full `make signoff` has
-  run on them yet, so the other figures of the table are still those of
-  the earlier layouts.
+- Flat hold at FF is +7.2 ps, 0.5 ps under the +7.7 ps of the previous
+  release candidate (`signoff-third`), on one stream input into `u_rx`. Flat
+  timing counts the stream's input delay from the mean arrival over every
+  core sink, the top alone from its own registers, which run 9 ps later;
+  register to register the flat hold is +9.2 ps
+  ([runs/findings-fourth.rst](runs/findings-fourth.rst)).
 - The mutant draws pass with 15 survivors (1 at the tile, 7 at NORM, 7 at
   the top). By our reading of the RTL, which is not a proof, no legal
   stimulus at the top's ports shows any of them
-  ([runs/verification-third.rst](runs/verification-third.rst)). The former
-  NORM survivor 90 pointed at a term of NORM's `pt_ready` that no port
-  depended on, and commit `58e54f4` removed it. NORM has not been rebuilt
-  to GDS since that change.
+  ([runs/verification-third.rst](runs/verification-third.rst)).
 - Not checked by the bench: the wrap of ROWS, which no short run reaches,
   and a STATUS event meeting a clearing write in the same cycle, which the
   ports cannot time.
-- The equivalence check in the partitions is not a full proof: 2,398
-  compare points of the tile and 233 of NORM rest on random simulation.
+- Sign-off's own equivalence check settles 2,402 of the tile's compare
+  points and 226 of NORM's by random simulation. Our own proof of the same
+  netlists is complete.
+- Sign-off's electrical check did not appear to hold clock pins to the
+  clock path limit; `make clock-slew` is the reading of it.
 - The clock tree's trunk and branches run on M5 and above; its leaf nets to
   the registers run mostly on M2 to M4, where the router puts them.
 - SRAM timing and power are typical-only estimates.
@@ -101,8 +111,9 @@ Open and known weaknesses ([signoff/pending](signoff/pending) is empty):
 
 ## Building and testing
 
-`make test` is the test command. It runs, as separate counted steps:
-`signoff` on lock, design, bench, coverage and mutants at every level,
+`make test` is the test command. It runs, as separate counted steps: the
+reference model's own test, `signoff` on lock, design, bench, coverage and
+mutants at every level,
 synthesis of every level, the tile's layout through detailed placement,
 equivalence of the placed tile with the RTL, the early sign-off of every
 level, the floorplan check, the four-state reset check and the scan shift
@@ -113,7 +124,11 @@ partitions, checks the top's bump sources against its grid, runs `signoff`
 on the two partitions side by side and then on the top (each writing its
 figures to `runs/signoff.csv`), and then the scan shift on the final
 netlists, the reset check, `make flat-timing`, `make clock-slew` and `make measure`. From a
-clean clone it took 45 minutes (run `signoff-third`).
+clean clone it took 42 minutes (run `signoff-fourth`). It also proves the
+final netlists equal to the RTL (`make equiv-final`, with a planted gate that
+must fail) and reads the clock slew (`make clock-slew`).
+`make signoff SIGNOFF_RELEASE=--release` judges every level against the
+release bars and compares with the committed record instead of writing it.
 Other targets: `make synth`, `make place`, `make gds`, `make pictures`,
 `make routed-pictures`, `make checks`, `make signoff-LEVEL`, `make clock-table`,
 `make handoff` (the files for chip integration, after `make signoff`), and
