@@ -150,14 +150,14 @@ The budget file gives the latency assumed at the partition clock port
 any sink (240 ps) and spread (60 ps), the measured insertion and spread of
 every instance at SS and FF from the flat run, and the port delays by mode
 and group against the reference register of the hand-off SDC. The port
-groups are those of the plan's port budgets. In run ``handoff-first`` the
+groups are those of the plan's port budgets. In run ``release-1.0`` the
 partitions measured:
 
 ==============  ==============  ==============  ==============  ==============
 Partition       Insertion, SS   Spread, SS      Insertion, FF   Spread, FF
 ==============  ==============  ==============  ==============  ==============
-``attn_tile``   196.2 ps        30.7 ps         114.0 ps        19.6 ps
-``attn_norm``   199.6 ps        19.4 ps         118.4 ps        15.3 ps
+``attn_tile``   181.4 ps        14.7 ps         112.7 ps        17.1 ps
+``attn_norm``   182.2 ps        14.5 ps         108.2 ps        13.2 ps
 ==============  ==============  ==============  ==============  ==============
 
 Timing the block flat
@@ -169,20 +169,20 @@ partition's SPEF under its instance (``u_tile0`` to ``u_tile3``,
 ``u_norm``), and read the top's SDC of the mode. The SRAMs have a typical
 view only and take a 10% cell derate both ways. ``timing/`` holds the ten
 worst paths of every path group for setup at SS and hold at SS and FF in
-``func`` and ``shift``, and ``summary.txt``. Run ``handoff-first`` gave:
+``func`` and ``shift``, and ``summary.txt``. Run ``release-1.0`` gave:
 
 =======  ============  ============  ==========  ==========
 Mode     Clock         Setup at SS   Hold at SS  Hold at FF
 =======  ============  ============  ==========  ==========
-func     ``core_clk``  +30.6 ps      +28.9 ps    +7.7 ps
-func     ``fab_clk``   +432.3 ps     +32.9 ps    +10.7 ps
-shift    ``core_clk``  +3,505.3 ps   +28.9 ps    +7.7 ps
-shift    ``fab_clk``   +6,485.0 ps   +32.9 ps    +10.7 ps
+func     ``core_clk``  +40.5 ps      +30.5 ps    +7.2 ps
+func     ``fab_clk``   +437.1 ps     +33.1 ps    +10.2 ps
+shift    ``core_clk``  +3,594.3 ps   +30.5 ps    +7.2 ps
+shift    ``fab_clk``   +6,536.5 ps   +33.1 ps    +10.2 ps
 =======  ============  ============  ==========  ==========
 
-The worst setup path in ``func`` lies inside NORM's converter. Sign-off,
-which times NORM alone in a timer of its own, reads NORM's worst setup
-slack on the same layout as +33.8 ps.
+The worst setup path in ``func`` runs inside the tiles, from the value
+memory's read data into the value products. The worst hold path is a
+stream input (see the known limits).
 
 Clock table
 -----------
@@ -190,19 +190,15 @@ Clock table
 The arrival of ``core_clk`` at the five partition clock ports and the
 twelve SRAM clock pins, at SS and FF in ``func``, is kept with the runs as
 a generated table (``make clock-table``). Each port is set against 200 ps
-within 20 ps, and each SRAM clock pin against the 440 ps of port latency
-and insertion. In run ``handoff-first`` at SS:
+or less, with the five within 20 ps, and each SRAM clock pin against the
+440 ps of port latency and insertion. In run ``release-1.0`` at SS:
 
-- the tile ports arrive at 182.1 to 189.4 ps and NORM's at 175.9 ps, 4.1 ps
-  earlier than the budget allows, with 13.5 ps between the five;
-- the SRAM clock pins arrive at 373.5 to 385.6 ps, 191.3 to 196.2 ps after
+- the partition ports arrive at 136.4 to 142.6 ps, 6.2 ps apart (8.2 ps at
+  FF);
+- the SRAM clock pins arrive at 312.5 to 316.4 ps, 173.0 to 174.1 ps after
   their tile's port;
-- the worst insertion over every core-domain sink is 387.7 ps (limit
-  600 ps) and the skew 41.5 ps (limit 100 ps), and 239.6 ps and 30.5 ps at
-  FF.
-
-The partitions' port budgets count from the mean arrival at their own
-registers, so NORM's early port moves no boundary budget.
+- the worst insertion over every core-domain sink is 337.4 ps (limit
+  600 ps) and the skew 33.3 ps (limit 100 ps).
 
 Known limits
 ------------
