@@ -155,8 +155,8 @@ detailed_placement
 # REPAIR
 # Hold is repaired with a margin for the flat timing of the chip, which
 # reads hold inside a partition a few picoseconds worse than alone.
-read_modes
 estimate_parasitics -placement
+read_modes_on_wires {estimate_parasitics -placement}
 set reports [file dirname $::env(FLOW_OUTPUT)]
 report_clock_tree $reports/clock_built.rpt
 repair_design

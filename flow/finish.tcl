@@ -1,16 +1,16 @@
 source [file dirname [info script]]/load_corners.tcl
 
 # TIMING
-read_modes
 set reports [file dirname $::env(FLOW_OUTPUT)]
 set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
 
 # REPAIR ON EXTRACTED WIRES
 pnr_extract $rules
+read_modes_on_wires [list pnr_extract $rules]
 puts "routed timing before repair"
 report_scenes
 if {$setting(route.routed_repair)} {
-  pnr_routed_repair $setting(clock.setup_margin) $setting(clock.routed_hold_margin) $rules
+  pnr_routed_repair $setting(clock.setup_margin) $setting(clock.extracted_hold_margin) $rules
 }
 
 # FILL

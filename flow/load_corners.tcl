@@ -35,6 +35,20 @@ proc read_modes {} {
   unset_dont_use $::setting(clock.hold_cells)
 }
 
+# PORT BUDGETS ON WIRES
+# The port budgets count from the register nearest the mean clock arrival,
+# which the SDC picks as it is read, from the wires that the session has
+# then. A stage that reads its modes before its wires are estimated or
+# extracted counts from another register than sign-off does: at the top the
+# routed repair read a stream input 1.3 ps better than its own wires gave.
+# So each stage reads its modes again once it has wires, and then estimates
+# or extracts again, since an arrival asked for inside the SDC leaves each
+# net's reduced model in place.
+proc read_modes_on_wires {parasitics} {
+  read_modes
+  uplevel #0 $parasitics
+}
+
 # PORT BUFFERS
 # Every port but the clocks must meet a buffer, not logic. Repair buffers
 # ports with several loads, but a port with one gate behind it keeps that

@@ -14,6 +14,7 @@ foreach {layer adjustment} $setting(route.adjustments) {
 }
 global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
+read_modes_on_wires {estimate_parasitics -global_routing}
 puts "global route timing"
 report_scenes
 
