@@ -48,6 +48,14 @@ signoff-fourth  attn_norm     sign-off    +44     0      +10     0         0    
 signoff-fourth  sosnar_attn   sign-off    +79     0      +9      0         0    2,805        signoff-fourth.rst
 signoff-fourth  all levels    flat        +41     0      +7      --        --   --           findings-fourth.rst
 release-1.0     all levels    release     +41     0      +7      0         0    --           release-1.0.rst
+wires-first     all levels    flat        +35     0      +8      --        --   --           findings-fifth.rst
+wires-second    sosnar_attn   routed      +79     0      +10     --        --   2,892        findings-fifth.rst
+wires-third     all levels    sign-off    +43     0      +10     --        --   --           findings-fifth.rst
+wires-third     all levels    flat        +42     0      +10     --        --   --           findings-fifth.rst
+signoff-fifth   attn_tile     sign-off    +43     0      +11     0         0    4,468        signoff-fifth.rst
+signoff-fifth   attn_norm     sign-off    +44     0      +10     0         0    3,742        signoff-fifth.rst
+signoff-fifth   sosnar_attn   sign-off    +76     0      +11     0         0    2,859        signoff-fifth.rst
+signoff-fifth   all levels    flat        +42     0      +10     --        --   --           findings-fifth.rst
 ==============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
@@ -65,7 +73,10 @@ least slack over every group). The ``ir-second`` run judged the drop alone with 
 Sign-off rows give the command's own figures; the flat row is our flat
 timing over both levels, hold at FF. The ``slew-second`` and ``slew-third`` sign-off rows
 ran only its slack and electrical checks, and ``slew-third`` kept the tile
-of ``slew-second``. The ``slew-first`` row is the flow's own final report. Areas are standard-cell area, the
+of ``slew-second``. The ``wires-first`` flat row and the ``wires-second`` row
+are timed with the router's own extraction (the latter is the flow's final
+report); the ``wires-third`` sign-off row ran only the slack check, and its
+worst level is given. The ``slew-first`` row is the flow's own final report. Areas are standard-cell area, the
 top's without its partitions.
 
 The RTL is frozen at commit ``f0a0222``, after the reset synchronizer kept

@@ -1,45 +1,45 @@
 name,figure,value
 attn_norm,bench_lanes,16
 attn_norm,bench_row_cycles,275
-attn_norm,cell_area_um2,3739.6
+attn_norm,cell_area_um2,3741.51
 attn_norm,core_area_um2,5128.3
 attn_norm,die_area_um2,5466.55
 attn_norm,excepted_endpoints,0
 attn_norm,exceptions,2
-attn_norm,hold_slack_ns,0.010021
+attn_norm,hold_slack_ns,0.009704
 attn_norm,period_ns,1.176
-attn_norm,power_mw,3.61857
-attn_norm,setup_slack_ns,0.044215
+attn_norm,power_mw,3.61949
+attn_norm,setup_slack_ns,0.043564
 attn_norm,synth_cells,18432
 attn_norm,timed_endpoints,19970
-attn_norm,wire_length_um,105899
+attn_norm,wire_length_um,106004
 attn_tile,bench_lanes,16
 attn_tile,bench_row_cycles,275
-attn_tile,cell_area_um2,4464.54
+attn_tile,cell_area_um2,4468.48
 attn_tile,core_area_um2,10625.5
 attn_tile,die_area_um2,11075.8
 attn_tile,excepted_endpoints,0
 attn_tile,exceptions,2
-attn_tile,hold_slack_ns,0.011156
+attn_tile,hold_slack_ns,0.011153
 attn_tile,period_ns,1.176
-attn_tile,power_mw,23.7036
-attn_tile,setup_slack_ns,0.040935
+attn_tile,power_mw,23.7044
+attn_tile,setup_slack_ns,0.042587
 attn_tile,synth_cells,23888
 attn_tile,timed_endpoints,24058
-attn_tile,wire_length_um,170981
+attn_tile,wire_length_um,171112
 sosnar_attn,bench_lanes,16
 sosnar_attn,bench_row_cycles,275
-sosnar_attn,cell_area_um2,2805.32
+sosnar_attn,cell_area_um2,2859.36
 sosnar_attn,core_area_um2,75491.5
 sosnar_attn,die_area_um2,76762.8
 sosnar_attn,excepted_endpoints,680
 sosnar_attn,exceptions,14
-sosnar_attn,hold_slack_ns,0.009052
+sosnar_attn,hold_slack_ns,0.011008
 sosnar_attn,max_delays_ns,20.176
 sosnar_attn,period_ns,1.176
-sosnar_attn,power_mw,101.307
+sosnar_attn,power_mw,101.29
 sosnar_attn,row_fill_cycles,19
-sosnar_attn,setup_slack_ns,0.079184
-sosnar_attn,synth_cells,8597
+sosnar_attn,setup_slack_ns,0.076312
+sosnar_attn,synth_cells,8594
 sosnar_attn,timed_endpoints,19008
-sosnar_attn,wire_length_um,381298
+sosnar_attn,wire_length_um,382311
