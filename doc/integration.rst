@@ -150,14 +150,14 @@ The budget file gives the latency assumed at the partition clock port
 any sink (240 ps) and spread (60 ps), the measured insertion and spread of
 every instance at SS and FF from the flat run, and the port delays by mode
 and group against the reference register of the hand-off SDC. The port
-groups are those of the plan's port budgets. In run ``release-1.0`` the
+groups are those of the plan's port budgets. In run ``release-1.1`` the
 partitions measured:
 
 ==============  ==============  ==============  ==============  ==============
 Partition       Insertion, SS   Spread, SS      Insertion, FF   Spread, FF
 ==============  ==============  ==============  ==============  ==============
-``attn_tile``   181.4 ps        14.7 ps         112.7 ps        17.1 ps
-``attn_norm``   182.2 ps        14.5 ps         108.2 ps        13.2 ps
+``attn_tile``   179.4 ps        14.1 ps         111.6 ps        16.7 ps
+``attn_norm``   182.9 ps        14.3 ps         108.5 ps        13.3 ps
 ==============  ==============  ==============  ==============  ==============
 
 Timing the block flat
@@ -169,20 +169,23 @@ partition's SPEF under its instance (``u_tile0`` to ``u_tile3``,
 ``u_norm``), and read the top's SDC of the mode. The SRAMs have a typical
 view only and take a 10% cell derate both ways. ``timing/`` holds the ten
 worst paths of every path group for setup at SS and hold at SS and FF in
-``func`` and ``shift``, and ``summary.txt``. Run ``release-1.0`` gave:
+``func`` and ``shift``, and ``summary.txt``. Run ``release-1.1`` gave:
 
 =======  ============  ============  ==========  ==========
 Mode     Clock         Setup at SS   Hold at SS  Hold at FF
 =======  ============  ============  ==========  ==========
-func     ``core_clk``  +40.5 ps      +30.5 ps    +7.2 ps
-func     ``fab_clk``   +437.1 ps     +33.1 ps    +10.2 ps
-shift    ``core_clk``  +3,594.3 ps   +30.5 ps    +7.2 ps
-shift    ``fab_clk``   +6,536.5 ps   +33.1 ps    +10.2 ps
+func     ``core_clk``  +42.1 ps      +30.8 ps    +9.7 ps
+func     ``fab_clk``   +439.2 ps     +32.8 ps    +11.4 ps
+shift    ``core_clk``  +3,580.3 ps   +30.8 ps    +9.7 ps
+shift    ``fab_clk``   +6,519.9 ps   +32.8 ps    +11.4 ps
 =======  ============  ============  ==========  ==========
 
 The worst setup path in ``func`` runs inside the tiles, from the value
-memory's read data into the value products. The worst hold path is a
-stream input (see the known limits).
+memory's read data into the value products. The worst hold path at FF
+runs inside NORM, from one merge register's scan output to the next one's
+scan input. Of the chip's inputs, the stream inputs have +20.6 ps of hold
+at FF or more (``tx_ready``; ``rx_data`` +21.7 ps), the AHB inputs
++13.6 ps.
 
 Clock table
 -----------
@@ -191,24 +194,24 @@ The arrival of ``core_clk`` at the five partition clock ports and the
 twelve SRAM clock pins, at SS and FF in ``func``, is kept with the runs as
 a generated table (``make clock-table``). Each port is set against 200 ps
 or less, with the five within 20 ps, and each SRAM clock pin against the
-440 ps of port latency and insertion. In run ``release-1.0`` at SS:
+440 ps of port latency and insertion. In run ``release-1.1`` at SS:
 
-- the partition ports arrive at 136.4 to 142.6 ps, 6.2 ps apart (8.2 ps at
+- the partition ports arrive at 141.9 to 146.2 ps, 4.2 ps apart (7.1 ps at
   FF);
-- the SRAM clock pins arrive at 312.5 to 316.4 ps, 173.0 to 174.1 ps after
+- the SRAM clock pins arrive at 312.9 to 318.6 ps, 170.9 to 172.5 ps after
   their tile's port;
-- the worst insertion over every core-domain sink is 337.4 ps (limit
-  600 ps) and the skew 33.3 ps (limit 100 ps).
+- the worst insertion over every core-domain sink is 337.9 ps (limit
+  600 ps) and the skew 30.9 ps (limit 100 ps).
 
 Known limits
 ------------
 
 - The SRAM models have typical timing only. Every figure that rests on them
   is an estimate and carries a 10% derate at sign-off.
-- The stream inputs' hold at FF has the least margin of the block, +7.2 ps
-  flat (``rx_data`` into ``u_rx``), with the router's minimum input delay
-  taken as 0 ps after the mean clock arrival. A router that launches earlier
-  than that must add its own hold delay.
+- The stream inputs' hold is met with the router's minimum input delay
+  taken as 0 ps after the mean clock arrival, with +20.6 ps to spare at FF
+  flat. A router that launches earlier than that must add its own hold
+  delay.
 - The bench does not reach the wrap of ``ROWS`` or a STATUS event that meets
   a clearing write in the same cycle. Both follow the rules of the interface
   note by reading of the RTL only.

@@ -56,6 +56,7 @@ signoff-fifth   attn_tile     sign-off    +43     0      +11     0         0    
 signoff-fifth   attn_norm     sign-off    +44     0      +10     0         0    3,742        signoff-fifth.rst
 signoff-fifth   sosnar_attn   sign-off    +76     0      +11     0         0    2,859        signoff-fifth.rst
 signoff-fifth   all levels    flat        +42     0      +10     --        --   --           findings-fifth.rst
+release-1.1     all levels    release     +42     0      +10     0         0    --           release-1.1.rst
 ==============  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late

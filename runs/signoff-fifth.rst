@@ -62,8 +62,8 @@ Flat over both levels (``make flat-timing``), excerpt:
    all ports  port spread                 4.2             20           within
    top        mean less partitions' mean  +5.1
 
-The worst setup path in ``func`` runs inside tile 3, from the value
-memory's read data into the value products; the worst hold path at FF runs
+The worst setup path in ``func`` runs inside each tile (all four at
++42.1 ps), from the value memory's read data into the value products; the worst hold path at FF runs
 inside NORM's merge (``acc_data_q[227]`` to ``acc_data_q[249]``). The
 partition clock ports lie 4.2 ps apart at SS (7.1 ps at FF), the SRAM clock
 pins arrive at 312.9 to 318.6 ps, 170.9 to 172.5 ps after their tile's

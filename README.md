@@ -11,49 +11,53 @@ normalizer (`attn_norm`) and a top level (`sosnar_attn`), with 12 SRAM macros.
 
 ![Top level, routed: four tiles, NORM under the central column, the keep-out north-east of centre](runs/pictures/sosnar_attn-routed.png)
 
-Release 1.0 is commit `32e679d`, built and judged in run `release-1.0`:
+Release 1.1 is commit `6be02c6`, built and judged in run `release-1.1`:
 one `make signoff` from a clean clone with the lock beside it, with every
 level's sign-off run against the release bars (`--release`), then
 `make handoff`. `attn_tile`, `attn_norm` and `sosnar_attn` each give
 SIGNOFF PASS, every project script in `make signoff` passes, and nothing
-stands in [signoff/pending](signoff/pending). The RTL froze at `f0a0222`;
-one change since, with its reason, is `58e54f4`.
+stands in [signoff/pending](signoff/pending). Against release 1.0
+(`32e679d`) only the flow changed: the port budgets count from wires and
+the top repairs hold to 10 ps on extracted wires, which took flat hold at
+FF from +7.2 to +9.7 ps ([runs/findings-fifth.rst](runs/findings-fifth.rst)).
+The RTL froze at `f0a0222`; one change since, with its reason, is `58e54f4`.
 
 ## Targets
 
-Figures come from run `release-1.0` on commit `32e679d`
-([runs/release-1.0.rst](runs/release-1.0.rst)), which rebuilt the layouts
-of run `signoff-fourth` (commit `5ff93dc`). Flat figures link the top over
+Figures come from run `release-1.1` on commit `6be02c6`
+([runs/release-1.1.rst](runs/release-1.1.rst)), which rebuilt the layouts
+of run `signoff-fifth` (commit `9633090`,
+[runs/signoff-fifth.rst](runs/signoff-fifth.rst)). Flat figures link the top over
 both partitions' final netlists with each level's extracted parasitics.
 SRAM timing and power rest on typical-only models with a 10% derate, so
 figures through the SRAMs are estimates.
 
 | Target | Limit | Measured | State |
 |---|---|---|---|
-| Setup at SS with 5% OCV, flat | >= 0 | +40.5 ps (func), +3,594 ps (shift) | met |
-| Hold at SS and FF, both modes, flat | >= 0 | +7.2 ps at FF, +30.5 ps at SS | met |
-| Core-clock insertion delay | <= 600 ps | 337.4 ps at SS | met |
-| Core-domain skew | <= 100 ps | 33.3 ps at SS, 26.5 ps at FF | met |
-| Partition clock ports (plan) | <= 200 ps, within 20 ps | 6.2 ps apart at SS | met |
-| Clock slew (plan) | <= 100 ps at every tree pin | 68.4 ps at SS, 56.7 ps at FF | met |
-| Hold buffers | < 8% of cell area | tile 2.74%, NORM 6.29%, top 4.96% | met |
-| SLVT share | <= 28% per level | tile 3.03%, NORM 4.23%, top 7.19% | met |
+| Setup at SS with 5% OCV, flat | >= 0 | +42.1 ps (func), +3,580 ps (shift) | met |
+| Hold at SS and FF, both modes, flat | >= 0 | +9.7 ps at FF, +30.8 ps at SS | met |
+| Core-clock insertion delay | <= 600 ps | 337.9 ps at SS | met |
+| Core-domain skew | <= 100 ps | 30.9 ps at SS, 27.7 ps at FF | met |
+| Partition clock ports (plan) | <= 200 ps, within 20 ps | 4.2 ps apart at SS, 7.1 ps at FF | met |
+| Clock slew (plan) | <= 100 ps at every tree pin | 75.3 ps at SS, 56.6 ps at FF | met |
+| Hold buffers | < 8% of cell area | tile 2.82%, NORM 6.29%, top 7.13% | met |
+| SLVT share | <= 28% per level | tile 3.02%, NORM 4.23%, top 6.77% | met |
 | Starting utilization | TILE 52%, NORM 58% | 52.0%, 57.8% | met |
 | Outline (frozen) | tile 11,080, NORM 5,470, top 76,770 um2 | 11,076, 5,466.6, 76,763 um2 | met |
 | Plain channels | <= 12 um | 10.00 to 11.04 um | met |
 | Keep-out 40 x 40 um | no cells, no M1 to M4 | none | met |
-| Static IR drop | <= 3% (1% partition, 2% top) | tile 0.34%, NORM 0.25%, top 1.34% | met |
-| Final netlists equal to RTL | full proof | 851, 435 and 1,844 points, none open | met |
+| Static IR drop | <= 3% (1% partition, 2% top) | tile 0.34%, NORM 0.23%, top 1.34% | met |
+| Final netlists equal to RTL | full proof | every level, no point open | met |
 | Lanes per tile | 8 to 16 | 16 | met |
 | Fill per row in sustained traffic | <= 32 cycles | 19 (row_cycles 275) | met |
-| Placed cells | about 135,000 and 12 SRAMs | 129,851 placed (place-first); 155,156 routed, 12,728 of them hold cells, without taps and fill (signoff-fourth) | near plan when placed, 15% over when routed |
+| Placed cells | about 135,000 and 12 SRAMs | 129,851 placed (place-first); 156,400 routed, 14,013 of them hold cells, without taps and fill (signoff-fifth) | near plan when placed, 16% over when routed |
 
 At 16 lanes a tile is 24,528 placed cells (plan 27,000), NORM 18,852 (plan
 18,000) and the top's own logic 12,887 (plan 9,000, of which 4,257 are
 long-wire buffers). 8 lanes would give about 18,450 cells a tile, further
 from the plan, so `LANES` stays 16. Routed, with the clock trees, hold cells
-and repair buffers, a tile is 27,728 cells, NORM 23,435 and the top 20,809
-(run `signoff-fourth`).
+and repair buffers, a tile is 27,797 cells, NORM 23,439 and the top 21,773
+(run `signoff-fifth`).
 
 ## Status
 
@@ -68,12 +72,16 @@ Closed:
   netlists. Coverage is above 99% of lines and branches at every level, and
   the mutant draws pass at every level.
 - Every level rebuilt to GDS and signed off by one `make signoff`, against
-  the release bars in run `release-1.0`.
+  the release bars in run `release-1.1`.
 - The clock slew limit of 100 ps at SS in every SDC and mode, the trees
   built to it and every tree pin read by `make clock-slew`
   ([runs/clock-slew.rst](runs/clock-slew.rst)).
 - The final netlist of every level proven equal to its RTL, the top with the
   partitions as black boxes, and a planted wrong gate seen to fail the proof.
+- Flat hold at FF +9.7 ps and flat setup at SS +42.1 ps, above the +7.7 ps
+  and +30.6 ps of run `signoff-third` that were to be kept: the port
+  budgets now count from wires in every stage after the tree
+  ([runs/findings-fifth.rst](runs/findings-fifth.rst)).
 - Flat timing across both levels at SS and FF in `func` and `shift`, the
   clock arrival table ([runs/clock-table.rst](runs/clock-table.rst),
   generated), and the project's own area, channel and keep-out measures.
@@ -85,12 +93,13 @@ Closed:
 
 Open and known weaknesses:
 
-- Flat hold at FF is +7.2 ps, 0.5 ps under the +7.7 ps of the previous
-  release candidate (`signoff-third`), on one stream input into `u_rx`. Flat
-  timing counts the stream's input delay from the mean arrival over every
-  core sink, the top alone from its own registers, which run 9 ps later;
-  register to register the flat hold is +9.2 ps
-  ([runs/findings-fourth.rst](runs/findings-fourth.rst)).
+- The router's own extraction reads about 1 ps more optimistic than
+  sign-off's on the paths we compared; the finish stage's 10 ps hold margin
+  covers it ([runs/findings-fifth.rst](runs/findings-fifth.rst)).
+- The top times each partition view's arcs with its 5% derates on top of
+  those written into the view, which is pessimistic on paths that leave a
+  partition and costs hold cells at the top (7.13% of its cell area, limit
+  8%).
 - The mutant draws pass with 15 survivors (1 at the tile, 7 at NORM, 7 at
   the top). By our reading of the RTL, which is not a proof, no legal
   stimulus at the top's ports shows any of them
@@ -124,7 +133,7 @@ partitions, checks the top's bump sources against its grid, runs `signoff`
 on the two partitions side by side and then on the top (each writing its
 figures to `runs/signoff.csv`), and then the scan shift on the final
 netlists, the reset check, `make flat-timing`, `make clock-slew` and `make measure`. From a
-clean clone it took 42 minutes (run `signoff-fourth`). It also proves the
+clean clone it took 44 minutes (run `signoff-fifth`). It also proves the
 final netlists equal to the RTL (`make equiv-final`, with a planted gate that
 must fail) and reads the clock slew (`make clock-slew`).
 `make signoff SIGNOFF_RELEASE=--release` judges every level against the
