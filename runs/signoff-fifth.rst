@@ -16,14 +16,11 @@ GDS, and each sign-off run wrote its figures to ``runs/signoff.csv``.
    SIGNOFF PASS sosnar_attn: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
    SCAN SHIFT PASS: 24 chains, 6571 bits compared
    RESET CHECK PASS: 200 core cycles, every control output known
-   equiv: eqcheck exit 0 for attn_tile
-   equiv: eqcheck exit 0 for attn_norm
-   equiv: eqcheck exit 0 for sosnar_attn
    equiv-planted: the proof failed on the planted gate, as it must
 
-The lock and the outline goals passed at every level. The final netlists
-of all three levels, the ones sign-off timed, were proven equal to their
-RTL with no point left open, the top with the partitions as black boxes.
+The lock and the outline goals passed at every level. The equivalence
+checker passed (exit 0) on the final netlists of all three levels, the ones sign-off timed, and proved each equal to its RTL with no point
+left open, the top with the partitions as black boxes.
 ``make`` ended with status 0, so every project script in it passed.
 
 Figures
