@@ -19,9 +19,10 @@ GDS, and each sign-off run wrote its figures to ``runs/signoff.csv``.
    equiv-planted: the proof failed on the planted gate, as it must
 
 The lock and the outline goals passed at every level. The equivalence
-checker passed (exit 0) on the final netlists of all three levels, the ones sign-off timed, and proved each equal to its RTL with no point
-left open, the top with the partitions as black boxes.
-``make`` ended with status 0, so every project script in it passed.
+checker passed (exit 0) on the final netlists of all three levels, the
+ones sign-off timed, and proved each equal to its RTL with no point left
+open, the top with the partitions as black boxes. ``make`` ended with
+status 0, so every project script in it passed.
 
 Figures
 -------
