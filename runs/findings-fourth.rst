@@ -123,7 +123,10 @@ Not run or still open
   path above +9.6 ps, has no reason to touch it, and a hold margin large
   enough to reach it would buffer the whole stream buses, as a 10 ps margin
   did before. Register to register the flat hold is +9.2 ps. We list it and
-  did not change it.
+  did not change it. (Corrected in ``findings-fifth.rst``: at FF the top's
+  registers and the partitions' sinks arrive within 0.3 ps of each other;
+  the gap came from the flow picking the budgets' reference register
+  before its wires were extracted.)
 - Sign-off's own clock check is the one at the typical corner, and its
   electrical check did not appear to hold clock pins to the clock path
   limit (see ``clock-slew.rst``); ``make clock-slew`` is the reading of
