@@ -51,6 +51,9 @@ foreach box $blackboxes {
 read_rtl {*}$read_options $files
 
 # CONSTRAINTS
+# The level's constraints take the core period from the speed grade's file,
+# whose folder a confined constraints file may then read.
+read_sdc -read_dir constraints constraints/grade.tcl
 read_sdc -read_dir /opt/signoff $sdc
 # Data paths take a late derate 5% above the layout's, to leave room for what
 # placement and the clock tree lose.

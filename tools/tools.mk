@@ -30,7 +30,8 @@ EQUIV_VERSION = $(shell $(EQUIV_TOOL) --version 2>&1 | head -1)
 # SYNTHESIS
 # $(call synthesize,LEVEL,RTL_LIST,SDC,OUT_DIR,LIBS,BLACKBOXES)
 synthesize = $(SYNTH_TOOL) tools/synth.tcl level $(1) rtl '$(strip $(2))' sdc $(3) out $(4) threads $(SYNTH_THREADS) \
-  libs '$(strip $(5))' blackboxes '$(strip $(6))' > $(4)/synth.log 2>&1 || { tail -n 30 $(4)/synth.log; exit 1; }
+  libs '$(strip $(5))' blackboxes '$(strip $(6))' > $(4)/synth.log 2>&1 || { tail -n 30 $(4)/synth.log; exit 1; }; \
+  if grep 'SDC-002' $(4)/synth.log; then echo "$(4)/synth.log: constraints that synthesis could not run"; exit 1; fi
 
 # EQUIVALENCE
 # $(call prove_equal,LEVEL,NETLIST,RTL_LISTS,STAGES,WORK_DIR,CLOCKS,LIBS,BLACKBOXES)
