@@ -9,6 +9,27 @@ SHELL := bash
 export FLOW_HOME ?= /opt/orfs/flow
 export PDK_ROOT ?= /opt/pdk
 
+# SPEED GRADE
+# GRADE names a speed grade of the block; without it every target builds
+# the 850 MHz release. A grade builds in a folder of its own, is judged by
+# its own sign-off configurations (signoff/LEVEL-GRADE.toml) and reads the
+# same constraints, which take the core period from constraints/grade.tcl
+# through SOSNAR_GRADE.
+GRADES := 1g
+GRADE ?=
+ifneq ($(GRADE),)
+ifeq ($(filter $(GRADE),$(GRADES)),)
+$(error GRADE=$(GRADE) is not one of: $(GRADES))
+endif
+endif
+export SOSNAR_GRADE := $(GRADE)
+B := build$(if $(GRADE),/$(GRADE))
+GRADE_SUFFIX := $(if $(GRADE),-$(GRADE))
+# $(call signoff_name,LEVEL): the name of a level's sign-off configuration
+signoff_name = $(1)$(GRADE_SUFFIX)
+signoff_config = signoff/$(call signoff_name,$(1)).toml
+signoff_out = build/signoff/$(call signoff_name,$(1))
+
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/measure.mk
@@ -24,11 +45,11 @@ RTL_LIST_sosnar_attn := rtl/tile.f rtl/norm.f rtl/top.f
 
 LIBS_attn_tile := $(SYNTH_LIBS) $(SRAM_LIBS)
 LIBS_attn_norm := $(SYNTH_LIBS)
-LIBS_sosnar_attn := $(SYNTH_LIBS) $(wildcard build/attn_tile/views/attn_tile_ss.lib build/attn_norm/views/attn_norm_ss.lib)
+LIBS_sosnar_attn := $(SYNTH_LIBS) $(wildcard $(B)/attn_tile/views/attn_tile_ss.lib $(B)/attn_norm/views/attn_norm_ss.lib)
 
 EQUIV_LIBS_attn_tile := $(EQUIV_LIBS) $(SRAM_LIBS)
 EQUIV_LIBS_attn_norm := $(EQUIV_LIBS)
-EQUIV_LIBS_sosnar_attn := $(EQUIV_LIBS) $(wildcard build/attn_tile/views/attn_tile_ss.lib build/attn_norm/views/attn_norm_ss.lib)
+EQUIV_LIBS_sosnar_attn := $(EQUIV_LIBS) $(wildcard $(B)/attn_tile/views/attn_tile_ss.lib $(B)/attn_norm/views/attn_norm_ss.lib)
 
 BLACKBOXES_sosnar_attn := attn_tile attn_norm
 CLOCKS_attn_tile := core_clk
@@ -37,10 +58,10 @@ CLOCKS_sosnar_attn := core_clk fab_clk
 
 # The placed database of the tile is the layout's; the other levels are
 # judged early on their synthesized netlists.
-PLACED_NETLIST_attn_tile ?= build/attn_tile/place/placed.v
-EARLY_INPUT_attn_tile ?= build/attn_tile/place/placed.def
-EARLY_INPUT_attn_norm ?= build/attn_norm/synth/netlist.v
-EARLY_INPUT_sosnar_attn ?= build/sosnar_attn/synth/netlist.v
+PLACED_NETLIST_attn_tile ?= $(B)/attn_tile/place/placed.v
+EARLY_INPUT_attn_tile ?= $(B)/attn_tile/place/placed.def
+EARLY_INPUT_attn_norm ?= $(B)/attn_norm/synth/netlist.v
+EARLY_INPUT_sosnar_attn ?= $(B)/sosnar_attn/synth/netlist.v
 
 rtl_files = $(sort $(shell cat $(RTL_LIST_$(1)) 2>/dev/null))
 
@@ -59,13 +80,13 @@ FORCE:
 # SYNTHESIS
 .PHONY: synth $(addprefix synth-,$(LEVELS))
 synth: $(addprefix synth-,$(LEVELS))
-$(foreach level,$(LEVELS),$(eval synth-$(level): build/$(level)/synth/netlist.v))
+$(foreach level,$(LEVELS),$(eval synth-$(level): $(B)/$(level)/synth/netlist.v))
 
 .SECONDEXPANSION:
-build/%/synth/inputs.sha256: FORCE
-	$(call write_stamp,tools/synth.tcl tools/tools.mk $(RTL_LIST_$*) $(call rtl_files,$*) $(wildcard constraints/$*/*.sdc) $(LIBS_$*),$(SYNTH_VERSION))
+$(B)/%/synth/inputs.sha256: FORCE
+	$(call write_stamp,tools/synth.tcl tools/tools.mk $(RTL_LIST_$*) $(call rtl_files,$*) $(wildcard constraints/$*/*.sdc) constraints/grade.tcl $(LIBS_$*),$(SYNTH_VERSION))
 
-build/%/synth/netlist.v: build/%/synth/inputs.sha256
+$(B)/%/synth/netlist.v: $(B)/%/synth/inputs.sha256
 	rm -rf $(@D)/stages
 	$(call synthesize,$*,$(RTL_LIST_$*),constraints/$*/func.sdc,$(@D),$(LIBS_$*),$(BLACKBOXES_$*))
 	cp constraints/$*/func.sdc constraints/$*/shift.sdc $(@D)/
@@ -75,14 +96,14 @@ build/%/synth/netlist.v: build/%/synth/inputs.sha256
 # The placed netlist, scan included, against the RTL; equiv-synth-LEVEL
 # proves the synthesized netlist alone.
 .PHONY: equiv-attn_tile $(addprefix equiv-synth-,$(LEVELS))
-equiv-attn_tile: build/attn_tile/equiv/placed.pass
-$(foreach level,$(LEVELS),$(eval equiv-synth-$(level): build/$(level)/equiv/synth.pass))
+equiv-attn_tile: $(B)/attn_tile/equiv/placed.pass
+$(foreach level,$(LEVELS),$(eval equiv-synth-$(level): $(B)/$(level)/equiv/synth.pass))
 
-build/attn_tile/equiv/placed.sha256: FORCE $(PLACED_NETLIST_attn_tile)
-	$(call write_stamp,$(PLACED_NETLIST_attn_tile) build/attn_tile/synth/inputs.sha256 tools/equiv.py,$(EQUIV_VERSION))
+$(B)/attn_tile/equiv/placed.sha256: FORCE $(PLACED_NETLIST_attn_tile)
+	$(call write_stamp,$(PLACED_NETLIST_attn_tile) $(B)/attn_tile/synth/inputs.sha256 tools/equiv.py,$(EQUIV_VERSION))
 
-build/attn_tile/equiv/placed.pass: build/attn_tile/equiv/placed.sha256 build/attn_tile/synth/netlist.v
-	$(call prove_equal,attn_tile,$(PLACED_NETLIST_attn_tile),$(RTL_LIST_attn_tile),build/attn_tile/synth/stages,build/attn_tile/equiv/placed,$(CLOCKS_attn_tile),$(EQUIV_LIBS_attn_tile))
+$(B)/attn_tile/equiv/placed.pass: $(B)/attn_tile/equiv/placed.sha256 $(B)/attn_tile/synth/netlist.v
+	$(call prove_equal,attn_tile,$(PLACED_NETLIST_attn_tile),$(RTL_LIST_attn_tile),$(B)/attn_tile/synth/stages,$(B)/attn_tile/equiv/placed,$(CLOCKS_attn_tile),$(EQUIV_LIBS_attn_tile))
 	touch $@
 
 # The final netlists, with tree, hold and repair cells; the top is proven
@@ -90,39 +111,39 @@ build/attn_tile/equiv/placed.pass: build/attn_tile/equiv/placed.sha256 build/att
 # sign-off timed, which are the ones handed over.
 .PHONY: equiv-final $(addprefix equiv-final-,$(LEVELS))
 equiv-final: $(addprefix equiv-final-,$(LEVELS))
-$(foreach level,$(LEVELS),$(eval equiv-final-$(level): build/$(level)/equiv/final.pass))
-$(foreach level,$(LEVELS),$(eval EQUIV_FINAL_NETLIST_$(level) ?= build/$(level)/final/final.v))
+$(foreach level,$(LEVELS),$(eval equiv-final-$(level): $(B)/$(level)/equiv/final.pass))
+$(foreach level,$(LEVELS),$(eval EQUIV_FINAL_NETLIST_$(level) ?= $(B)/$(level)/final/final.v))
 
-build/%/equiv/final.sha256: FORCE $$(EQUIV_FINAL_NETLIST_$$*)
-	$(call write_stamp,$(EQUIV_FINAL_NETLIST_$*) build/$*/synth/inputs.sha256 tools/equiv.py,$(EQUIV_VERSION))
+$(B)/%/equiv/final.sha256: FORCE $$(EQUIV_FINAL_NETLIST_$$*)
+	$(call write_stamp,$(EQUIV_FINAL_NETLIST_$*) $(B)/$*/synth/inputs.sha256 tools/equiv.py,$(EQUIV_VERSION))
 
-build/%/equiv/final.pass: build/%/equiv/final.sha256 build/%/synth/netlist.v
-	$(call prove_equal,$*,$(EQUIV_FINAL_NETLIST_$*),$(RTL_LIST_$*),build/$*/synth/stages,build/$*/equiv/final,$(CLOCKS_$*),$(EQUIV_LIBS_$*),$(BLACKBOXES_$*))
+$(B)/%/equiv/final.pass: $(B)/%/equiv/final.sha256 $(B)/%/synth/netlist.v
+	$(call prove_equal,$*,$(EQUIV_FINAL_NETLIST_$*),$(RTL_LIST_$*),$(B)/$*/synth/stages,$(B)/$*/equiv/final,$(CLOCKS_$*),$(EQUIV_LIBS_$*),$(BLACKBOXES_$*))
 	touch $@
 
 # A planted fault: one gate of the tile's final netlist changed to another
 # function must make the proof fail.
 .PHONY: equiv-planted
-equiv-planted: $(EQUIV_FINAL_NETLIST_attn_tile) build/attn_tile/synth/netlist.v
-	@mkdir -p build/attn_tile/equiv
-	python3 tests/plant_gate.py $(EQUIV_FINAL_NETLIST_attn_tile) build/attn_tile/equiv/planted.v
-	@$(call prove_unequal,attn_tile,build/attn_tile/equiv/planted.v,$(RTL_LIST_attn_tile),build/attn_tile/synth/stages,build/attn_tile/equiv/planted,$(CLOCKS_attn_tile),$(EQUIV_LIBS_attn_tile))
+equiv-planted: $(EQUIV_FINAL_NETLIST_attn_tile) $(B)/attn_tile/synth/netlist.v
+	@mkdir -p $(B)/attn_tile/equiv
+	python3 tests/plant_gate.py $(EQUIV_FINAL_NETLIST_attn_tile) $(B)/attn_tile/equiv/planted.v
+	@$(call prove_unequal,attn_tile,$(B)/attn_tile/equiv/planted.v,$(RTL_LIST_attn_tile),$(B)/attn_tile/synth/stages,$(B)/attn_tile/equiv/planted,$(CLOCKS_attn_tile),$(EQUIV_LIBS_attn_tile))
 	@echo "equiv-planted: the proof failed on the planted gate, as it must"
 
 # RESET CHECK
 # A four-state simulation from unknown flops: after both resets no control
 # output of the top or of a partition may be unknown.
 .PHONY: reset-check
-reset-check: build/reset_check/run.log
+reset-check: $(B)/reset_check/run.log
 
-build/reset_check/files.f: FORCE
+$(B)/reset_check/files.f: FORCE
 	@mkdir -p $(@D)
 	@cat $(RTL_LIST_sosnar_attn) | awk '!seen[$$0]++' > $@.new
 	@ls tb/models/*.v tb/models/*.sv >> $@.new
 	@echo tb/reset_unknown_tb.sv >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-build/reset_check/run.log: build/reset_check/files.f $$(shell cat build/reset_check/files.f 2>/dev/null)
+$(B)/reset_check/run.log: $(B)/reset_check/files.f $$(shell cat $(B)/reset_check/files.f 2>/dev/null)
 	$(call simulate_four_state,$<,reset_unknown_tb,$@.new)
 	grep -q "RESET CHECK PASS" $@.new
 	mv $@.new $@
@@ -134,27 +155,27 @@ build/reset_check/run.log: build/reset_check/files.f $$(shell cat build/reset_ch
 # Liberty of every Vt.
 SCAN_LIBS := $(foreach vt,LVT RVT SLVT,$(call slow_libs,$(vt)))
 SCAN_MODELS := tb/models/fakeram_256x128.v tb/models/fakeram7_256x32.v
-SCAN_NETLIST_attn_tile ?= build/attn_tile/place/placed.v
-SCAN_NETLIST_attn_norm ?= build/attn_norm/place/placed.v
-SCAN_NETLIST_sosnar_attn ?= build/sosnar_attn/place/placed.v
-SCAN_CHAINS_attn_tile := --chains build/attn_tile/stitch/chains.txt
-SCAN_CHAINS_attn_norm := --chains build/attn_norm/stitch/chains.txt
-SCAN_CHAINS_sosnar_attn := $(foreach offset,0 4 8 12,--chains build/attn_tile/stitch/chains.txt@$(offset)) \
-  --chains build/attn_norm/stitch/chains.txt@16 --chains build/sosnar_attn/stitch/chains.txt
+SCAN_NETLIST_attn_tile ?= $(B)/attn_tile/place/placed.v
+SCAN_NETLIST_attn_norm ?= $(B)/attn_norm/place/placed.v
+SCAN_NETLIST_sosnar_attn ?= $(B)/sosnar_attn/place/placed.v
+SCAN_CHAINS_attn_tile := --chains $(B)/attn_tile/stitch/chains.txt
+SCAN_CHAINS_attn_norm := --chains $(B)/attn_norm/stitch/chains.txt
+SCAN_CHAINS_sosnar_attn := $(foreach offset,0 4 8 12,--chains $(B)/attn_tile/stitch/chains.txt@$(offset)) \
+  --chains $(B)/attn_norm/stitch/chains.txt@16 --chains $(B)/sosnar_attn/stitch/chains.txt
 SCAN_NETLISTS_attn_tile = $(SCAN_NETLIST_attn_tile)
 SCAN_NETLISTS_attn_norm = $(SCAN_NETLIST_attn_norm)
 SCAN_NETLISTS_sosnar_attn = $(SCAN_NETLIST_sosnar_attn) $(SCAN_NETLIST_attn_tile) $(SCAN_NETLIST_attn_norm)
 
 .PHONY: $(addprefix scan-shift-,$(LEVELS)) scan-shift
 scan-shift: $(addprefix scan-shift-,$(LEVELS))
-$(foreach level,$(LEVELS),$(eval scan-shift-$(level): build/scan_shift/$(level)/run.log))
+$(foreach level,$(LEVELS),$(eval scan-shift-$(level): $(B)/scan_shift/$(level)/run.log))
 
-build/scan_shift/cells.v: $(SCAN_LIBS)
+$(B)/scan_shift/cells.v: $(SCAN_LIBS)
 	@mkdir -p $(@D)
 	TMPDIR=/tmp yosys -q -p "$(foreach lib,$^,read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@.new" > $(@D)/cells.log 2>&1
 	mv $@.new $@
 
-build/scan_shift/%/run.log: build/scan_shift/cells.v tests/scan_shift.py $$(SCAN_NETLISTS_$$*) FORCE
+$(B)/scan_shift/%/run.log: $(B)/scan_shift/cells.v tests/scan_shift.py $$(SCAN_NETLISTS_$$*) FORCE
 	python3 tests/scan_shift.py --top $* $(foreach netlist,$(SCAN_NETLISTS_$*),--netlist $(netlist)) \
 	  $(SCAN_CHAINS_$*) --cells $< $(foreach model,$(SCAN_MODELS),--model $(model)) --out $(@D)
 	$(call simulate_four_state,$(@D)/files.f,scan_shift_tb,$@.new)
@@ -165,17 +186,17 @@ build/scan_shift/%/run.log: build/scan_shift/cells.v tests/scan_shift.py $$(SCAN
 # ci-LEVEL is the sign-off command's part that CI runs on every landing;
 # early-LEVEL holds the constraints to the limits before routing.
 .PHONY: $(addprefix ci-,$(LEVELS)) $(addprefix early-,$(LEVELS)) $(addprefix signoff-,$(LEVELS)) validate lock
-$(foreach level,$(LEVELS),$(eval ci-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out build/signoff-ci/$(level)))
-$(foreach level,$(LEVELS),$(eval early-$(level): $$(EARLY_INPUT_$(level)) ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES) --early $$< --out build/signoff-early/$(level)))
-$(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES)))
+$(foreach level,$(LEVELS),$(eval ci-$(level): ; signoff run $(call signoff_config,$(level)) -j $(SIGNOFF_CORES) --only lock,design,bench,coverage,mutants --out $(B)/signoff-ci/$(level)))
+$(foreach level,$(LEVELS),$(eval early-$(level): $$(EARLY_INPUT_$(level)) ; signoff run $(call signoff_config,$(level)) -j $(SIGNOFF_CORES) --early $$< --out $(B)/signoff-early/$(level)))
+$(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run $(call signoff_config,$(level)) -j $(SIGNOFF_CORES)))
 
 # FULL SIGN-OFF
 # Rebuilds every level to GDS, the top over views of the routed partitions,
 # runs the sign-off command on each level and then the project's own
 # checks on the final netlists. Every part runs; the target fails at the end
 # if any part failed.
-SIGNOFF_FINAL_NETLISTS := $(foreach level,$(LEVELS),SCAN_NETLIST_$(level)=build/signoff/$(level)/layout/final.v)
-SIGNOFF_FINAL_EQUIV := $(foreach level,$(LEVELS),EQUIV_FINAL_NETLIST_$(level)=build/signoff/$(level)/layout/final.v)
+SIGNOFF_FINAL_NETLISTS := $(foreach level,$(LEVELS),SCAN_NETLIST_$(level)=$(call signoff_out,$(level))/layout/final.v)
+SIGNOFF_FINAL_EQUIV := $(foreach level,$(LEVELS),EQUIV_FINAL_NETLIST_$(level)=$(call signoff_out,$(level))/layout/final.v)
 
 .PHONY: signoff signoff-partitions bump-check
 signoff:
@@ -185,7 +206,7 @@ signoff:
 	@failed=0; \
 	$(MAKE) bump-check || failed=1; \
 	$(MAKE) -k -j 2 signoff-partitions || failed=1; \
-	signoff run signoff/sosnar_attn.toml -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || failed=1; \
+	signoff run $(call signoff_config,sosnar_attn) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || failed=1; \
 	$(MAKE) -k scan-shift reset-check $(SIGNOFF_FINAL_NETLISTS) || failed=1; \
 	$(MAKE) -k equiv-final equiv-planted $(SIGNOFF_FINAL_EQUIV) || failed=1; \
 	$(MAKE) -k flat-timing clock-slew measure || failed=1; \
@@ -203,13 +224,13 @@ SIGNOFF_RECORD ?= $(if $(SIGNOFF_RELEASE),,--record)
 SIGNOFF_CORES_attn_tile := 8
 SIGNOFF_CORES_attn_norm := 6
 signoff-partitions: $(addprefix signoff-part-,attn_tile attn_norm)
-$(foreach level,attn_tile attn_norm,$(eval signoff-part-$(level): ; signoff run signoff/$(level).toml -j $(SIGNOFF_CORES_$(level)) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)))
+$(foreach level,attn_tile attn_norm,$(eval signoff-part-$(level): ; signoff run $(call signoff_config,$(level)) -j $(SIGNOFF_CORES_$(level)) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE)))
 
 # The power sources in the top's sign-off configuration follow its grid.
 # It reads the top's final DEF as it stands and builds nothing.
 bump-check:
-	$(FLOW_PYTHON) flow/bump_sources.py --def build/sosnar_attn/final/final.def --settings flow/settings/sosnar_attn.toml \
-	  --config signoff/sosnar_attn.toml --check
+	$(FLOW_PYTHON) flow/bump_sources.py --def $(B)/sosnar_attn/final/final.def --settings flow/settings/sosnar_attn.toml \
+	  --config signoff/common/sosnar_attn.toml --check
 
 validate:
 	for file in signoff/*.toml; do signoff validate $$file; done
@@ -245,5 +266,5 @@ test:
 
 .PHONY: clean
 clean:
-	rm -rf build/attn_tile build/attn_norm build/sosnar_attn build/signoff build/signoff-ci build/signoff-early \
-	  build/test build/scan_shift build/reset_check build/measure build/handoff build/handoff-work
+	rm -rf $(B)/attn_tile $(B)/attn_norm $(B)/sosnar_attn $(foreach level,$(LEVELS),$(call signoff_out,$(level))) \
+	  $(B)/signoff-ci $(B)/signoff-early $(if $(GRADE),,build/test) $(B)/scan_shift $(B)/reset_check $(B)/measure $(B)/handoff $(B)/handoff-work

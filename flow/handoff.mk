@@ -2,8 +2,8 @@
 # Everything that chip integration receives is gathered in one folder from
 # the outputs of the last sign-off run and the flat timing, and listed with
 # its checksum in the manifest. Nothing here is committed.
-HANDOFF_DIR := build/handoff
-HANDOFF_WORK := build/handoff-work
+HANDOFF_DIR := $(B)/handoff
+HANDOFF_WORK := $(B)/handoff-work
 HANDOFF_RUN ?= unnamed
 HANDOFF_THREADS := 4
 HANDOFF_MODES := func shift
@@ -12,8 +12,8 @@ HANDOFF_VIEW_CORNERS := ss tt ff
 
 # $(call handoff_sdc,LEVEL,MODE): the SDC files of a mode, in the order sign-off reads them
 handoff_sdc = $(if $(filter shift,$(2)),constraints/$(1)/shift_held.sdc) constraints/$(1)/$(2).sdc
-handoff_def = build/signoff/$(1)/layout/final.def
-handoff_spef = build/signoff/$(1)/parasitics/$(2).spef
+handoff_def = $(call signoff_out,$(1))/layout/final.def
+handoff_spef = $(call signoff_out,$(1))/parasitics/$(2).spef
 handoff_instances = $(foreach instance,$(MEASURE_INSTANCES),$(if $(filter $(1),$(MEASURE_LEVEL_$(instance))),$(instance)))
 handoff_present = $(call measure_inputs_present,handoff,$(1))
 
@@ -35,8 +35,8 @@ handoff_session = HANDOFF_LIBS_SS='$(strip $(FLOW_LIBS_SS_$(1)))' HANDOFF_LIBS_F
 define handoff_mode
 $(HANDOFF_WORK)/$(1)/$(2)/inputs.sha256: FORCE
 	@$$(call handoff_present,$(call handoff_sdc,$(1),$(2)) $(call handoff_def,$(1)) $(call handoff_spef,$(1),SS) \
-	  $(call handoff_spef,$(1),FF) $(filter build/%,$(FLOW_LEFS_$(1)) $(FLOW_LIBS_SS_$(1)) $(FLOW_LIBS_FF_$(1))))
-	$$(call write_stamp,flow/handoff_sdc.tcl flow/handoff_slack.tcl $(call handoff_sdc,$(1),$(2)) $(call handoff_def,$(1)) \
+	  $(call handoff_spef,$(1),FF) $(filter $(B)/%,$(FLOW_LEFS_$(1)) $(FLOW_LIBS_SS_$(1)) $(FLOW_LIBS_FF_$(1))))
+	$$(call write_stamp,flow/handoff_sdc.tcl flow/handoff_slack.tcl constraints/grade.tcl $(call handoff_sdc,$(1),$(2)) $(call handoff_def,$(1)) \
 	  $(call handoff_spef,$(1),SS) $(call handoff_spef,$(1),FF) $(FLOW_LEFS_$(1)) $(FLOW_LIBS_SS_$(1)) $(FLOW_LIBS_FF_$(1)),$$(PNR_VERSION))
 
 $(HANDOFF_WORK)/$(1)/$(2)/resolved.sdc: FLOW_THREADS = $(HANDOFF_THREADS)
@@ -68,13 +68,13 @@ endef
 
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: FORCE
-	@$$(call handoff_copy,build/$(1)/final/final.gds,$$@)
+	@$$(call handoff_copy,$(B)/$(1)/final/final.gds,$$@)
 
 $(HANDOFF_DIR)/$(1)/$(1).v: FORCE
-	@$$(call handoff_copy,build/signoff/$(1)/layout/final.v,$$@)
+	@$$(call handoff_copy,$(call signoff_out,$(1))/layout/final.v,$$@)
 
 $(HANDOFF_DIR)/$(1)/$(1)_chains.txt: FORCE
-	@$$(call handoff_copy,build/$(1)/stitch/chains.txt,$$@)
+	@$$(call handoff_copy,$(B)/$(1)/stitch/chains.txt,$$@)
 
 $(HANDOFF_DIR)/$(1)/$(1)_lvs.v: $(HANDOFF_WORK)/$(1)/func/resolved.sdc
 	@$$(call handoff_copy,$(HANDOFF_WORK)/$(1)/lvs.v,$$@)
@@ -94,14 +94,14 @@ endef
 # partition was built to beside its own insertion from the flat run.
 define handoff_partition
 $(HANDOFF_DIR)/$(1)/$(1).lef: FORCE
-	@$$(call handoff_present,build/$(1)/views/inputs.sha256 build/$(1)/final/final.def)
-	@grep -q "^$$$$(sha256sum build/$(1)/final/final.def | cut -d' ' -f1)  build/$(1)/final/final.def$$$$" \
-	  build/$(1)/views/inputs.sha256 || { echo "build/$(1)/views are not of the final layout"; exit 1; }
-	@$$(call handoff_copy,build/$(1)/views/$(1).lef,$$@)
+	@$$(call handoff_present,$(B)/$(1)/views/inputs.sha256 $(B)/$(1)/final/final.def)
+	@grep -q "^$$$$(sha256sum $(B)/$(1)/final/final.def | cut -d' ' -f1)  $(B)/$(1)/final/final.def$$$$" \
+	  $(B)/$(1)/views/inputs.sha256 || { echo "$(B)/$(1)/views are not of the final layout"; exit 1; }
+	@$$(call handoff_copy,$(B)/$(1)/views/$(1).lef,$$@)
 
 $(foreach corner,$(HANDOFF_VIEW_CORNERS),
 $(HANDOFF_DIR)/$(1)/$(1)_$(corner).lib: $(HANDOFF_DIR)/$(1)/$(1).lef
-	@$$(call handoff_copy,build/$(1)/views/$(1)_$(corner).lib,$$@)
+	@$$(call handoff_copy,$(B)/$(1)/views/$(1)_$(corner).lib,$$@)
 )
 
 $(HANDOFF_DIR)/$(1)/$(1)_budget.toml: $(HANDOFF_MODES:%=$(HANDOFF_DIR)/$(1)/$(1)_%.sdc) flow/settings/$(1).toml \

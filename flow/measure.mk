@@ -3,7 +3,7 @@
 # both levels and hold the layouts to the plan's own targets.
 include tools/measure.mk
 
-MEASURE_DIR := build/measure
+MEASURE_DIR := $(B)/measure
 MEASURE_THREADS := 4
 MEASURE_KEEP_GOING ?= 0
 MEASURE_TOP := sosnar_attn
@@ -25,8 +25,8 @@ MEASURE_CLOCK_TARGETS := --port-budget 200 --port-spread-budget 20 --partition-b
 # run, so flat timing sees exactly what sign-off timed. MEASURE_SIGNOFF_DIR
 # points the measurements at another run's outputs.
 MEASURE_SIGNOFF_DIR ?= build/signoff
-measure_netlist = $(MEASURE_SIGNOFF_DIR)/$(1)/layout/final.v
-measure_spef = $(MEASURE_SIGNOFF_DIR)/$(1)/parasitics/$(2).spef
+measure_netlist = $(MEASURE_SIGNOFF_DIR)/$(call signoff_name,$(1))/layout/final.v
+measure_spef = $(MEASURE_SIGNOFF_DIR)/$(call signoff_name,$(1))/parasitics/$(2).spef
 measure_partition_spefs = $(foreach instance,$(MEASURE_INSTANCES),$(instance) $(call measure_spef,$(MEASURE_LEVEL_$(instance)),$(1)))
 MEASURE_NETLISTS := $(call measure_netlist,$(MEASURE_TOP)) $(call measure_netlist,attn_tile) $(call measure_netlist,attn_norm)
 MEASURE_SRAM_MASTERS := $(basename $(notdir $(FLOW_SRAM_LIBS)))
@@ -80,7 +80,7 @@ clock_table = $(FLOW_PYTHON) flow/measure_timing.py $(CLOCK_TABLE_REPORTS) --clo
 
 .PHONY: clock-table
 clock-table: $(CLOCK_TABLE_REPORTS)
-	$(call clock_table,runs/clock-table.rst,$(CLOCK_TABLE_RUN))
+	$(call clock_table,runs/clock-table$(GRADE_SUFFIX).rst,$(CLOCK_TABLE_RUN))
 
 # CLOCK SLEW
 # The slew at every pin of every clock network, flat, against the clock
@@ -125,11 +125,11 @@ MEASURE_LAYOUT_TARGETS := --hold-share-limit 8 --slvt-share-limit 28 --channel-l
 
 .PHONY: measure-layout
 measure-layout:
-	@$(call measure_inputs_present,measure-layout,$(foreach level,$(FLOW_LEVELS),build/$(level)/final/final.def \
-	  build/$(level)/floorplan/plan.json) $(sort $(foreach level,$(FLOW_LEVELS),$(MEASURE_LEVEL_LEFS_$(level)))))
+	@$(call measure_inputs_present,measure-layout,$(foreach level,$(FLOW_LEVELS),$(B)/$(level)/final/final.def \
+	  $(B)/$(level)/floorplan/plan.json) $(sort $(foreach level,$(FLOW_LEVELS),$(MEASURE_LEVEL_LEFS_$(level)))))
 	$(FLOW_PYTHON) flow/measure_layout.py --out $(MEASURE_DIR)/layout.txt --top $(MEASURE_TOP) \
 	  --settings flow/settings/$(MEASURE_TOP).toml $(MEASURE_LAYOUT_TARGETS) $(measure_keep_going) \
-	  $(foreach level,$(FLOW_LEVELS),--level $(level) build/$(level)/final/final.def build/$(level)/floorplan/plan.json \
+	  $(foreach level,$(FLOW_LEVELS),--level $(level) $(B)/$(level)/final/final.def $(B)/$(level)/floorplan/plan.json \
 	    '$(MEASURE_LEVEL_LEFS_$(level))')
 
 .PHONY: measure

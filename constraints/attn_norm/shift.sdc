@@ -25,12 +25,14 @@ set_load 10 [all_outputs]
 
 # CONVERTER, PARTIAL AND OUTPUT PORTS
 source /opt/signoff/sdc.tcl
+# The functional ports keep their budgets of the speed grade's period.
+source constraints/grade.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [get_ports {core_rst_n cv_in_* pt_set_* pt_acc_* nm_credit}]
 set outputs [get_ports {cv_out_* pt_ready nm_valid nm_data*}]
-set_input_delay {*}$outside -max 570 $inputs
+set_input_delay {*}$outside -max $core_hop $inputs
 set_input_delay {*}$outside -min -40 $inputs
-set_output_delay {*}$outside -max 570 $outputs
+set_output_delay {*}$outside -max $core_hop $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # SCAN PORTS

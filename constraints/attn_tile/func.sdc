@@ -1,5 +1,7 @@
 # CORE CLOCK
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# The period and the port budgets follow the speed grade.
+source constraints/grade.tcl
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 # The top's tree reaches the tile's clock port about 200 ps after the chip's own
 # core_clk port (rebudgeted from the first flat timing, which measured 187
 # to 203 ps at the tiles' ports), so it is built with that much source
@@ -35,7 +37,7 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [get_ports {core_rst_n bc_* pt_take pt_pull pt_beat* scan_in*}]
 set outputs [get_ports {pt_ready pt_max* pt_sum* pt_ref* pt_valid pt_data* scan_out*}]
-set_input_delay {*}$outside -max 570 $inputs
+set_input_delay {*}$outside -max $core_hop $inputs
 set_input_delay {*}$outside -min -40 $inputs
-set_output_delay {*}$outside -max 570 $outputs
+set_output_delay {*}$outside -max $core_hop $outputs
 set_output_delay {*}$outside -min 0 $outputs

@@ -28,12 +28,14 @@ set_load 10 [all_outputs]
 
 # BROADCAST AND PARTIAL PORTS
 source /opt/signoff/sdc.tcl
+# The functional ports keep their budgets of the speed grade's period.
+source constraints/grade.tcl
 set outside [at_mean_arrival core_clk]
 set inputs [get_ports {core_rst_n bc_* pt_take pt_pull pt_beat*}]
 set outputs [get_ports {pt_ready pt_max* pt_sum* pt_ref* pt_valid pt_data*}]
-set_input_delay {*}$outside -max 570 $inputs
+set_input_delay {*}$outside -max $core_hop $inputs
 set_input_delay {*}$outside -min -40 $inputs
-set_output_delay {*}$outside -max 570 $outputs
+set_output_delay {*}$outside -max $core_hop $outputs
 set_output_delay {*}$outside -min 0 $outputs
 
 # SCAN PORTS

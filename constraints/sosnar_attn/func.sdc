@@ -1,5 +1,8 @@
 # CLOCKS
-create_clock -name core_clk -period 1176 [get_ports core_clk]
+# The core period and the bounds that follow from it come with the speed
+# grade.
+source constraints/grade.tcl
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name fab_clk -period 2000 [get_ports fab_clk]
 set_clock_uncertainty -setup 35 [get_clocks {core_clk fab_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {core_clk fab_clk}]
@@ -60,6 +63,18 @@ set_input_delay {*}$fab_outside -max 470 [get_ports {scan_in[23]}]
 set_input_delay {*}$fab_outside -min 0 [get_ports {scan_in[23]}]
 set_output_delay {*}$fab_outside -max 470 [get_ports {scan_out[23]}]
 set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[23]}]
+# scan_in is ignored in functional use (the interface, "Ports"): with
+# scan_en held at 0 no register or output depends on it, as the proof of
+# every level's final netlist with scan_en held at 0 and scan_in free shows.
+# Its paths reach the chains' first registers through the hold delay that
+# shift needs (over 400 ps at SS in a tile). The 850 MHz release times them
+# for setup in func too and meets the stream budget; the 1 GHz grade
+# (core_scan_setup 0) times their setup in shift only, where they carry
+# data, and keeps their hold check in func.
+if {!$core_scan_setup} {
+    # scan_in carries no data in func (proven above); setup only
+    set_false_path -setup -from [get_ports scan_in*]
+}
 
 # RESET PINS
 # Both resets are asynchronous to either clock and reach only the two-flop
@@ -69,14 +84,14 @@ set_output_delay {*}$fab_outside -min 0 [get_ports {scan_out[23]}]
 # as unconstrained. The bound below still governs every path from the pins.
 set_input_delay 0 -clock core_clk [get_ports core_rst_n]
 set_input_delay 0 -clock fab_clk [get_ports fab_rst_n]
-set_max_delay -ignore_clock_latency 1176 -from [get_ports {core_rst_n fab_rst_n}]
+set_max_delay -ignore_clock_latency $core_bound -from [get_ports {core_rst_n fab_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n fab_rst_n}]
 
 # CLOCK CROSSINGS
 # fab_clk and core_clk are asynchronous. Every path between them ends on a
 # synchronizer or on data held stable by the handshake, so each is bounded
 # by one period of its receiving clock and has no hold check.
-set_max_delay -ignore_clock_latency 1176 -from [get_clocks fab_clk] -to [get_clocks core_clk]
+set_max_delay -ignore_clock_latency $core_bound -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks fab_clk] -to [get_clocks core_clk]
 set_max_delay -ignore_clock_latency 2000 -from [get_clocks core_clk] -to [get_clocks fab_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks fab_clk]
