@@ -34,13 +34,24 @@ def near(value, step, offset=0.0):
     return round(round((value - offset) / step) * step + offset, 4)
 
 
-def load_settings(level):
+def load_settings(level, grade_path=None):
+    """A level's settings; a speed grade's file may replace single keys of
+    them, under [LEVEL.SECTION], and may add no key that the level lacks."""
     path = FLOW / "settings" / f"{level}.toml"
     try:
         with open(path, "rb") as stream:
-            return tomllib.load(stream)
+            settings = tomllib.load(stream)
+        if grade_path:
+            with open(grade_path, "rb") as stream:
+                grade = tomllib.load(stream)
+            for section, entries in grade.get(level, {}).items():
+                for key, value in entries.items():
+                    if key not in settings.get(section, {}):
+                        raise PlanError(f"{grade_path}: {level}.{section}.{key} is not a setting of {path}")
+                    settings[section][key] = value
     except (OSError, tomllib.TOMLDecodeError) as error:
-        raise PlanError(f"cannot read {path}: {error}") from error
+        raise PlanError(f"cannot read {path} or {grade_path}: {error}") from error
+    return settings
 
 
 def cell_areas(cells, masters):
@@ -370,12 +381,13 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--rtl", action="append", default=[])
     parser.add_argument("--tile-plan")
+    parser.add_argument("--grade-settings", help="a speed grade's settings, which replace the level's")
     parser.add_argument("--out", required=True, help="folder for plan.tcl and plan.json")
     args = parser.parse_args()
 
     try:
-        settings = load_settings(args.level)
-        top = load_settings("sosnar_attn")
+        settings = load_settings(args.level, args.grade_settings)
+        top = load_settings("sosnar_attn", args.grade_settings)
         masters = lefdef.read_lef_masters(args.lef)
         cells = lefdef.read_netlist_cells(args.netlist, settings["top"])
         ports = lefdef.read_netlist_ports(args.netlist, settings["top"])

@@ -43,6 +43,11 @@ FLOW_RTL_LIST_attn_tile := tile
 FLOW_RTL_LIST_attn_norm := norm
 FLOW_RTL_LIST_sosnar_attn := top
 
+# SPEED GRADE SETTINGS
+# A grade's own file replaces single settings of the levels; each stage
+# reads them from the plan, so a changed setting reruns what follows it.
+FLOW_GRADE_SETTINGS := $(if $(GRADE),flow/settings/grade-$(GRADE).toml)
+
 # FLOORPLAN DATA
 # NORM takes its width from the tile's plan, and the top its die from the
 # partitions' abstracts.
@@ -53,8 +58,9 @@ FLOW_PLAN_OPTIONS_attn_norm := --tile-plan $(B)/attn_tile/floorplan/plan.json
 
 .SECONDEXPANSION:
 $(B)/%/floorplan/plan.tcl: flow/floorplan.py flow/lefdef.py flow/settings/%.toml flow/settings/sosnar_attn.toml \
-    $$(call flow_netlist,$$*) $$(FLOW_PLAN_INPUTS_$$*) $$(call flow_rtl,$$(FLOW_RTL_LIST_$$*))
+    $(FLOW_GRADE_SETTINGS) $$(call flow_netlist,$$*) $$(FLOW_PLAN_INPUTS_$$*) $$(call flow_rtl,$$(FLOW_RTL_LIST_$$*))
 	@$(FLOW_PYTHON) flow/floorplan.py $* --netlist $(call flow_netlist,$*) --out $(@D) \
+	  $(if $(FLOW_GRADE_SETTINGS),--grade-settings $(FLOW_GRADE_SETTINGS)) \
 	  $(foreach lef,$(FLOW_LEFS_$*),--lef $(lef)) $(FLOW_PLAN_OPTIONS_$*) \
 	  $(foreach file,$(call flow_rtl,$(FLOW_RTL_LIST_$*)),--rtl $(file))
 
@@ -123,10 +129,6 @@ $(foreach level,$(FLOW_LEVELS),$(eval $(call flow_level,$(level))))
 FLOW_VIEWS_FROM ?= place
 flow_view_source = $(if $(filter final,$(FLOW_VIEWS_FROM)),$(B)/$(1)/final/final,$(B)/$(1)/place/placed)
 FLOW_VIEW_SCRIPT := $(if $(filter final,$(FLOW_VIEWS_FROM)),flow/routed_views.tcl,flow/views.tcl)
-# A grade's views are also written without the constraints' derates: the
-# top derates every arc of a view by its own 5%, so a derated view would
-# take it twice. The 850 MHz release keeps its views as released.
-FLOW_VIEW_SDC_DROP := set_driving_cell$(if $(GRADE),|set_timing_derate)
 FLOW_VIEW_STAMPED := $(FLOW_VIEW_SCRIPT) $(if $(filter final,$(FLOW_VIEWS_FROM)),$(PNR_LATE_TCL))
 # $(call flow_view,LEVEL,CORNER)
 define flow_view
@@ -142,7 +144,7 @@ FLOW_CORNER_ff := FF
 define flow_views
 $(B)/$(1)/views/views.sdc: $(call flow_sdc,$(1))
 	mkdir -p $$(@D)
-	sed -E '/$(FLOW_VIEW_SDC_DROP)/d' $$< > $$@
+	sed '/set_driving_cell/d' $$< > $$@
 
 $(B)/$(1)/views/inputs.sha256: FORCE $(call flow_view_source,$(1)).def $(B)/$(1)/views/views.sdc
 	$$(call write_stamp,$(FLOW_VIEW_STAMPED) flow/load.tcl constraints/grade.tcl $(call flow_view_source,$(1)).def $(B)/$(1)/views/views.sdc,$$(PNR_VERSION))
