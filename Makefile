@@ -247,7 +247,17 @@ model-test:
 # Each step runs on its own and is counted; a failed step does not stop the
 # ones after it.
 TEST_STEPS := validate model-test $(addprefix ci-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) \
-  $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS) reset-check scan-shift-attn_tile
+  $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS) reset-check scan-shift-attn_tile \
+  $(foreach grade,$(GRADES),grade-$(grade)-synth grade-$(grade)-early)
+
+# Each speed grade shares the RTL, bench and cells of the release, which the
+# steps above judge; what a grade adds are its constraints and sign-off
+# configurations. CI synthesizes every level at the grade's period and
+# judges each synthesized netlist early against the grade's configuration.
+.PHONY: $(foreach grade,$(GRADES),grade-$(grade)-synth grade-$(grade)-early)
+$(foreach grade,$(GRADES),$(eval grade-$(grade)-synth: ; $$(MAKE) --no-print-directory GRADE=$(grade) synth))
+$(foreach grade,$(GRADES),$(eval grade-$(grade)-early: ; $$(MAKE) --no-print-directory -k GRADE=$(grade) \
+  $(addprefix early-,$(LEVELS)) EARLY_INPUT_attn_tile=build/$(grade)/attn_tile/synth/netlist.v))
 
 .PHONY: test
 test:
