@@ -13,7 +13,7 @@ Top ports
 ========================  ====  =====  ================================================
 Port                      Dir   Width  Meaning
 ========================  ====  =====  ================================================
-``core_clk``              in    1      core clock, 850 MHz
+``core_clk``              in    1      core clock, 850 MHz (1 GHz in the 1 GHz grade)
 ``core_rst_n``            in    1      core reset, active low, may assert at any time
 ``rx_valid``              in    1      inbound beat offered
 ``rx_ready``              out   1      inbound beat taken when both are high
@@ -43,6 +43,13 @@ Port                      Dir   Width  Meaning
 
 In functional use ``test_mode`` and ``scan_en`` are held at 0 and
 ``scan_in`` is ignored.
+
+Both speed grades (the 850 MHz release and the 1 GHz grade, see the plan's
+"Speed grades") behave alike at every port: every latency, order and fill
+in this note counts in ``core_clk`` cycles and is the same in both, and the
+stream ports keep their 470 ps budget. In the 1 GHz grade the chip's
+``scan_in`` pins are timed for setup in scan shift only, since they carry
+no data in functional use; their hold is timed in both modes.
 
 Inbound stream
 --------------

@@ -7,7 +7,8 @@ in ASAP7 as a two-level hierarchy: four hardened copies of one tile
 (``attn_tile``, ``u_tile0`` to ``u_tile3``), one hardened normalizer
 (``attn_norm``, ``u_norm``) and a top level (``sosnar_attn``) that owns the
 clock tree, the crossings and the stations between them. The core clock is
-850 MHz (1,176 ps) at SS, 0.63 V, 100 C.
+850 MHz (1,176 ps) at SS, 0.63 V, 100 C. A second speed grade of the same
+block runs the core clock at 1 GHz (1,000 ps); see "Speed grades".
 
 The ports, registers, message rules and resets are in the interface note.
 This note gives the data path, the number formats to the bit, the pipeline,
@@ -420,8 +421,8 @@ Functional ports keep their values in ``shift``, since the tree is the same.
 ==============================================================  ======  ================  ================
 Ports                                                           Mode    Input min, max    Output min, max
 ==============================================================  ======  ================  ================
-``core_rst_n``, ``bc_*``, ``pt_*``, ``cv_*`` and ``nm_*``       both    -40, 570 ps       0, 570 ps
-``scan_in`` and ``scan_out``                                    func    -40, 570 ps       0, 570 ps
+``core_rst_n``, ``bc_*``, ``pt_*``, ``cv_*`` and ``nm_*``       both    -40, 570 ps [1]   0, 570 ps [1]
+``scan_in`` and ``scan_out``                                    func    -40, 570 ps [1]   0, 570 ps [1]
 ``scan_in`` and ``scan_out``                                    shift   -80, 3,000 ps     0, 3,000 ps
 ==============================================================  ======  ================  ================
 
@@ -430,3 +431,38 @@ Every partition port is driven by ``BUFx4_ASAP7_75t_R`` and loaded with
 are held at 0 in ``func``. In ``shift`` they are free in the flow's
 constraints, so that hold repair sees every shift path, and held at 1 at
 sign-off. The budgets stand in each partition's sign-off configuration.
+
+[1] Half of the period less the 35 ps setup uncertainty, rounded down to
+10 ps: 570 ps at 1,176 ps and 480 ps in the 1 GHz grade.
+
+Speed grades
+------------
+
+The block is built in two grades from the same RTL, floorplan and scripts.
+``make`` builds the 850 MHz release; ``make GRADE=1g`` builds the 1 GHz
+grade into ``build/1g`` and judges it with ``signoff/LEVEL-1g.toml``.
+
+=====================================================  =================  =================
+Item                                                   850 MHz release    1 GHz grade
+=====================================================  =================  =================
+``core_clk`` period at SS, 0.63 V, 100 C               1,176 ps           1,000 ps
+partition port budgets (maximum, both directions)      570 ps             480 ps
+bound of the reset pins and of crossings into
+``core_clk``                                           1,176 ps           1,000 ps
+chip scan inputs in ``func``                           timed for setup    hold only [2]
+NORM's root delay cell                                 BUFx6f             BUFx12f
+=====================================================  =================  =================
+
+Everything else is the same in both grades: ``fab_clk`` at 500 MHz and
+shift at 100 MHz, uncertainty and derates, the stream and AHB-Lite budgets,
+the outlines, pin sides, keep-out, partition places and grids, the clock
+budgets and slew limit, and every cycle count of the interface note. The
+constraints of both grades are the same files; ``constraints/grade.tcl``
+derives every figure that follows from the period.
+
+[2] The chip's scan inputs carry no data in functional use: with
+``scan_en`` at 0 no register or output depends on them, as the proof of
+every level's final netlist with ``scan_en`` held at 0 shows. Their paths
+hold the hold delay that shift needs (over 400 ps at SS inside a tile), so
+the grade times their setup in ``shift`` only; the release meets the
+stream budget on them and keeps them timed in ``func``.
