@@ -243,5 +243,19 @@ Insertion, skew at SS                    --                 360.9 ps, 47.7 ps
 Partition ports apart at SS              --                 6.0 ps
 =======================================  =================  =======================
 
+New checks seen to fail
+-----------------------
+
+Each new guard was run once on a bad input (commit ``4463e2d``, scratch
+clones):
+
+- synthesis without the line that lets the confined SDC read the grade
+  file: ``make GRADE=1g synth-attn_norm`` stopped with "constraints that
+  synthesis could not run" after warnings that ``core_hop`` was unset;
+- ``constraints/grade.tcl`` with ``SOSNAR_GRADE=2g``: "unknown speed grade
+  '2g'", and ``make GRADE=2g`` stops before any step;
+- a grade settings key that the level lacks (``root_delays``): the
+  floorplan script stopped with "is not a setting of".
+
 No RTL was changed for the grade, so its RTL, bench, coverage and mutant
 draws are those of the release.
