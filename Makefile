@@ -256,7 +256,8 @@ TEST_STEPS := validate model-test $(addprefix ci-,$(LEVELS)) $(addprefix synth-,
 # judges each synthesized netlist early against the grade's configuration.
 .PHONY: $(foreach grade,$(GRADES),grade-$(grade)-synth grade-$(grade)-early)
 $(foreach grade,$(GRADES),$(eval grade-$(grade)-synth: ; $$(MAKE) --no-print-directory GRADE=$(grade) synth))
-$(foreach grade,$(GRADES),$(eval grade-$(grade)-early: ; $$(MAKE) --no-print-directory -k GRADE=$(grade) \
+# The three early runs go side by side on five cores each.
+$(foreach grade,$(GRADES),$(eval grade-$(grade)-early: ; $$(MAKE) --no-print-directory -k -j 3 GRADE=$(grade) SIGNOFF_CORES=5 \
   $(addprefix early-,$(LEVELS)) EARLY_INPUT_attn_tile=build/$(grade)/attn_tile/synth/netlist.v))
 
 .PHONY: test
