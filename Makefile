@@ -86,9 +86,16 @@ $(foreach level,$(LEVELS),$(eval synth-$(level): $(B)/$(level)/synth/netlist.v))
 $(B)/%/synth/inputs.sha256: FORCE
 	$(call write_stamp,tools/synth.tcl tools/tools.mk $(RTL_LIST_$*) $(call rtl_files,$*) $(wildcard constraints/$*/*.sdc) constraints/grade.tcl $(LIBS_$*),$(SYNTH_VERSION))
 
+# Every grade synthesizes at the release's period, so that each grade starts
+# from the release's netlist and the frozen outlines from its starting
+# utilization; the layout's repair then meets the grade's period where the
+# placed timing asks for it. Synthesized at 1,000 ps the tile and NORM came
+# out 3.3% and 2.4% larger, which outgrew the frozen outlines.
+SYNTH_GRADE :=
+
 $(B)/%/synth/netlist.v: $(B)/%/synth/inputs.sha256
 	rm -rf $(@D)/stages
-	$(call synthesize,$*,$(RTL_LIST_$*),constraints/$*/func.sdc,$(@D),$(LIBS_$*),$(BLACKBOXES_$*))
+	SOSNAR_GRADE=$(SYNTH_GRADE) $(call synthesize,$*,$(RTL_LIST_$*),constraints/$*/func.sdc,$(@D),$(LIBS_$*),$(BLACKBOXES_$*))
 	cp constraints/$*/func.sdc constraints/$*/shift.sdc $(@D)/
 	cat $(@D)/results.txt
 

@@ -37,3 +37,11 @@ sdc = ["constraints/sosnar_attn/shift_held.sdc", "constraints/sosnar_attn/shift.
 [[goal]]
 figure = "period_core_clk_ns"
 max = 1.0
+
+# The grade times the chip's scan inputs for setup in shift only (the top's
+# func constraints), so in func sign-off reads them as asynchronous.
+[[crossing]]
+scheme = "other"
+from = ["scan_in"]
+modes = ["func"]
+reason = "scan inputs carry no data in functional use: with scan_en held at 0 no register or output depends on them, as the proof of every level's final netlist with scan_en held at 0 and scan_in free shows; their setup is timed in shift, their hold in both modes"
