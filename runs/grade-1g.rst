@@ -11,30 +11,36 @@ Runs of this record
 -------------------
 
 Every run here went from synthesis (or from the partitions of an earlier
-run, where the row says so) through the flow's own stages; none of them is
-a sign-off run but the last two rows.
+run, where the row says so) through the flow's own stages; the sign-off
+runs are the rows that say so.
 
-==================  =================================================================
-Run                 What it was
-==================  =================================================================
-``grade-first``     ``b66d5b6`` with the core period set to 1,000 ps and the
-                    partitions' port budgets to 480 ps by hand in the
-                    constraints: the grade as it stood, before any fix
-``grade-views``     ``94ec857``: grade files, the top's scan inputs timed for
-                    setup in shift only, partition views written without
-                    derates
-``grade-second``    ``6cba575``: as ``grade-views``, views with their derates
-                    again (partitions and top rebuilt from the views on)
-``grade-margins``   five top-only trials on the partitions of ``grade-second``,
-                    each changing one or two of the top's margins (below)
-``grade-norm-root`` ``2c8f007``: NORM's root delay a BUFx12f (NORM and top
-                    rebuilt, tiles of ``grade-second``)
-``grade-norm-none`` as ``grade-norm-root`` with no root delay cell in NORM
-``grade-norm-root``
- sign-off timing    ``signoff run LEVEL-1g.toml --only timing`` on every level
-                    of ``grade-norm-root``, and ``make flat-timing GRADE=1g``
-                    on its outputs
-==================  =================================================================
+==========================  ================================================================
+Run                         What it was
+==========================  ================================================================
+``grade-first``             ``b66d5b6`` with the core period set to 1,000 ps and the
+                            partitions' port budgets to 480 ps by hand in the
+                            constraints: the grade as it stood, before any fix
+``grade-views``             ``94ec857``: grade files, the top's scan inputs timed for
+                            setup in shift only, partition views written without
+                            derates
+``grade-second``            ``6cba575``: as ``grade-views``, views with their derates
+                            again (partitions and top rebuilt from the views on)
+``grade-margins``           five top-only trials on the partitions of ``grade-second``,
+                            each changing one or two of the top's margins (below)
+``grade-norm-root``         ``2c8f007``: NORM's root delay a BUFx12f (NORM and top
+                            rebuilt, tiles of ``grade-second``)
+``grade-norm-none``         as ``grade-norm-root`` with no root delay cell in NORM
+``grade-norm-root`` timing  ``signoff run LEVEL-1g.toml --only timing`` on every level
+                            of ``grade-norm-root``, and ``make flat-timing GRADE=1g``
+                            on its outputs
+``signoff-1g-first``        ``make signoff GRADE=1g`` from a clean clone of ``1717309``
+                            (the ``grade-norm-root`` layouts): failed, see class 3
+``grade-netlist``           ``bbbe72b`` with NORM's release cell: every level rebuilt
+                            from the release's netlists (synthesis at the release's
+                            period); ``-x12f`` and ``-x4`` the same with a BUFx12f and
+                            a BUFx4 as NORM's root delay
+``signoff-1g-second``       ``make signoff GRADE=1g`` from a clean clone of ``831c730``
+==========================  ================================================================
 
 The grade as it stood (``grade-first``)
 ---------------------------------------
@@ -140,18 +146,18 @@ Class 2: the hold-cell share at the top
 Not a path but the limit of 8% of a level's cell area in hold cells, which
 the release met at 7.13%:
 
-===============================  =========  ===========  ==========  =========
-Run                              Top share  Hold cells   At the tree Endpoints
-                                                                     under 10 ps
-                                                                     at the tree
-===============================  =========  ===========  ==========  =========
-``release-1.1`` (850 MHz)        7.13%      3,172        843         946
-``grade-first``                  8.82%      4,043        1,073       --
-``grade-views``                  9.34%      4,513        1,415       --
-``grade-second``                 8.01%      3,527        1,116       901
-``grade-norm-root``              6.35%      2,912        558         691
-``grade-norm-none``              8.17%      3,884        875         999
-===============================  =========  ===========  ==========  =========
+===============================  =========  ===========  ============  ============
+Run                              Top share  Hold cells   Added at      Endpoints
+                                                         the tree      under 10 ps
+                                                                       at the tree
+===============================  =========  ===========  ============  ============
+``release-1.1`` (850 MHz)        7.13%      3,172        843           946
+``grade-first``                  8.82%      4,043        1,073         --
+``grade-views``                  9.34%      4,513        1,415         --
+``grade-second``                 8.01%      3,527        1,116         901
+``grade-norm-root``              6.35%      2,912        558           691
+``grade-norm-none``              8.17%      3,884        875           999
+===============================  =========  ===========  ============  ============
 
 Hold cells as the project's layout measure counts them in the final DEF;
 "at the tree" is what the tree stage inserted, from its log.
@@ -182,15 +188,16 @@ global-route hold margin 2 -> 0 ps             8.42%       not kept
 global-route 0 ps, extracted 10 -> 6 ps        7.59%       met, but lowers the flat hold margin; not kept
 =============================================  ==========  ==================================================
 
-Fix (``2c8f007``, ``flow/settings/grade-1g.toml``): the grade's NORM takes
-the faster BUFx12f as its root delay. NORM's insertion fell to 190.1 ps,
+Fix, later withdrawn (``2c8f007``, ``flow/settings/grade-1g.toml``): the
+grade's NORM takes the faster BUFx12f as its root delay. NORM's insertion fell to 190.1 ps,
 the tree stage left 691 endpoints under its margin and the top's share fell
 to 6.35%. With no delay cell (``grade-norm-none``) NORM ran ahead of the
 tiles (172.0 ps) and the share rose to 8.17%. That a 2 ps move of NORM's
 insertion changes 210 endpoints is the sensitivity described above; we
 read it from the counts and did not isolate it further. The share at each
 stage of ``grade-norm-root``, by the project's layout measure on the stage's
-DEF:
+DEF (these netlists were withdrawn under class 3, where the cell was chosen
+again):
 
 =============  ===========  ================  ===========
 Level          After tree   After global      Final
@@ -200,6 +207,62 @@ attn_tile      1.16%        1.74%             2.75%
 attn_norm      4.93%        5.28%             5.87%
 sosnar_attn    1.91%        3.87%             6.35%
 =============  ===========  ================  ===========
+
+Class 3: the frozen outlines at the grade's synthesis
+-----------------------------------------------------
+
+Run ``signoff-1g-first`` (``make signoff GRADE=1g`` on ``1717309``, the
+``grade-norm-root`` layouts) passed every check of both partitions but one,
+and its top every check it reached but one:
+
+.. code-block:: text
+
+   FAIL  goals        1 of 2 items passed
+           fail die_area_um2: 11318 (at most 11080)          attn_tile-1g
+   FAIL  goals        1 of 2 items passed
+           fail die_area_um2: 5590 (at most 5470)            attn_norm-1g
+   FAIL  crossings    6 of 7 items passed
+           fail unlisted/func: 20 crossings with no [[crossing]] entry:
+           scan_in[15] (asynchronous) to u_tile3.scan_in[3] (core_clk)
+
+Diagnosis. The floorplan sizes each partition from its synthesized cell
+area at the starting utilization (52% tile, 58% NORM). Synthesized at
+1,000 ps, with its 10% late derate on data paths, the tile came out 3.3%
+larger (3,860.2 against 3,737.7 um2 of cells) and NORM 2.4% (3,033.0
+against 2,962.4 um2), so the outlines grew past the frozen goals: the tile
+111.19 x 101.79 um, NORM 103.52 x 54.00 um. Keeping the frozen outlines
+with those netlists would have started the tile at 53.7% and NORM at
+59.1%, off the starting utilization. The crossing failure follows from
+class 1: with their setup untimed in ``func`` sign-off reads the scan
+inputs as asynchronous.
+
+Fix (``bbbe72b``): every grade synthesizes at the release's period, so the
+grade starts from the release's netlists (byte for byte), outlines and
+starting utilization, and the layout's repair meets 1,000 ps where the
+placed timing asks for it, SLVT included. The grade's top configuration
+lists the scan inputs in ``func`` as a crossing of scheme ``other`` with
+the reason of class 1 (the crossing check then passed on the
+``grade-norm-root`` layouts, 8 of 8 items).
+
+From the release's netlists at 1,000 ps (``grade-netlist``), the flow's own
+reports at SS:
+
+=============  ==================  ============  ============  ===========
+Level          Placement           After tree    Final         Hold cells
+=============  ==================  ============  ============  ===========
+attn_tile      +24.0 ps            +18.4 ps      +34.0 ps      2.81%
+attn_norm      --                  --            +26.0 ps      6.13%
+sosnar_attn    --                  --            +41.9 ps      4.99%
+=============  ==================  ============  ============  ===========
+
+NORM's root delay was chosen again on these netlists, since its tree and
+the tiles' had moved: from port to sinks at SS the tiles now take 198.1 ps
+and NORM 185.8 ps with the release's BUFx6f. The top's hold-cell share
+with each cell: BUFx6f 4.99%, BUFx12f 7.43%, BUFx4 9.19% (NORM then
+199.8 ps, level with the tiles). The release's BUFx6f stands (``831c730``),
+and the grade changes no flow setting. The share swings by several points
+with NORM's insertion, matched to the tiles or not, which we record as a
+sensitivity of the top's hold repair and did not explain further.
 
 Finding: the partition views' derates
 -------------------------------------
