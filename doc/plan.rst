@@ -450,13 +450,19 @@ partition port budgets (maximum, both directions)      570 ps             480 ps
 bound of the reset pins and of crossings into
 ``core_clk``                                           1,176 ps           1,000 ps
 chip scan inputs in ``func``                           timed for setup    hold only [2]
-NORM's root delay cell                                 BUFx6f             BUFx12f
 =====================================================  =================  =================
+
+Both grades synthesize at 1,176 ps, so the 1 GHz grade starts from the
+release's netlists, outlines and starting utilization; its layout repair,
+SLVT cells included, meets 1,000 ps from placement on. Synthesized at
+1,000 ps the tile and NORM came out 3.3% and 2.4% larger and outgrew the
+frozen outlines.
 
 Everything else is the same in both grades: ``fab_clk`` at 500 MHz and
 shift at 100 MHz, uncertainty and derates, the stream and AHB-Lite budgets,
-the outlines, pin sides, keep-out, partition places and grids, the clock
-budgets and slew limit, and every cycle count of the interface note. The
+the outlines, pin sides, keep-out, partition places and grids, the flow's
+settings, the clock budgets and slew limit, and every cycle count of the
+interface note. The
 constraints of both grades are the same files; ``constraints/grade.tcl``
 derives every figure that follows from the period.
 
