@@ -71,6 +71,13 @@ grade-norm-root   all levels    sign-off    +25     0      +10     --        -- 
 grade-norm-root   all levels    flat        +25     0      +10     --        --   --           grade-1g.rst
 grade-norm-none   attn_norm     routed      +14     0      +10     --        --   3,810        grade-1g.rst
 grade-norm-none   sosnar_attn   routed      +41     0      +11     --        --   3,004        grade-1g.rst
+signoff-1g-first  attn_tile     sign-off    +25     0      +11     0         0    4,586        grade-1g.rst
+signoff-1g-first  attn_norm     sign-off    +39     0      +10     0         0    3,814        grade-1g.rst
+grade-netlist     all levels    routed      +34     0      +10     --        --   --           grade-1g.rst
+signoff-1g-second attn_tile     sign-off    +39     0      +12     0         0    4,490        signoff-1g-second.rst
+signoff-1g-second attn_norm     sign-off    +34     0      +10     0         0    3,779        signoff-1g-second.rst
+signoff-1g-second sosnar_attn   sign-off    +82     0      +11     0         0    2,803        signoff-1g-second.rst
+signoff-1g-second all levels    flat        +33     0      +10     --        --   --           signoff-1g-second.rst
 ================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
@@ -79,7 +86,10 @@ derate of 1.10, not a timing of a placed design.
 The ``grade-*`` routed rows are the flow's own final report of the grade's
 trials; the ``grade-norm-root`` sign-off row ran only the command's timing
 group on every level and gives the worst level (the tile's setup, NORM's
-hold), and its flat row is our flat timing of those outputs.
+hold), and its flat row is our flat timing of those outputs. The
+``signoff-1g-first`` rows failed the outline goal (the top failed its crossing
+check and was stopped in its DRC); the ``grade-netlist`` row gives the least
+setup over the three levels from the flow's own reports.
 
 Placement slacks are timed with ideal clocks; the top's rest on views of
 the placed partitions. Hold is before any hold repair.

@@ -291,20 +291,27 @@ were run by hand in scratch sessions and are not a project check.
 Before and after
 ----------------
 
-=======================================  =================  =======================
-Figure                                   ``grade-first``    ``grade-norm-root``
-=======================================  =================  =======================
-Top setup, flow's final stage            -75.3 ps           +68.2 ps
-Top hold, flow's final stage             +10.0 ps           +12.0 ps
-Top hold cells                           8.82%              6.35%
-Tile / NORM setup, flow's final stage    +19.6 / +34.6 ps   +19.6 / +30.4 ps
-Sign-off setup, tile / NORM / top        --                 +24.6 / +39.4 / +88.7 ps
-Sign-off hold, tile / NORM / top         --                 +11.4 / +9.8 / +11.9 ps
-Flat setup at SS                         --                 +24.5 ps
-Flat hold at FF / SS                     --                 +9.8 / +32.2 ps
-Insertion, skew at SS                    --                 360.9 ps, 47.7 ps
-Partition ports apart at SS              --                 6.0 ps
-=======================================  =================  =======================
+The grade as it stood against its sign-off run ``signoff-1g-second``
+(``signoff-1g-second.rst``), whose layouts are those of ``grade-netlist``:
+
+=======================================  ====================  =========================
+Figure                                   ``grade-first``       ``signoff-1g-second``
+=======================================  ====================  =========================
+Top setup, flow's final stage            -75.3 ps              +41.9 ps
+Top hold cells                           8.82%                 4.99%
+Tile / NORM setup, flow's final stage    +19.6 / +34.6 ps      +34.0 / +26.0 ps
+Outlines, tile / NORM                    11,318 / 5,590 um2    11,076 / 5,466.6 um2
+Sign-off setup, tile / NORM / top        --                    +39.2 / +34.0 / +81.6 ps
+Sign-off hold, tile / NORM / top         --                    +11.5 / +9.7 / +10.8 ps
+Flat setup at SS                         --                    +33.2 ps
+Flat hold at FF / SS                     --                    +9.7 / +32.2 ps
+Insertion, skew at SS                    --                    367.1 ps, 36.2 ps
+Partition ports apart at SS              --                    7.3 ps
+=======================================  ====================  =========================
+
+The outlines of ``grade-first`` are those its floorplan drew from the
+netlists synthesized at 1,000 ps; it went through the flow only and was not
+signed off.
 
 New checks seen to fail
 -----------------------
