@@ -6,79 +6,79 @@ corner unless the record says otherwise; a dash is a figure that the run did
 not reach. Rows of runs ``grade-*`` and ``*-1g*`` are of the 1 GHz grade
 (1,000 ps), the others of the 850 MHz release (1,176 ps).
 
-================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
-Run               Level         Stage       WNS     TNS    Hold    Overflow  DRC  Area (um2)   Record
-================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
-synth-first       attn_tile     synthesis   +4      0      --      --        --   3,738        synth-first.rst
-synth-first       attn_norm     synthesis   +4      0      --      --        --   2,961        synth-first.rst
-synth-first       sosnar_attn   synthesis   +5      0      --      --        --   1,530        synth-first.rst
-place-first       attn_tile     placement   +78     0      -49     --        --   --           place-first.rst
-place-first       attn_norm     placement   +50     0      -49     --        --   --           place-first.rst
-place-first       sosnar_attn   placement   +110    0      -8      --        --   --           place-first.rst
-route-first       attn_tile     sign-off    +83     0      +10     0         0    --           route-first-tile.rst
-route-first       attn_norm     sign-off    +31     0      +10     0         0    --           route-first-norm.rst
-route-first       sosnar_attn   sign-off    +61     --     +12     0         0    --           route-first-top.rst
-signoff-first     attn_tile     sign-off    +83     0      +10     0         0    4,465        signoff-first.rst
-signoff-first     attn_norm     sign-off    +31     0      +10     0         0    3,721        signoff-first.rst
-signoff-first     sosnar_attn   sign-off    +61     0      +11     0         0    2,948        signoff-first.rst
-flat-first        all levels    flat        +31     0      +9      --        --   --           flat-first.rst
-build-second      sosnar_attn   routed      --      --     +8      0         --   2,815        fixes-second.rst
-ir-second         sosnar_attn   drop only   --      --     --      --        --   --           fixes-second.rst
-signoff-second    attn_tile     sign-off    +43     0      +11     0         0    4,475        signoff-second.rst
-signoff-second    attn_norm     sign-off    +34     0      +10     0         0    3,726        signoff-second.rst
-signoff-second    sosnar_attn   sign-off    +52     0      +8      0         0    2,813        signoff-second.rst
-signoff-second    all levels    flat        +31     0      +8      --        --   --           signoff-second.rst
-verification-2    all levels    bench       --      --     --      --        --   --           verification-second.rst
-signoff-third     attn_tile     sign-off    +43     0      +11     0         0    4,475        signoff-third.rst
-signoff-third     attn_norm     sign-off    +34     0      +10     0         0    3,726        signoff-third.rst
-signoff-third     sosnar_attn   sign-off    +52     0      +8      0         0    2,813        signoff-third.rst
-signoff-third     all levels    flat        +31     0      +8      --        --   --           signoff-third.rst
-verification-3    all levels    bench       --      --     --      --        --   --           verification-third.rst
-slew-first        attn_tile     routed      +38     0      +12     0         0    --           clock-slew.rst
-slew-second       attn_tile     sign-off    +41     0      +11     --        --   4,465        clock-slew.rst
-slew-second       attn_norm     sign-off    +41     0      +10     --        --   --           clock-slew.rst
-slew-second       sosnar_attn   sign-off    +56     0      +8      --        --   --           clock-slew.rst
-slew-second       all levels    flat        +36     0      +8      --        --   --           clock-slew.rst
-slew-third        attn_norm     sign-off    +48     0      +10     --        --   3,728        clock-slew.rst
-slew-third        sosnar_attn   sign-off    +54     0      +3      --        --   2,814        clock-slew.rst
-slew-third        all levels    flat        +35     0      +5      --        --   --           clock-slew.rst
-slew-fourth       all levels    sign-off    +41     0      +9      --        0    --           clock-slew.rst
-slew-fourth       all levels    flat        +18     0      +9      --        --   --           clock-slew.rst
-signoff-fourth    attn_tile     sign-off    +41     0      +11     0         0    4,465        signoff-fourth.rst
-signoff-fourth    attn_norm     sign-off    +44     0      +10     0         0    3,740        signoff-fourth.rst
-signoff-fourth    sosnar_attn   sign-off    +79     0      +9      0         0    2,805        signoff-fourth.rst
-signoff-fourth    all levels    flat        +41     0      +7      --        --   --           findings-fourth.rst
-release-1.0       all levels    release     +41     0      +7      0         0    --           release-1.0.rst
-wires-first       all levels    flat        +35     0      +8      --        --   --           findings-fifth.rst
-wires-second      sosnar_attn   routed      +79     0      +10     --        --   2,892        findings-fifth.rst
-wires-third       all levels    sign-off    +43     0      +10     --        --   --           findings-fifth.rst
-wires-third       all levels    flat        +42     0      +10     --        --   --           findings-fifth.rst
-signoff-fifth     attn_tile     sign-off    +43     0      +11     0         0    4,468        signoff-fifth.rst
-signoff-fifth     attn_norm     sign-off    +44     0      +10     0         0    3,742        signoff-fifth.rst
-signoff-fifth     sosnar_attn   sign-off    +76     0      +11     0         0    2,859        signoff-fifth.rst
-signoff-fifth     all levels    flat        +42     0      +10     --        --   --           findings-fifth.rst
-release-1.1       all levels    release     +42     0      +10     0         0    --           release-1.1.rst
-grade-first       attn_tile     placement   +41     0      -49     --        --   --           grade-1g.rst
-grade-first       attn_norm     placement   +44     0      -49     --        --   --           grade-1g.rst
-grade-first       sosnar_attn   placement   -60     -269   -8      --        --   --           grade-1g.rst
-grade-first       sosnar_attn   routed      -75     -550   +10     --        --   3,039        grade-1g.rst
-grade-views       sosnar_attn   routed      +42     0      +10     --        --   3,062        grade-1g.rst
-grade-second      sosnar_attn   routed      +65     0      +10     --        --   2,990        grade-1g.rst
-grade-margins     sosnar_attn   routed      --      --     --      --        --   --           grade-1g.rst
-grade-norm-root   attn_norm     routed      +30     0      +10     --        --   3,814        grade-1g.rst
-grade-norm-root   sosnar_attn   routed      +68     0      +12     --        --   2,965        grade-1g.rst
-grade-norm-root   all levels    sign-off    +25     0      +10     --        --   --           grade-1g.rst
-grade-norm-root   all levels    flat        +25     0      +10     --        --   --           grade-1g.rst
-grade-norm-none   attn_norm     routed      +14     0      +10     --        --   3,810        grade-1g.rst
-grade-norm-none   sosnar_attn   routed      +41     0      +11     --        --   3,004        grade-1g.rst
-signoff-1g-first  attn_tile     sign-off    +25     0      +11     0         0    4,586        grade-1g.rst
-signoff-1g-first  attn_norm     sign-off    +39     0      +10     0         0    3,814        grade-1g.rst
-grade-netlist     all levels    routed      +34     0      +10     --        --   --           grade-1g.rst
-signoff-1g-second attn_tile     sign-off    +39     0      +12     0         0    4,490        signoff-1g-second.rst
-signoff-1g-second attn_norm     sign-off    +34     0      +10     0         0    3,779        signoff-1g-second.rst
-signoff-1g-second sosnar_attn   sign-off    +82     0      +11     0         0    2,803        signoff-1g-second.rst
-signoff-1g-second all levels    flat        +33     0      +10     --        --   --           signoff-1g-second.rst
-================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
+==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
+Run                 Level         Stage       WNS     TNS    Hold    Overflow  DRC  Area (um2)   Record
+==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
+synth-first         attn_tile     synthesis   +4      0      --      --        --   3,738        synth-first.rst
+synth-first         attn_norm     synthesis   +4      0      --      --        --   2,961        synth-first.rst
+synth-first         sosnar_attn   synthesis   +5      0      --      --        --   1,530        synth-first.rst
+place-first         attn_tile     placement   +78     0      -49     --        --   --           place-first.rst
+place-first         attn_norm     placement   +50     0      -49     --        --   --           place-first.rst
+place-first         sosnar_attn   placement   +110    0      -8      --        --   --           place-first.rst
+route-first         attn_tile     sign-off    +83     0      +10     0         0    --           route-first-tile.rst
+route-first         attn_norm     sign-off    +31     0      +10     0         0    --           route-first-norm.rst
+route-first         sosnar_attn   sign-off    +61     --     +12     0         0    --           route-first-top.rst
+signoff-first       attn_tile     sign-off    +83     0      +10     0         0    4,465        signoff-first.rst
+signoff-first       attn_norm     sign-off    +31     0      +10     0         0    3,721        signoff-first.rst
+signoff-first       sosnar_attn   sign-off    +61     0      +11     0         0    2,948        signoff-first.rst
+flat-first          all levels    flat        +31     0      +9      --        --   --           flat-first.rst
+build-second        sosnar_attn   routed      --      --     +8      0         --   2,815        fixes-second.rst
+ir-second           sosnar_attn   drop only   --      --     --      --        --   --           fixes-second.rst
+signoff-second      attn_tile     sign-off    +43     0      +11     0         0    4,475        signoff-second.rst
+signoff-second      attn_norm     sign-off    +34     0      +10     0         0    3,726        signoff-second.rst
+signoff-second      sosnar_attn   sign-off    +52     0      +8      0         0    2,813        signoff-second.rst
+signoff-second      all levels    flat        +31     0      +8      --        --   --           signoff-second.rst
+verification-2      all levels    bench       --      --     --      --        --   --           verification-second.rst
+signoff-third       attn_tile     sign-off    +43     0      +11     0         0    4,475        signoff-third.rst
+signoff-third       attn_norm     sign-off    +34     0      +10     0         0    3,726        signoff-third.rst
+signoff-third       sosnar_attn   sign-off    +52     0      +8      0         0    2,813        signoff-third.rst
+signoff-third       all levels    flat        +31     0      +8      --        --   --           signoff-third.rst
+verification-3      all levels    bench       --      --     --      --        --   --           verification-third.rst
+slew-first          attn_tile     routed      +38     0      +12     0         0    --           clock-slew.rst
+slew-second         attn_tile     sign-off    +41     0      +11     --        --   4,465        clock-slew.rst
+slew-second         attn_norm     sign-off    +41     0      +10     --        --   --           clock-slew.rst
+slew-second         sosnar_attn   sign-off    +56     0      +8      --        --   --           clock-slew.rst
+slew-second         all levels    flat        +36     0      +8      --        --   --           clock-slew.rst
+slew-third          attn_norm     sign-off    +48     0      +10     --        --   3,728        clock-slew.rst
+slew-third          sosnar_attn   sign-off    +54     0      +3      --        --   2,814        clock-slew.rst
+slew-third          all levels    flat        +35     0      +5      --        --   --           clock-slew.rst
+slew-fourth         all levels    sign-off    +41     0      +9      --        0    --           clock-slew.rst
+slew-fourth         all levels    flat        +18     0      +9      --        --   --           clock-slew.rst
+signoff-fourth      attn_tile     sign-off    +41     0      +11     0         0    4,465        signoff-fourth.rst
+signoff-fourth      attn_norm     sign-off    +44     0      +10     0         0    3,740        signoff-fourth.rst
+signoff-fourth      sosnar_attn   sign-off    +79     0      +9      0         0    2,805        signoff-fourth.rst
+signoff-fourth      all levels    flat        +41     0      +7      --        --   --           findings-fourth.rst
+release-1.0         all levels    release     +41     0      +7      0         0    --           release-1.0.rst
+wires-first         all levels    flat        +35     0      +8      --        --   --           findings-fifth.rst
+wires-second        sosnar_attn   routed      +79     0      +10     --        --   2,892        findings-fifth.rst
+wires-third         all levels    sign-off    +43     0      +10     --        --   --           findings-fifth.rst
+wires-third         all levels    flat        +42     0      +10     --        --   --           findings-fifth.rst
+signoff-fifth       attn_tile     sign-off    +43     0      +11     0         0    4,468        signoff-fifth.rst
+signoff-fifth       attn_norm     sign-off    +44     0      +10     0         0    3,742        signoff-fifth.rst
+signoff-fifth       sosnar_attn   sign-off    +76     0      +11     0         0    2,859        signoff-fifth.rst
+signoff-fifth       all levels    flat        +42     0      +10     --        --   --           findings-fifth.rst
+release-1.1         all levels    release     +42     0      +10     0         0    --           release-1.1.rst
+grade-first         attn_tile     placement   +41     0      -49     --        --   --           grade-1g.rst
+grade-first         attn_norm     placement   +44     0      -49     --        --   --           grade-1g.rst
+grade-first         sosnar_attn   placement   -60     -269   -8      --        --   --           grade-1g.rst
+grade-first         sosnar_attn   routed      -75     -550   +10     --        --   3,039        grade-1g.rst
+grade-views         sosnar_attn   routed      +42     0      +10     --        --   3,062        grade-1g.rst
+grade-second        sosnar_attn   routed      +65     0      +10     --        --   2,990        grade-1g.rst
+grade-margins       sosnar_attn   routed      --      --     --      --        --   --           grade-1g.rst
+grade-norm-root     attn_norm     routed      +30     0      +10     --        --   3,814        grade-1g.rst
+grade-norm-root     sosnar_attn   routed      +68     0      +12     --        --   2,965        grade-1g.rst
+grade-norm-root     all levels    sign-off    +25     0      +10     --        --   --           grade-1g.rst
+grade-norm-root     all levels    flat        +25     0      +10     --        --   --           grade-1g.rst
+grade-norm-none     attn_norm     routed      +14     0      +10     --        --   3,810        grade-1g.rst
+grade-norm-none     sosnar_attn   routed      +41     0      +11     --        --   3,004        grade-1g.rst
+signoff-1g-first    attn_tile     sign-off    +25     0      +11     0         0    4,586        grade-1g.rst
+signoff-1g-first    attn_norm     sign-off    +39     0      +10     0         0    3,814        grade-1g.rst
+grade-netlist       all levels    routed      +34     0      +10     --        --   --           grade-1g.rst
+signoff-1g-second   attn_tile     sign-off    +39     0      +12     0         0    4,490        signoff-1g-second.rst
+signoff-1g-second   attn_norm     sign-off    +34     0      +10     0         0    3,779        signoff-1g-second.rst
+signoff-1g-second   sosnar_attn   sign-off    +82     0      +11     0         0    2,803        signoff-1g-second.rst
+signoff-1g-second   all levels    flat        +33     0      +10     --        --   --           signoff-1g-second.rst
+==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
 derate of 1.10, not a timing of a placed design.
