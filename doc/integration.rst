@@ -203,6 +203,35 @@ or less, with the five within 20 ps, and each SRAM clock pin against the
 - the worst insertion over every core-domain sink is 337.9 ps (limit
   600 ps) and the skew 30.9 ps (limit 100 ps).
 
+The 1 GHz grade
+---------------
+
+The same block is also delivered as a faster grade with ``core_clk`` at
+1 GHz (1,000 ps) at SS, 0.63 V, 100 C, built by ``make GRADE=1g`` from the
+same RTL, netlists and scripts (the plan, "Speed grades"). For the chip:
+
+- Ports, pins, outline, partition places, bumps, grid and keep-out are
+  those above. Every cycle count of the interface note holds; a row leaves
+  every 275 cycles, 275 ns at 1 GHz.
+- Clocks: ``fab_clk`` 500 MHz and scan shift 100 MHz as above. The stream
+  ports keep 470 ps of outside delay and the AHB-Lite ports 1,100 ps. The
+  resets and the crossings into ``core_clk`` are bounded by one core period,
+  1,000 ps.
+- The chip's ``scan_in`` pins are timed for setup in shift only; in
+  functional use they carry no data, and their hold is timed in both
+  modes.
+- Partition budgets: every partition port has 480 ps each way in ``func``
+  (570 ps in the release), the same minima, and the same clock budget:
+  200 ps to the port within 20 ps, 240 ps from port to sinks.
+- Hand-off: ``make handoff GRADE=1g`` writes ``build/1g/handoff/`` with the
+  same files as above, from the grade's last ``make signoff GRADE=1g``; the
+  grade's clock table is ``runs/clock-table-1g.rst``.
+- Limits: the grade is judged against the same locked limits as the
+  release, with a goal that holds its core period to 1.0 ns, by
+  ``signoff/LEVEL-1g.toml``.
+
+@@GRADE_FIGURES@@
+
 Known limits
 ------------
 

@@ -73,7 +73,7 @@ grade-norm-none     attn_norm     routed      +14     0      +10     --        -
 grade-norm-none     sosnar_attn   routed      +41     0      +11     --        --   3,004        grade-1g.rst
 signoff-1g-first    attn_tile     sign-off    +25     0      +11     0         0    4,586        grade-1g.rst
 signoff-1g-first    attn_norm     sign-off    +39     0      +10     0         0    3,814        grade-1g.rst
-grade-netlist       all levels    routed      +34     0      +10     --        --   --           grade-1g.rst
+grade-netlist       all levels    routed      +26     0      +10     --        --   --           grade-1g.rst
 signoff-1g-second   attn_tile     sign-off    +39     0      +12     0         0    4,490        signoff-1g-second.rst
 signoff-1g-second   attn_norm     sign-off    +34     0      +10     0         0    3,779        signoff-1g-second.rst
 signoff-1g-second   sosnar_attn   sign-off    +82     0      +11     0         0    2,803        signoff-1g-second.rst
