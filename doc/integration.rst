@@ -230,7 +230,24 @@ same RTL, netlists and scripts (the plan, "Speed grades"). For the chip:
   release, with a goal that holds its core period to 1.0 ns, by
   ``signoff/LEVEL-1g.toml``.
 
-@@GRADE_FIGURES@@
+Run ``signoff-1g-second`` gave, flat over both levels (the same SDCs with
+the grade's period):
+
+=======  ============  ============  ==========  ==========
+Mode     Clock         Setup at SS   Hold at SS  Hold at FF
+=======  ============  ============  ==========  ==========
+func     ``core_clk``  +33.2 ps      +32.2 ps    +9.7 ps
+func     ``fab_clk``   +440.6 ps     +32.8 ps    +11.2 ps
+shift    ``core_clk``  +3,545.1 ps   +32.2 ps    +9.7 ps
+=======  ============  ============  ==========  ==========
+
+The worst setup and hold paths both run inside NORM's merge. The partition
+clock ports arrive at 152.2 to 167.2 ps at SS, 7.3 ps apart; the worst
+insertion is 367.1 ps and the skew 36.2 ps (24.9 ps at FF); the worst clock
+tree pin reads 69.5 ps at SS. Static drop is 0.40% (tile), 0.26% (NORM) and
+1.49% (top), with 26.36, 4.23 and 112.97 mW of typical power; the SLVT
+share is 10.55%, 6.02% and 7.29%, the hold-cell share 2.81%, 6.13% and
+4.99%.
 
 Known limits
 ------------
