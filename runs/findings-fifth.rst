@@ -117,6 +117,13 @@ against the same insertion, came out 27 ps later at the top's registers
 (placement estimates) and was not kept. The double derate of the views'
 arcs at the top stands and is listed.
 
+Correction (``grade-1g.rst``, "Finding: the partition views' derates"): a
+later comparison showed that the view writer leaves the derates out of the
+delay arcs and keeps them only in the inputs' setup and hold arcs, and that
+the top derates only the delay arcs, so each arc is derated once. There is
+no double derate, and views written without derates make the input checks
+optimistic.
+
 Before and after
 ----------------
 
@@ -151,4 +158,5 @@ Not run or still open
 - The top times each partition view's arcs with its own 5% derates on top
   of those written into the view: pessimistic on paths that leave a
   partition. Listed, not changed (sign-off asks for the 5% derates on every
-  cell).
+  cell). Withdrawn later: there is no such double derate (see the
+  correction above).
