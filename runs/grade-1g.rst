@@ -260,7 +260,25 @@ the tiles' had moved: from port to sinks at SS the tiles now take 198.1 ps
 and NORM 185.8 ps with the release's BUFx6f. The top's hold-cell share
 with each cell: BUFx6f 4.99%, BUFx12f 7.43%, BUFx4 9.19% (NORM then
 199.8 ps, level with the tiles). The release's BUFx6f stands (``831c730``),
-and the grade changes no flow setting. The share swings by several points
+and the grade changes no flow setting.
+
+Hold-cell share at each stage of the grade as signed off (the layouts of
+``signoff-1g-second``, equal to ``grade-netlist``), by the project's layout
+measure on each stage's DEF, against the 8% limit:
+
+=============  ===========  ===========  ================  ===========
+Level          Placement    After tree   After global      Final
+                                         route repair
+=============  ===========  ===========  ================  ===========
+attn_tile      0.00%        1.21%        1.79%             2.81%
+attn_norm      0.00%        5.00%        5.53%             6.13%
+sosnar_attn    0.00%        2.22%        2.55%             4.99%
+=============  ===========  ===========  ================  ===========
+
+Its SLVT share at the same stages: tile 10.53, 10.67, 10.86 and 10.55%,
+NORM 15.48, 8.75, 6.13 and 6.02%, top 0.51, 0.78, 7.72 and 7.29%, all under
+the 28% limit; the netlists carry none (synthesis leaves SLVT out), so every
+SLVT cell is one that placed timing asked for. The share swings by several points
 with NORM's insertion, matched to the tiles or not, which we record as a
 sensitivity of the top's hold repair and did not explain further.
 
