@@ -20,26 +20,54 @@ SDC_COMMAND = re.compile(r"^(create_\w+|set_\w+|group_path|current_design)\b")
 
 
 def commands(text):
-    """Each command of an SDC with its continuation lines joined, comments left out."""
+    """Each command of an SDC with its continuation lines joined, comments left
+    out, and the condition of the if block it stands in (None outside one).
+    The SDCs hold if blocks one deep, each opened on a line of its own and
+    closed by a lone brace."""
     joined = []
     pending = ""
+    condition = None
     for line in text.splitlines():
         if not pending and line.lstrip().startswith("#"):
             continue
         if line.endswith("\\"):
             pending += line[:-1] + " "
             continue
-        joined.append((pending + line).strip())
+        command = (pending + line).strip()
         pending = ""
-    if pending:
-        raise HandoffError("the SDC ends inside a continued line")
-    return [line for line in joined if line]
+        opening = re.match(r"^if\s*\{(.*)\}\s*\{$", command)
+        if opening:
+            if condition is not None:
+                raise HandoffError("an if block inside another, which the check does not read")
+            condition = opening.group(1)
+        elif command == "}" and condition is not None:
+            condition = None
+        elif command:
+            joined.append((command, condition))
+    if pending or condition is not None:
+        raise HandoffError("the SDC ends inside a continued line or an if block")
+    return joined
 
 
-def options(text):
-    """The SDC commands that a file runs, each with the options it is given there."""
+def runs(condition):
+    """Whether an if block of the constraints runs in a session like the
+    hand-off's: the speed grade's file read, with SOSNAR_GRADE as make
+    exports it, and no view being written."""
+    script = f"source constraints/grade.tcl\nputs [expr {{{condition}}}]\n"
+    result = subprocess.run(["tclsh"], input=script, capture_output=True, text=True)
+    if result.returncode != 0 or result.stdout.strip() not in ("0", "1"):
+        raise HandoffError(f"cannot evaluate the SDC condition {condition!r}: {result.stderr.strip()[:200]}")
+    return result.stdout.strip() == "1"
+
+
+def options(text, evaluate=None):
+    """The SDC commands that a file runs, each with the options it is given
+    there. With evaluate, a command inside an if block counts only where
+    evaluate(condition) says the block runs."""
     used = {}
-    for line in commands(text):
+    for line, condition in commands(text):
+        if condition is not None and evaluate is not None and not evaluate(condition):
+            continue
         match = SDC_COMMAND.match(line)
         if match:
             words = re.findall(r"(?<!\S)-[a-z_]+", line)
@@ -61,9 +89,13 @@ def finish_sdc(args):
         if line.split()[:1] == ["source"] or any(word in line for word in HELPER_WORDS):
             raise HandoffError(f"{args.raw}:{number}: the resolved SDC still needs the helper: {line[:80]}")
 
+    # Every command that a source runs in the hand-off's session must be
+    # written out with all its options; a command in an if block that does
+    # not run there (the 1 GHz grade's scan exception in the release) is not
+    # looked for.
     written = options("\n".join(body))
     for source in args.source:
-        for command, words in options(source.read_text()).items():
+        for command, words in options(source.read_text(), evaluate=runs).items():
             if command not in written:
                 raise HandoffError(f"{source}: {command} was not written out")
             lost = sorted(words - written[command])
@@ -90,7 +122,7 @@ def port_budgets(sdc):
     periods = {}
     drivers = set()
     loads = set()
-    for line in commands(text):
+    for line, _ in commands(text):
         match = DELAY.match(line)
         if match:
             side, value, clock, bound, pin, port = match.groups()
