@@ -5,6 +5,11 @@ These notes are for the chip team that places Sosnar-ATTN in a compute core.
 The engine's ports, registers and reset rules are in the interface note; the
 clocking, floorplan and budgets are in the plan.
 
+Release 1.2 (run ``release-1.2``) carries two speed grades. Its 850 MHz
+layouts are those of release 1.1 byte for byte, so the figures of run
+``release-1.1`` below hold for it; the 1 GHz grade has a section of its own
+near the end.
+
 Placement in the core
 ---------------------
 
@@ -230,7 +235,8 @@ same RTL, netlists and scripts (the plan, "Speed grades"). For the chip:
   release, with a goal that holds its core period to 1.0 ns, by
   ``signoff/LEVEL-1g.toml``.
 
-Run ``signoff-1g-second`` gave, flat over both levels (the same SDCs with
+Run ``signoff-1g-second`` gave, and run ``release-1.2`` rebuilt byte for byte, flat over
+both levels (the same SDCs with
 the grade's period):
 
 =======  ============  ============  ==========  ==========

@@ -78,6 +78,8 @@ signoff-1g-second   attn_tile     sign-off    +39     0      +12     0         0
 signoff-1g-second   attn_norm     sign-off    +34     0      +10     0         0    3,779        signoff-1g-second.rst
 signoff-1g-second   sosnar_attn   sign-off    +82     0      +11     0         0    2,803        signoff-1g-second.rst
 signoff-1g-second   all levels    flat        +33     0      +10     --        --   --           signoff-1g-second.rst
+release-1.2         all levels    release     +42     0      +10     0         0    --           release-1.2.rst
+release-1.2-1g      all levels    release     +33     0      +10     0         0    --           release-1.2.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
@@ -89,7 +91,9 @@ group on every level and gives the worst level (the tile's setup, NORM's
 hold), and its flat row is our flat timing of those outputs. The
 ``signoff-1g-first`` rows failed the outline goal (the top failed its crossing
 check and was stopped in its DRC); the ``grade-netlist`` row gives the least
-setup over the three levels from the flow's own reports.
+setup over the three levels from the flow's own reports. The two
+``release-1.2`` rows are the two grades of the release run (flat setup and
+hold at FF).
 
 Placement slacks are timed with ideal clocks; the top's rest on views of
 the placed partitions. Hold is before any hold repair.

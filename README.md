@@ -8,56 +8,68 @@ value per cycle with a running maximum and base-2 weights, and a normalizer
 merges the four partial results and returns BF16 rows. It is built in ASAP7
 at 850 MHz (1,176 ps) at SS as four hardened tiles (`attn_tile`), one hardened
 normalizer (`attn_norm`) and a top level (`sosnar_attn`), with 12 SRAM macros.
+A second speed grade of the same block runs the core clock at 1 GHz
+(1,000 ps) at SS; `make GRADE=1g` builds it from the same RTL, netlists and
+scripts.
 
 ![Top level, routed: four tiles, NORM under the central column, the keep-out north-east of centre](runs/pictures/sosnar_attn-routed.png)
 
-Release 1.1 is commit `6be02c6`, built and judged in run `release-1.1`:
-one `make signoff` from a clean clone with the lock beside it, with every
-level's sign-off run against the release bars (`--release`), then
-`make handoff`. `attn_tile`, `attn_norm` and `sosnar_attn` each give
-SIGNOFF PASS, every project script in `make signoff` passes, and nothing
-stands in [signoff/pending](signoff/pending). Against release 1.0
-(`32e679d`) only the flow changed: the port budgets count from wires and
-the top repairs hold to 10 ps on extracted wires, which took flat hold at
-FF from +7.2 to +9.7 ps ([runs/findings-fifth.rst](runs/findings-fifth.rst)).
-The RTL froze at `f0a0222`; one change since, with its reason, is `58e54f4`.
+Release 1.2 is commit `29b358b`, built and judged in run `release-1.2`:
+from one clean clone with the lock beside it, `make signoff
+SIGNOFF_RELEASE=--release` and `make signoff GRADE=1g
+SIGNOFF_RELEASE=--release` judged every level of both grades against the
+release bars and the committed record, and `make handoff` (with and without
+`GRADE=1g`) wrote both grades' hand-off folders. `attn_tile`, `attn_norm`
+and `sosnar_attn` give SIGNOFF PASS in both grades, every project script in
+`make signoff` passes, and nothing stands in
+[signoff/pending](signoff/pending). The 850 MHz grade's layouts are those
+of release 1.1 (`6be02c6`) byte for byte; the 1 GHz grade is new in this
+release ([runs/grade-1g.rst](runs/grade-1g.rst), record of the release run
+[runs/release-1.2.rst](runs/release-1.2.rst)). The RTL froze at
+`f0a0222`; one change since, with its reason, is `58e54f4`. The grade
+changed no RTL.
 
 ## Targets
 
-Figures come from run `release-1.1` on commit `6be02c6`
-([runs/release-1.1.rst](runs/release-1.1.rst)), which rebuilt the layouts
-of run `signoff-fifth` (commit `9633090`,
-[runs/signoff-fifth.rst](runs/signoff-fifth.rst)). Flat figures link the top over
-both partitions' final netlists with each level's extracted parasitics.
-SRAM timing and power rest on typical-only models with a 10% derate, so
-figures through the SRAMs are estimates.
+Figures of the 850 MHz grade come from run `release-1.1` on commit `6be02c6`
+([runs/release-1.1.rst](runs/release-1.1.rst)), whose layouts run
+`release-1.2` rebuilt unchanged; those of the 1 GHz grade from run
+`signoff-1g-second` on commit `831c730`
+([runs/signoff-1g-second.rst](runs/signoff-1g-second.rst)), whose layouts
+run `release-1.2` rebuilt ([runs/release-1.2.rst](runs/release-1.2.rst)).
+Flat figures link the top over both partitions' final netlists with each
+level's extracted parasitics. SRAM timing and power rest on typical-only
+models with a 10% derate, so figures through the SRAMs are estimates.
 
-| Target | Limit | Measured | State |
-|---|---|---|---|
-| Setup at SS with 5% OCV, flat | >= 0 | +42.1 ps (func), +3,580 ps (shift) | met |
-| Hold at SS and FF, both modes, flat | >= 0 | +9.7 ps at FF, +30.8 ps at SS | met |
-| Core-clock insertion delay | <= 600 ps | 337.9 ps at SS | met |
-| Core-domain skew | <= 100 ps | 30.9 ps at SS, 27.7 ps at FF | met |
-| Partition clock ports (plan) | <= 200 ps, within 20 ps | 4.2 ps apart at SS, 7.1 ps at FF | met |
-| Clock slew (plan) | <= 100 ps at every tree pin | 75.3 ps at SS, 56.6 ps at FF | met |
-| Hold buffers | < 8% of cell area | tile 2.82%, NORM 6.29%, top 7.13% | met |
-| SLVT share | <= 28% per level | tile 3.02%, NORM 4.23%, top 6.77% | met |
-| Starting utilization | TILE 52%, NORM 58% | 52.0%, 57.8% | met |
-| Outline (frozen) | tile 11,080, NORM 5,470, top 76,770 um2 | 11,076, 5,466.6, 76,763 um2 | met |
-| Plain channels | <= 12 um | 10.00 to 11.04 um | met |
-| Keep-out 40 x 40 um | no cells, no M1 to M4 | none | met |
-| Static IR drop | <= 3% (1% partition, 2% top) | tile 0.34%, NORM 0.23%, top 1.34% | met |
-| Final netlists equal to RTL | full proof | every level, no point open | met |
-| Lanes per tile | 8 to 16 | 16 | met |
-| Fill per row in sustained traffic | <= 32 cycles | 19 (row_cycles 275) | met |
-| Placed cells | about 135,000 and 12 SRAMs | 129,851 placed (place-first); 156,400 routed, 14,013 of them hold cells, without taps and fill (signoff-fifth) | near plan when placed, 16% over when routed |
+| Target | Limit | 850 MHz grade (1,176 ps) | 1 GHz grade (1,000 ps) | State |
+|---|---|---|---|---|
+| Setup at SS with 5% OCV, flat | >= 0 | +42.1 ps (func), +3,580 ps (shift) | +33.2 ps (func), +3,545 ps (shift) | met |
+| Hold at SS and FF, both modes, flat | >= 0 | +9.7 ps at FF, +30.8 ps at SS | +9.7 ps at FF, +32.2 ps at SS | met |
+| Core-clock insertion delay | <= 600 ps | 337.9 ps at SS | 367.1 ps at SS | met |
+| Core-domain skew | <= 100 ps | 30.9 ps at SS, 27.7 ps at FF | 36.2 ps at SS, 24.9 ps at FF | met |
+| Partition clock ports (plan) | <= 200 ps, within 20 ps | 4.2 ps apart at SS, 7.1 ps at FF | 7.3 ps apart at SS | met |
+| Clock slew (plan) | <= 100 ps at every tree pin | 75.3 ps at SS, 56.6 ps at FF | 69.5 ps at SS, 59.8 ps at FF | met |
+| Hold buffers | < 8% of cell area | tile 2.82%, NORM 6.29%, top 7.13% | tile 2.81%, NORM 6.13%, top 4.99% | met |
+| SLVT share | <= 28% per level | tile 3.02%, NORM 4.23%, top 6.77% | tile 10.55%, NORM 6.02%, top 7.29% | met |
+| Starting utilization | TILE 52%, NORM 58% | 52.0%, 57.8% | 52.0%, 57.8% (same netlists) | met |
+| Outline (frozen) | tile 11,080, NORM 5,470, top 76,770 um2 | 11,076, 5,466.6, 76,763 um2 | 11,076, 5,466.6, 76,763 um2 | met |
+| Plain channels | <= 12 um | 10.00 to 11.04 um | 10.00 to 11.04 um | met |
+| Keep-out 40 x 40 um | no cells, no M1 to M4 | none | none | met |
+| Static IR drop | <= 3% (1% partition, 2% top) | tile 0.34%, NORM 0.23%, top 1.34% | tile 0.40%, NORM 0.26%, top 1.49% | met |
+| Typical power (sign-off) | -- | 23.70, 3.62, 101.29 mW | 26.36, 4.23, 112.97 mW | -- |
+| Final netlists equal to RTL | full proof | every level, no point open | every level, no point open | met |
+| Lanes per tile | 8 to 16 | 16 | 16 | met |
+| Fill per row in sustained traffic | <= 32 cycles | 19 (row_cycles 275) | 19 (row_cycles 275) | met |
+| Placed cells | about 135,000 and 12 SRAMs | 129,851 placed (place-first); 156,400 routed, 14,013 of them hold cells | 156,949 routed, 13,038 of them hold cells | near plan when placed, 16% over when routed |
 
-At 16 lanes a tile is 24,528 placed cells (plan 27,000), NORM 18,852 (plan
-18,000) and the top's own logic 12,887 (plan 9,000, of which 4,257 are
-long-wire buffers). 8 lanes would give about 18,450 cells a tile, further
-from the plan, so `LANES` stays 16. Routed, with the clock trees, hold cells
-and repair buffers, a tile is 27,797 cells, NORM 23,439 and the top 21,773
-(run `signoff-fifth`).
+Routed counts are without taps and fill. At 16 lanes a tile is 24,528
+placed cells (plan 27,000), NORM 18,852 (plan 18,000) and the top's own
+logic 12,887 (plan 9,000, of which 4,257 are long-wire buffers). 8 lanes
+would give about 18,450 cells a tile, further from the plan, so `LANES`
+stays 16. Routed, with the clock trees, hold cells and repair buffers, a
+tile is 27,797 cells, NORM 23,439 and the top 21,773 in the 850 MHz grade
+(run `signoff-fifth`), and 28,010, 24,052 and 20,857 in the 1 GHz grade
+(run `signoff-1g-second`).
 
 ## Status
 
@@ -71,8 +83,17 @@ Closed:
 - Testbench with its own reference: twelve runs pass on the RTL and on the
   netlists. Coverage is above 99% of lines and branches at every level, and
   the mutant draws pass at every level.
-- Every level rebuilt to GDS and signed off by one `make signoff`, against
-  the release bars in run `release-1.1`.
+- Every level rebuilt to GDS and signed off by one `make signoff`, in each
+  grade, against the release bars in run `release-1.2`.
+- The 1 GHz grade (`make GRADE=1g`): the failing path classes of the grade
+  as it first stood, their causes and fixes, with figures before and after
+  ([runs/grade-1g.rst](runs/grade-1g.rst)). Both grades read the same
+  constraint files, which derive the period and every figure that follows
+  from it in one place (`constraints/grade.tcl`), and synthesize the same
+  netlists; the grade times the chip's scan inputs for setup in shift only
+  (they carry no data in functional use, as the final netlists' proof
+  shows) and changes no flow setting. CI synthesizes every level of the
+  grade and runs its early sign-off.
 - The clock slew limit of 100 ps at SS in every SDC and mode, the trees
   built to it and every tree pin read by `make clock-slew`
   ([runs/clock-slew.rst](runs/clock-slew.rst)).
@@ -96,10 +117,18 @@ Open and known weaknesses:
 - The router's own extraction reads about 1 ps more optimistic than
   sign-off's on the paths we compared; the finish stage's 10 ps hold margin
   covers it ([runs/findings-fifth.rst](runs/findings-fifth.rst)).
-- The top times each partition view's arcs with its 5% derates on top of
-  those written into the view, which is pessimistic on paths that leave a
-  partition and costs hold cells at the top (7.13% of its cell area, limit
-  8%).
+- The top's hold cells swing with small moves of NORM's clock insertion:
+  with NORM's root delay cell changed the 1 GHz grade's top ranged from
+  4.99% to 9.19% of its cell area against the 8% limit. The release's cell
+  gives 4.99%; the swing is recorded, not explained
+  ([runs/grade-1g.rst](runs/grade-1g.rst)).
+- The 1 GHz grade's flat hold at FF is +9.7 ps, the same 10 ps hold margin
+  as the release; its worst setup and hold paths both run inside NORM's
+  merge.
+- The double derate of partition views listed in release 1.1 does not
+  exist: each view arc is derated once (a comparison recorded in
+  [runs/grade-1g.rst](runs/grade-1g.rst); it was run by hand and is not a
+  project check).
 - The mutant draws pass with 15 survivors (1 at the tile, 7 at NORM, 7 at
   the top). By our reading of the RTL, which is not a proof, no legal
   stimulus at the top's ports shows any of them
@@ -120,20 +149,28 @@ Open and known weaknesses:
 
 ## Building and testing
 
+`GRADE=1g` on any target below builds and judges the 1 GHz grade instead,
+in `build/1g` and with `signoff/LEVEL-1g.toml`.
+
 `make test` is the test command. It runs, as separate counted steps: the
 reference model's own test, `signoff` on lock, design, bench, coverage and
 mutants at every level,
 synthesis of every level, the tile's layout through detailed placement,
 equivalence of the placed tile with the RTL, the early sign-off of every
-level, the floorplan check, the four-state reset check and the scan shift
-simulation of the tile. CI calls it from `.ci/run`.
+level, the floorplan check, the four-state reset check, the scan shift
+simulation of the tile, and for the 1 GHz grade the synthesis of every level
+and the grade's early sign-off. CI calls it from `.ci/run`; a dry run of it
+on a clean clone of `1761dc3` with an empty HOME passed 19 steps, 0 failed,
+in 22 min 33 s beside a full sign-off run (later commits change records,
+documents and the hand-off's SDC check, which CI does not run).
 
 `make signoff` rebuilds every level to GDS, the top over views of the routed
 partitions, checks the top's bump sources against its grid, runs `signoff`
 on the two partitions side by side and then on the top (each writing its
 figures to `runs/signoff.csv`), and then the scan shift on the final
 netlists, the reset check, `make flat-timing`, `make clock-slew` and `make measure`. From a
-clean clone it took 44 minutes (run `signoff-fifth`). It also proves the
+clean clone it took 44 minutes (run `signoff-fifth`), and 49 minutes for
+the 1 GHz grade (run `signoff-1g-second`). It also proves the
 final netlists equal to the RTL (`make equiv-final`, with a planted gate that
 must fail) and reads the clock slew (`make clock-slew`).
 `make signoff SIGNOFF_RELEASE=--release` judges every level against the
@@ -158,7 +195,7 @@ run, in [tools/README.rst](tools/README.rst).
 | `tb/` | testbench, its reference model, the reset check, and the memory and clock-gate models |
 | `model/` | bit-exact Python model, accuracy test, vector generator |
 | `tests/` | streams and expected outputs written by the model, and the scan shift bench writer |
-| `constraints/` | SDC by level and mode |
+| `constraints/` | SDC by level and mode, and the speed grades' period file |
 | `flow/` | floorplan to GDS stages, their settings, flat timing and measurements |
 | `tools/` | tool-specific make includes, synthesis script, equivalence job |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, pending list |
