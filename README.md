@@ -160,9 +160,8 @@ equivalence of the placed tile with the RTL, the early sign-off of every
 level, the floorplan check, the four-state reset check, the scan shift
 simulation of the tile, and for the 1 GHz grade the synthesis of every level
 and the grade's early sign-off. CI calls it from `.ci/run`; a dry run of it
-on a clean clone of `1761dc3` with an empty HOME passed 19 steps, 0 failed,
-in 22 min 33 s beside a full sign-off run (later commits change records,
-documents and the hand-off's SDC check, which CI does not run).
+on a clean clone of `d529860` with the lock beside it and an empty HOME
+passed 19 steps, 0 failed, in 19 min 39 s.
 
 `make signoff` rebuilds every level to GDS, the top over views of the routed
 partitions, checks the top's bump sources against its grid, runs `signoff`
