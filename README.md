@@ -122,6 +122,9 @@ Open and known weaknesses:
   4.99% to 9.19% of its cell area against the 8% limit. The release's cell
   gives 4.99%; the swing is recorded, not explained
   ([runs/grade-1g.rst](runs/grade-1g.rst)).
+- The 1 GHz grade's scan-input exception rests on our equivalence proof of
+  the final netlists; sign-off lists those inputs as a crossing with a
+  reason and does not verify it.
 - The 1 GHz grade's flat hold at FF is +9.7 ps, the same 10 ps hold margin
   as the release; its worst setup and hold paths both run inside NORM's
   merge.
