@@ -44,7 +44,7 @@ Port                      Dir   Width  Meaning
 In functional use ``test_mode`` and ``scan_en`` are held at 0 and
 ``scan_in`` is ignored.
 
-Both speed grades (the 850 MHz release and the 1 GHz grade, see the plan's
+Both speed grades (the 850 MHz grade and the 1 GHz grade, see the plan's
 "Speed grades") behave alike at every port: every latency, order and fill
 in this note counts in ``core_clk`` cycles and is the same in both, and the
 stream ports keep their 470 ps budget. In the 1 GHz grade the chip's
@@ -139,36 +139,98 @@ cycles at the nominal clocks); a second access waits for the first.
 Registers
 ~~~~~~~~~
 
-============  ===========  ======  ======  ===========  ==========================================================
-Offset        Name         Domain  Access  Reset        Fields
-============  ===========  ======  ======  ===========  ==========================================================
-``0x000``     ``ID``       fabric  RO      see fields   ``[31:16]`` 0x534E, ``[15:8]`` 0x01 version, ``[7:0]`` LANES
-``0x004``     ``IRQ_EN``   fabric  RW      0            ``[2:0]`` enable of ``STATUS[2:0]`` onto ``irq``
-``0x010``     ``CTRL``     core    RW      1            ``[0]`` RX_EN: 0 holds ``rx_ready`` low
-``0x014``     ``STATUS``   core    RW1C    0            ``[0]`` NAN, ``[1]`` FRAME, ``[2]`` KIND, ``[8]`` BUSY (RO)
-``0x018``     ``ROWS``     core    RO      0            ``[31:0]`` rows sent on ``tx``, wrapping
-``0x01C``     ``KEY_PTR``  core    RO      0            ``[6t+5:6t]`` key slot pointer of tile ``t``
-``0x020``     ``VAL_PTR``  core    RO      0            ``[6t+5:6t]`` value slot pointer of tile ``t``
-============  ===========  ======  ======  ===========  ==========================================================
+============  ============  ======  ======  ===========  ==========================================================
+Offset        Name          Domain  Access  Reset        Fields
+============  ============  ======  ======  ===========  ==========================================================
+``0x000``     ``ID``        fabric  RO      see fields   ``[31:16]`` 0x534E, ``[15:8]`` 0x02 version, ``[7:0]`` LANES
+``0x004``     ``IRQ_EN``    fabric  RW      0            ``[2:0]`` enable of ``STATUS[2:0]`` onto ``irq``
+``0x010``     ``CTRL``      core    RW      1            ``[0]`` RX_EN: 0 holds ``rx_ready`` low
+``0x014``     ``STATUS``    core    RW1C    0            ``[0]`` NAN, ``[1]`` FRAME, ``[2]`` KIND, ``[8]`` BUSY (RO)
+``0x018``     ``ROWS``      core    RO      0            ``[31:0]`` rows sent on ``tx``, wrapping
+``0x01C``     ``KEY_PTR``   core    RO      0            ``[6t+5:6t]`` key slot pointer of tile ``t``
+``0x020``     ``VAL_PTR``   core    RO      0            ``[6t+5:6t]`` value slot pointer of tile ``t``
+``0x024``     ``ERR_INFO``  core    RO      0            first stream error, see below (from release 1.3)
+============  ============  ======  ======  ===========  ==========================================================
 
 Unused bits read 0. Writes to read-only registers and read-only fields are
 ignored and answered OKAY. ``STATUS[2:0]`` bits are sticky and are cleared
 by writing 1. ``BUSY`` is 1 while any message, row or output beat is in the
-engine. ``ROWS`` counts a row when its fourth beat is taken on ``tx``.
+engine, and ``STATUS.NAN`` is set before ``BUSY`` falls. ``ROWS`` counts a
+row when its fourth beat is taken on ``tx``.
 
 ``irq`` is high while any ``STATUS[2:0]`` bit and its ``IRQ_EN`` bit are both
 set. A status bit reaches ``irq`` two or three fabric cycles after it is set
 in the core domain, and leaves it as long after it is cleared.
+
+First stream error
+~~~~~~~~~~~~~~~~~~
+
+``ERR_INFO`` holds the kind, tile and beat count of the message that raised
+the first framing or reserved-kind error. It is empty (reads 0) after a core
+reset.
+
+==========  ==========  ==============================================================
+Bits        Name        Meaning
+==========  ==========  ==============================================================
+``[2:0]``   ``KIND``    kind field of the message's first beat, reserved codes included
+``[5:4]``   ``TILE``    tile field of the message's first beat, also for a query
+``[10:8]``  ``BEATS``   beats of the message taken up to the one that raised the error, 1 to 4
+``[16]``    ``FRAME``   the error was a framing error
+``[17]``    ``RSVD``    the error was a reserved kind
+``[31]``    ``VALID``   a message is recorded
+==========  ==========  ==============================================================
+
+A message is recorded on the core edge on which it sets ``STATUS.FRAME`` or
+``STATUS.KIND`` while ``ERR_INFO`` is empty, or in the core cycle of a write
+that empties it. ``FRAME`` and ``RSVD`` show the errors found on that edge,
+and ``BEATS`` is the number of that beat. The record then holds, whatever
+later messages do, until a write to ``STATUS`` clears each of
+``STATUS.FRAME`` and ``STATUS.KIND`` that is set. So ``VALID`` equals
+``STATUS.FRAME`` or ``STATUS.KIND`` after every core edge. ``STATUS.NAN``
+never records a message, and a write that clears only ``NAN``, or only one of
+``FRAME`` and ``KIND`` while the other stays set, leaves the record as it is.
+Software should clear ``FRAME`` and ``KIND`` together to record the next
+error.
+
+A reserved kind is found on the first beat of its message, so a reserved-kind
+message is normally recorded there with ``BEATS`` 1 and ``RSVD`` alone. When
+that first beat also has ``last`` set, both errors are found together, and
+``FRAME`` and ``RSVD`` are both 1. A framing error of a key, value or query
+message is found on the beat that ends the message (the first with ``last``
+set, or the fourth), so ``BEATS`` is that beat's number and ``FRAME`` alone is
+1. The framing error of a reserved-kind message is an error of its own. It
+changes nothing while a record holds, and it is recorded like any other
+framing error, with the reserved code in ``KIND``, if the record was emptied
+after the message began (or is emptied in that cycle).
+
+For example, a kind-4 message for tile 3 with ``last`` on its first beat
+reads 0x8003_0134. With ``last`` on its third beat it reads 0x8002_0134, and
+a query for tile 1 with ``last`` on its second beat reads 0x8001_0213.
+
+Kind and tile are taken from the first beat of a message only, but a beat
+that follows a message cut by a core reset, or a fifth beat after a message
+without ``last``, starts a new message. Producers should repeat kind and tile
+on every beat so that such a record names the right target.
+
+``ERR_INFO`` exists from release 1.3, in both speed grades, whose
+``ID[15:8]`` reads 0x02. In earlier releases ``0x024`` is unmapped and
+answers ERROR, and ``ID[15:8]`` reads 0x01. Software should test ``ID[15:8]``
+for 0x02 or more before it reads ``ERR_INFO``.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
 
 - A STATUS bit that is set by the stream in the same core cycle as an AHB
   write clears it ends set: the event wins.
+- An error in the same core cycle as a ``STATUS`` write that clears
+  ``STATUS.FRAME`` and ``STATUS.KIND`` is recorded in ``ERR_INFO`` in place
+  of the record that the write empties, so the event wins here too.
 - A write to ``CTRL.RX_EN`` takes effect for the beat after the core cycle of
   the write; a beat taken in that cycle is kept.
-- ``ROWS``, ``KEY_PTR`` and ``VAL_PTR`` are read in one core cycle, so a read
-  sees either the old or the new value, never a mix.
+- ``STATUS``, ``ROWS``, ``KEY_PTR``, ``VAL_PTR`` and ``ERR_INFO`` are read
+  in one core cycle, so a read sees either the old or the new value, never a
+  mix. A read in the core cycle in which a register changes returns the value
+  from before that cycle.
 - Key and value loads and query rows never meet on one memory: a load waits
   until every query received before it has finished its row in all tiles, and
   a query starts after every load before it has been written. Loads and
@@ -216,8 +278,10 @@ A core reset alone
 - Every message in flight, every row and a partly sent output row are
   discarded; the next output beat after the reset is the first beat of the
   row of the first query sent after the reset.
-- Slot pointers, ``CTRL``, ``STATUS`` and ``ROWS`` return to their reset
-  values. Memory contents are kept but count as not loaded.
+- Slot pointers, ``CTRL``, ``STATUS``, ``ROWS`` and ``ERR_INFO`` return to
+  their reset values. Memory contents are kept but count as not loaded.
+- Beats of a message cut by the reset that arrive after it are framed as a
+  new message, which may raise and record an error of its own.
 - An AHB access to a core register while the fabric side sees the core in
   reset ends with ERROR. An access under way when the core reset asserts ends
   with OKAY or ERROR; either way the core registers hold their reset values
