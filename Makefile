@@ -34,6 +34,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/measure.mk
 -include flow/handoff.mk
+-include eco/eco.mk
 
 LEVELS := attn_tile attn_norm sosnar_attn
 SIGNOFF_CORES ?= 8
