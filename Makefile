@@ -25,10 +25,42 @@ endif
 export SOSNAR_GRADE := $(GRADE)
 B := build$(if $(GRADE),/$(GRADE))
 GRADE_SUFFIX := $(if $(GRADE),-$(GRADE))
+
+# FUNCTIONAL ECO
+# ECO=1 judges the ECO's top (eco/) in place of the release's: its own
+# sign-off configuration, final layout, scan chains and the patched RTL.
+# The partitions stay the release's.
+ECO ?=
+ifneq ($(filter-out 1,$(ECO)),)
+$(error ECO=$(ECO) is not 1)
+endif
+eco_suffix = $(if $(and $(ECO),$(filter sosnar_attn,$(1))),-eco)
+ifeq ($(ECO),1)
+TOP_FINAL_DEF := $(B)/eco/final/eco.def
+TOP_FINAL_GDS := $(B)/eco/final/eco.gds
+TOP_CHAINS := $(B)/eco/final/chains.txt
+RESET_CHECK_LISTS := build/eco/src/rtl/tile.f build/eco/src/rtl/norm.f build/eco/src/rtl/top.f
+RESET_CHECK_TB := build/eco/src/tb/reset_unknown_tb.sv
+HANDOFF_DIR := $(B)/handoff-eco
+HANDOFF_WORK := $(B)/handoff-eco-work
+endif
+TOP_FINAL_DEF ?= $(B)/sosnar_attn/final/final.def
+TOP_FINAL_GDS ?= $(B)/sosnar_attn/final/final.gds
+TOP_CHAINS ?= $(B)/sosnar_attn/stitch/chains.txt
+# $(call final_file,LEVEL,EXTENSION): a level's finished layout
+final_file = $(if $(filter sosnar_attn,$(1)),$(TOP_FINAL_$(2)),$(B)/$(1)/final/final.$(call lowercase,$(2)))
+lowercase = $(subst DEF,def,$(subst GDS,gds,$(1)))
+
 # $(call signoff_name,LEVEL): the name of a level's sign-off configuration
-signoff_name = $(1)$(GRADE_SUFFIX)
+signoff_name = $(1)$(call eco_suffix,$(1))$(GRADE_SUFFIX)
 signoff_config = signoff/$(call signoff_name,$(1)).toml
 signoff_out = build/signoff/$(call signoff_name,$(1))
+
+# The ECO starts from the release's routed partitions, whose views come from
+# their final databases, as make signoff builds them.
+ifneq ($(filter eco eco-% signoff-eco%,$(MAKECMDGOALS)),)
+FLOW_VIEWS_FROM ?= final
+endif
 
 include tools/tools.mk
 -include flow/flow.mk
@@ -144,11 +176,14 @@ equiv-planted: $(EQUIV_FINAL_NETLIST_attn_tile) $(B)/attn_tile/synth/netlist.v
 .PHONY: reset-check
 reset-check: $(B)/reset_check/run.log
 
+RESET_CHECK_LISTS ?= $(RTL_LIST_sosnar_attn)
+RESET_CHECK_TB ?= tb/reset_unknown_tb.sv
+
 $(B)/reset_check/files.f: FORCE
 	@mkdir -p $(@D)
-	@cat $(RTL_LIST_sosnar_attn) | awk '!seen[$$0]++' > $@.new
+	@cat $(RESET_CHECK_LISTS) | awk '!seen[$$0]++' > $@.new
 	@ls tb/models/*.v tb/models/*.sv >> $@.new
-	@echo tb/reset_unknown_tb.sv >> $@.new
+	@echo $(RESET_CHECK_TB) >> $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
 $(B)/reset_check/run.log: $(B)/reset_check/files.f $$(shell cat $(B)/reset_check/files.f 2>/dev/null)
@@ -169,7 +204,7 @@ SCAN_NETLIST_sosnar_attn ?= $(B)/sosnar_attn/place/placed.v
 SCAN_CHAINS_attn_tile := --chains $(B)/attn_tile/stitch/chains.txt
 SCAN_CHAINS_attn_norm := --chains $(B)/attn_norm/stitch/chains.txt
 SCAN_CHAINS_sosnar_attn := $(foreach offset,0 4 8 12,--chains $(B)/attn_tile/stitch/chains.txt@$(offset)) \
-  --chains $(B)/attn_norm/stitch/chains.txt@16 --chains $(B)/sosnar_attn/stitch/chains.txt
+  --chains $(B)/attn_norm/stitch/chains.txt@16 --chains $(TOP_CHAINS)
 SCAN_NETLISTS_attn_tile = $(SCAN_NETLIST_attn_tile)
 SCAN_NETLISTS_attn_norm = $(SCAN_NETLIST_attn_norm)
 SCAN_NETLISTS_sosnar_attn = $(SCAN_NETLIST_sosnar_attn) $(SCAN_NETLIST_attn_tile) $(SCAN_NETLIST_attn_norm)
@@ -204,21 +239,27 @@ $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run $(call signoff_
 # checks on the final netlists. Every part runs; the target fails at the end
 # if any part failed.
 SIGNOFF_FINAL_NETLISTS := $(foreach level,$(LEVELS),SCAN_NETLIST_$(level)=$(call signoff_out,$(level))/layout/final.v)
-SIGNOFF_FINAL_EQUIV := $(foreach level,$(LEVELS),EQUIV_FINAL_NETLIST_$(level)=$(call signoff_out,$(level))/layout/final.v)
+SIGNOFF_FINAL_EQUIV := $(foreach level,$(LEVELS),EQUIV_FINAL_NETLIST_$(level)=$(call signoff_out,$(level))/layout/final.v) \
+  $(if $(ECO),ECO_EQUIV_NETLIST=$(call signoff_out,sosnar_attn)/layout/final.v)
 
 .PHONY: signoff signoff-partitions bump-check
 signoff:
 	$(MAKE) gds-attn_tile gds-attn_norm FLOW_VIEWS_FROM=final
 	$(MAKE) views FLOW_VIEWS_FROM=final
 	$(MAKE) gds-sosnar_attn FLOW_VIEWS_FROM=final
+	$(if $(ECO),$(MAKE) eco-base eco-gds)
 	@failed=0; \
 	$(MAKE) bump-check || failed=1; \
-	$(MAKE) -k -j 2 signoff-partitions || failed=1; \
+	$(MAKE) -k -j 2 signoff-partitions $(if $(ECO),SIGNOFF_RECORD=) || failed=1; \
 	signoff run $(call signoff_config,sosnar_attn) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || failed=1; \
 	$(MAKE) -k scan-shift reset-check $(SIGNOFF_FINAL_NETLISTS) || failed=1; \
-	$(MAKE) -k equiv-final equiv-planted $(SIGNOFF_FINAL_EQUIV) || failed=1; \
+	$(MAKE) -k $(SIGNOFF_EQUIV_TARGETS) $(SIGNOFF_FINAL_EQUIV) || failed=1; \
 	$(MAKE) -k flat-timing clock-slew measure || failed=1; \
 	exit $$failed
+
+# With ECO=1 the top's proof is the ECO's, against the patched RTL, with a
+# gate planted among the ECO's own cells.
+SIGNOFF_EQUIV_TARGETS := $(if $(ECO),equiv-final-attn_tile equiv-final-attn_norm equiv-planted eco-equiv eco-equiv-planted,equiv-final equiv-planted)
 
 # A full sign-off writes its figures to runs/signoff.csv, which is then
 # committed; SIGNOFF_RECORD= leaves the file as it is. A release run adds
@@ -237,7 +278,7 @@ $(foreach level,attn_tile attn_norm,$(eval signoff-part-$(level): ; signoff run 
 # The power sources in the top's sign-off configuration follow its grid.
 # It reads the top's final DEF as it stands and builds nothing.
 bump-check:
-	$(FLOW_PYTHON) flow/bump_sources.py --def $(B)/sosnar_attn/final/final.def --settings flow/settings/sosnar_attn.toml \
+	$(FLOW_PYTHON) flow/bump_sources.py --def $(TOP_FINAL_DEF) --settings flow/settings/sosnar_attn.toml \
 	  --config signoff/common/sosnar_attn.toml --check
 
 validate:
@@ -286,4 +327,4 @@ test:
 .PHONY: clean
 clean:
 	rm -rf $(B)/attn_tile $(B)/attn_norm $(B)/sosnar_attn $(foreach level,$(LEVELS),$(call signoff_out,$(level))) \
-	  $(B)/signoff-ci $(B)/signoff-early $(if $(GRADE),,build/test) $(B)/scan_shift $(B)/reset_check $(B)/measure $(B)/handoff $(B)/handoff-work
+	  $(B)/signoff-ci $(B)/signoff-early $(if $(GRADE),,build/test) $(B)/scan_shift $(B)/reset_check $(B)/measure $(B)/handoff $(B)/handoff-work $(B)/eco $(B)/handoff-eco $(B)/handoff-eco-work

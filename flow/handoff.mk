@@ -2,8 +2,8 @@
 # Everything that chip integration receives is gathered in one folder from
 # the outputs of the last sign-off run and the flat timing, and listed with
 # its checksum in the manifest. Nothing here is committed.
-HANDOFF_DIR := $(B)/handoff
-HANDOFF_WORK := $(B)/handoff-work
+HANDOFF_DIR ?= $(B)/handoff
+HANDOFF_WORK ?= $(B)/handoff-work
 HANDOFF_RUN ?= unnamed
 HANDOFF_THREADS := 4
 HANDOFF_MODES := func shift
@@ -68,13 +68,13 @@ endef
 
 define handoff_level
 $(HANDOFF_DIR)/$(1)/$(1).gds: FORCE
-	@$$(call handoff_copy,$(B)/$(1)/final/final.gds,$$@)
+	@$$(call handoff_copy,$(call final_file,$(1),GDS),$$@)
 
 $(HANDOFF_DIR)/$(1)/$(1).v: FORCE
 	@$$(call handoff_copy,$(call signoff_out,$(1))/layout/final.v,$$@)
 
 $(HANDOFF_DIR)/$(1)/$(1)_chains.txt: FORCE
-	@$$(call handoff_copy,$(B)/$(1)/stitch/chains.txt,$$@)
+	@$$(call handoff_copy,$(if $(filter sosnar_attn,$(1)),$(TOP_CHAINS),$(B)/$(1)/stitch/chains.txt),$$@)
 
 $(HANDOFF_DIR)/$(1)/$(1)_lvs.v: $(HANDOFF_WORK)/$(1)/func/resolved.sdc
 	@$$(call handoff_copy,$(HANDOFF_WORK)/$(1)/lvs.v,$$@)

@@ -125,11 +125,11 @@ MEASURE_LAYOUT_TARGETS := --hold-share-limit 8 --slvt-share-limit 28 --channel-l
 
 .PHONY: measure-layout
 measure-layout:
-	@$(call measure_inputs_present,measure-layout,$(foreach level,$(FLOW_LEVELS),$(B)/$(level)/final/final.def \
+	@$(call measure_inputs_present,measure-layout,$(foreach level,$(FLOW_LEVELS),$(call final_file,$(level),DEF) \
 	  $(B)/$(level)/floorplan/plan.json) $(sort $(foreach level,$(FLOW_LEVELS),$(MEASURE_LEVEL_LEFS_$(level)))))
 	$(FLOW_PYTHON) flow/measure_layout.py --out $(MEASURE_DIR)/layout.txt --top $(MEASURE_TOP) \
 	  --settings flow/settings/$(MEASURE_TOP).toml $(MEASURE_LAYOUT_TARGETS) $(measure_keep_going) \
-	  $(foreach level,$(FLOW_LEVELS),--level $(level) $(B)/$(level)/final/final.def $(B)/$(level)/floorplan/plan.json \
+	  $(foreach level,$(FLOW_LEVELS),--level $(level) $(call final_file,$(level),DEF) $(B)/$(level)/floorplan/plan.json \
 	    '$(MEASURE_LEVEL_LEFS_$(level))')
 
 .PHONY: measure

@@ -1,7 +1,7 @@
 # FUNCTIONAL ECO
 # Release 1.2's top with ERR_INFO and ID version 2, changed on its routed
 # database (make signoff-eco). The partitions are the release's.
-include = ["signoff/sosnar_attn.limits.toml", "signoff/common/sosnar_attn.toml", "signoff/common/sosnar_attn-eco.toml"]
+include = ["signoff/sosnar_attn.limits.toml", "signoff/common/sosnar_attn.toml", "signoff/common/sosnar_attn-eco.toml", "signoff/eco/frozen.toml"]
 design = "designs/sosnar_attn-eco.json"
 
 [files]
@@ -28,3 +28,30 @@ sdc = ["constraints/sosnar_attn/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/sosnar_attn/shift_held.sdc", "constraints/sosnar_attn/shift.sdc"]
+
+# ECO GOALS
+# Set from make eco-goals on the synthesized patch and the release netlist
+# (build/eco/patch/goals.json), before the first ECO run: 222 cells of the
+# patched cones and new registers, 102 release gates swept and 483 nets to
+# route again. Allowances: 50 cells for hold and repair (two for each new
+# register and for each hold cell on the replaced cones), a tenth on the
+# sweep and a quarter on the nets for the router's neighbours.
+[[goal]]
+figure = "cells_added"
+max = 272
+
+[[goal]]
+figure = "cells_removed"
+max = 112
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 666

@@ -3,6 +3,19 @@ import argparse
 import re
 import sys
 
+# Cells with the same pins and the complement function, so a swapped gate
+# is wrong on every input.
+COMPLEMENTS = {
+    "XOR2x1_ASAP7_75t_R": "XNOR2x1_ASAP7_75t_R",
+    "XOR2xp5_ASAP7_75t_R": "XNOR2xp5_ASAP7_75t_R",
+    "XNOR2xp5_ASAP7_75t_R": "XOR2xp5_ASAP7_75t_R",
+    "AND2x2_ASAP7_75t_R": "NAND2xp5_ASAP7_75t_R",
+    "NAND2xp5_ASAP7_75t_R": "AND2x2_ASAP7_75t_R",
+    "OR2x2_ASAP7_75t_R": "NOR2xp33_ASAP7_75t_R",
+    "NOR2xp33_ASAP7_75t_R": "OR2x2_ASAP7_75t_R",
+    "INVx1_ASAP7_75t_R": "BUFx2_ASAP7_75t_R",
+}
+
 
 def main():
     parser = argparse.ArgumentParser()
@@ -10,24 +23,28 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--cell", default="XOR2x1_ASAP7_75t_R")
     parser.add_argument("--becomes", default="XNOR2x1_ASAP7_75t_R")
+    parser.add_argument("--prefix", help="take the first instance with this name prefix of any cell in COMPLEMENTS")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
         text = handle.read()
 
     # FIRST INSTANCE OF THE CELL
-    # The replacement has the same pins and the complement function, so the
-    # gate is wrong on every input.
-    pattern = re.compile(r"^(\s*)%s(\s+\S+\s*\()" % re.escape(args.cell), re.M)
+    if args.prefix:
+        cells = "|".join(re.escape(cell) for cell in COMPLEMENTS)
+        pattern = re.compile(r"^(\s*)(%s)(\s+\\?%s\S*\s*\()" % (cells, re.escape(args.prefix)), re.M)
+    else:
+        pattern = re.compile(r"^(\s*)(%s)(\s+\S+\s*\()" % re.escape(args.cell), re.M)
     match = pattern.search(text)
     if not match:
-        sys.exit("plant_gate: no instance of %s in %s" % (args.cell, args.netlist))
-    name = match.group(2).split()[0]
-    text = text[:match.start()] + match.group(1) + args.becomes + match.group(2) + text[match.end():]
+        sys.exit("plant_gate: no instance of %s in %s" % (args.prefix or args.cell, args.netlist))
+    becomes = COMPLEMENTS[match.group(2)] if args.prefix else args.becomes
+    name = match.group(3).split()[0]
+    text = text[:match.start()] + match.group(1) + becomes + match.group(3) + text[match.end():]
 
     with open(args.out, "w") as handle:
         handle.write(text)
-    print("plant_gate: %s is now %s in %s" % (name, args.becomes, args.out))
+    print("plant_gate: %s (%s) is now %s in %s" % (name, match.group(2), becomes, args.out))
 
 
 if __name__ == "__main__":
