@@ -165,9 +165,9 @@ in the core domain, and leaves it as long after it is cleared.
 First stream error
 ~~~~~~~~~~~~~~~~~~
 
-``ERR_INFO`` holds the kind, tile and beat count of the message that raised
-the first framing or reserved-kind error. It is empty (reads 0) after a core
-reset.
+``ERR_INFO`` holds the kind and tile of the message that raised the first
+framing or reserved-kind error, and the number of the beat on which the
+error was found. It is empty (reads 0) after a core reset.
 
 ==========  ==========  ==============================================================
 Bits        Name        Meaning
@@ -191,6 +191,14 @@ never records a message, and a write that clears only ``NAN``, or only one of
 ``FRAME`` and ``KIND`` while the other stays set, leaves the record as it is.
 Software should clear ``FRAME`` and ``KIND`` together to record the next
 error.
+
+An error handler reads ``STATUS`` first and then ``ERR_INFO``, and writes
+back the ``FRAME`` and ``KIND`` bits that it read as set. If ``STATUS`` still
+shows ``FRAME`` or ``KIND`` after that write, another error came in between.
+It is counted in ``STATUS`` but not recorded, and ``ERR_INFO`` still holds the
+record already read, so the handler writes 1 to both bits to empty it for
+the next error. A read that meets a core reset may return the record from
+before the reset, and should be discarded.
 
 A reserved kind is found on the first beat of its message, so a reserved-kind
 message is normally recorded there with ``BEATS`` 1 and ``RSVD`` alone. When
@@ -222,9 +230,10 @@ Requests that meet
 
 - A STATUS bit that is set by the stream in the same core cycle as an AHB
   write clears it ends set: the event wins.
-- An error in the same core cycle as a ``STATUS`` write that clears
-  ``STATUS.FRAME`` and ``STATUS.KIND`` is recorded in ``ERR_INFO`` in place
-  of the record that the write empties, so the event wins here too.
+- An error in the same core cycle as a ``STATUS`` write that clears each of
+  ``STATUS.FRAME`` and ``STATUS.KIND`` that is set is recorded in
+  ``ERR_INFO`` in place of the record that the write empties, so the event
+  wins here too.
 - A write to ``CTRL.RX_EN`` takes effect for the beat after the core cycle of
   the write; a beat taken in that cycle is kept.
 - ``STATUS``, ``ROWS``, ``KEY_PTR``, ``VAL_PTR`` and ``ERR_INFO`` are read
