@@ -295,9 +295,22 @@ model-test:
 # CI
 # Each step runs on its own and is counted; a failed step does not stop the
 # ones after it.
-TEST_STEPS := validate model-test $(addprefix ci-,$(LEVELS)) $(addprefix synth-,$(LEVELS)) \
-  $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS) reset-check scan-shift-attn_tile \
-  $(foreach grade,$(GRADES),grade-$(grade)-synth grade-$(grade)-early)
+TEST_STEPS := validate model-test ci-partitions ci-top $(addprefix synth-,$(LEVELS)) \
+  $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS) reset-check eco-reset-check \
+  scan-shift-attn_tile $(foreach grade,$(GRADES),grade-$(grade)-synth grade-$(grade)-early)
+
+# The sign-off parts run two at a time on seven cores each: the partitions
+# side by side, then the release top beside the ECO's (bench, coverage and
+# mutants on the patched RTL).
+.PHONY: ci-partitions ci-top eco-reset-check
+ci-partitions:
+	$(MAKE) --no-print-directory -k -j 2 SIGNOFF_CORES=7 ci-attn_tile ci-attn_norm
+
+ci-top:
+	$(MAKE) --no-print-directory -k -j 2 SIGNOFF_CORES=7 ci-sosnar_attn ci-eco
+
+eco-reset-check: eco-src
+	$(MAKE) --no-print-directory reset-check ECO=1
 
 # Each speed grade shares the RTL, bench and cells of the release, which the
 # steps above judge; what a grade adds are its constraints and sign-off

@@ -76,7 +76,20 @@ proc reference_net {reference} {
     return [dict get $::eco_nets $name]
   }
   if {[dict exists $reference port]} {
-    return [[find_port [dict get $reference port]] getNet]
+    # Every input port meets a buffer alone, so new logic takes the
+    # buffer's output.
+    set net [[find_port [dict get $reference port]] getNet]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [string match BUF* [[$inst getMaster] getName]]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal]} {
+            return [$output getNet]
+          }
+        }
+      }
+    }
+    error "port [dict get $reference port] meets no buffer"
   }
   if {[dict exists $reference instance]} {
     set iterm [[find_instance [dict get $reference instance]] findITerm [dict get $reference pin]]

@@ -5,25 +5,14 @@
 # MUTANTS
 # The ECO's draw goes to the modules that the patch changes. Every other
 # module is release 1.2's, frozen, and its mutants were drawn and judged by
-# the release's own sign-off (sosnar_attn, attn_tile, attn_norm).
-[[mutants.keep]]
-module = "tile_*"
-reason = "frozen since release 1.2, whose sign-off drew and judged its mutants"
-
-[[mutants.keep]]
-module = "norm_*"
-reason = "frozen since release 1.2, whose sign-off drew and judged its mutants"
-
+# the release's own sign-off (sosnar_attn, attn_tile, attn_norm). The
+# partitions' inner modules are not in the top's draw at all.
 [[mutants.keep]]
 module = "attn_tile"
 reason = "frozen since release 1.2, whose sign-off drew and judged its mutants"
 
 [[mutants.keep]]
 module = "attn_norm"
-reason = "frozen since release 1.2, whose sign-off drew and judged its mutants"
-
-[[mutants.keep]]
-module = "sram_*"
 reason = "frozen since release 1.2, whose sign-off drew and judged its mutants"
 
 [[mutants.keep]]

@@ -1,5 +1,5 @@
 # Written by eco/frozen.py from the ECO stage's build/1g/eco/final/changes.txt (make eco-frozen).
-# 232 cells added, 14 of them new clock sinks, 101 removed, 30 rewired.
+# 231 cells added, 14 of them new clock sinks, 101 removed, 30 rewired.
 [frozen]
 start = "build/1g/sosnar_attn/final/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree", "netlist"]
@@ -297,7 +297,6 @@ except = [
   "eco_97",
   "eco_98",
   "eco_99",
-  "eco_hold_012803",
   "load_slew10176",
   "load_slew10252",
   "load_slew10258",
