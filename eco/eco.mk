@@ -147,3 +147,15 @@ signoff-eco:
 ci-eco: $(ECO_SRC)/applied
 	signoff run signoff/sosnar_attn-eco$(GRADE_SUFFIX).toml -j $(SIGNOFF_CORES) \
 	  --only lock,design,bench,coverage,mutants --out $(B)/signoff-ci/sosnar_attn-eco
+
+# PICTURE
+# The ECO's cells alone, with the partitions, in the part of the top that
+# holds them.
+$(ECO_DIR)/final/eco.png: $(ECO_DIR)/final/eco.def eco/picture.tcl
+	@echo "sosnar_attn: ECO picture -> $@"
+	@PLATFORM_DIR='$(PLATFORM_DIR)' FLOW_LEFS='$(strip $(FLOW_LEFS_sosnar_attn))' FLOW_DEF=$< FLOW_PICTURE=$@ \
+	  FLOW_PICTURE_WIDTH=640 QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit eco/picture.tcl > $(@D)/picture.log 2>&1 \
+	  || { tail -n 20 $(@D)/picture.log; exit 1; }
+
+.PHONY: eco-picture
+eco-picture: $(ECO_DIR)/final/eco.png
