@@ -255,6 +255,37 @@ tree pin reads 69.5 ps at SS. Static drop is 0.40% (tile), 0.26% (NORM) and
 share is 10.55%, 6.02% and 7.29%, the hold-cell share 2.81%, 6.13% and
 4.99%.
 
+Top hold cells and the next rebuild
+-----------------------------------
+
+The top's hold cells are 7.13% of its cell area in the 850 MHz grade and
+4.99% in the 1 GHz grade, against the 8% limit, and in the 1 GHz grade they
+rose to 7.43% and 9.19% when only NORM's root delay cell changed. Read at
+the tree stage before its repair (run record "Top hold cells and NORM's
+clock insertion", ``make hold-groups``), three groups of endpoints hold most
+of that area:
+
+- the stream inputs into ``u_rx``, which never meet the margin, because
+  their budget counts from the mean clock arrival and the derates apply to
+  the whole insertion with no common path (about -43 ps at SS);
+- NORM's ``nm_*`` outputs into ``u_tx`` (1,024 endpoints) and its
+  ``cv_out_*`` outputs into the sequencer (138), which sit at the 10 ps
+  margin by construction. They are the group that crosses it. The top's
+  tree is rebuilt around each NORM view and moved the capture 32 to 43 ps
+  with the BUFx4 while NORM's launch moved 22 ps, so 1,065 of them fell
+  under the margin at the tree. With the BUFx12f they came 3 to 7 ps closer
+  to it and the route stage's repair padded them.
+
+The frozen design's flow is not changed. The next full rebuild should give
+NORM's ``nm_*`` and ``cv_out_*`` outputs their hold margin in NORM's own
+port budget (a larger minimum output delay), so that each bit is delayed
+once inside NORM and not at each of its top-level registers, and give each
+stream input a delay cell as its port buffer, so that each bit pays its
+hold once ahead of its two skid entries. NORM's root delay cell should stay
+until both are in, and the trials should then be judged by the groups at
+the tree and route stages, not by the final share alone. Neither change has
+been built or timed.
+
 Known limits
 ------------
 

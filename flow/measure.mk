@@ -134,3 +134,29 @@ measure-layout:
 
 .PHONY: measure
 measure: flat-timing measure-layout
+
+# HOLD GROUPS
+# The top's hold slack at the tree stage before the tree's own repair (or
+# as the route stage's repair saw it, with HOLD_GROUPS_STAGE=route), grouped
+# by source and sink, with each group's hold cells at every later stage.
+# HOLD_GROUPS_RUN names the run in the tables.
+HOLD_GROUPS_STAGE ?= tree
+HOLD_GROUPS_RUN ?= unnamed
+HOLD_GROUPS_DIR := $(MEASURE_DIR)/hold_groups/$(HOLD_GROUPS_STAGE)
+
+.PHONY: hold-groups
+hold-groups: FLOW_SDC = $(call flow_sdc,sosnar_attn)
+hold-groups: FLOW_THREADS = 4
+hold-groups:
+	@$(call measure_inputs_present,hold-groups,$(B)/sosnar_attn/cts/cts.odb $(B)/sosnar_attn/place/placed.def \
+	  $(addprefix $(B)/sosnar_attn/,cts/cts.def route/routed.def final/final.def))
+	@mkdir -p $(HOLD_GROUPS_DIR)
+	@$(call flow_run,sosnar_attn,flow/hold_groups.tcl,$(B)/sosnar_attn/cts/cts.odb,$(HOLD_GROUPS_DIR)/session.odb,, \
+	  FLOW_LIBS_SS='$(strip $(FLOW_LIBS_SS_sosnar_attn))' FLOW_LIBS_FF='$(strip $(FLOW_LIBS_FF_sosnar_attn))' \
+	  FLOW_SHIFT_SDC=$(call flow_shift_sdc,sosnar_attn) FLOW_TOOL_TCL=$(PNR_LATE_TCL) \
+	  HOLD_GROUPS_OUTPUT=$(HOLD_GROUPS_DIR)/paths.txt HOLD_GROUPS_PLACED=$(B)/sosnar_attn/place/placed.def \
+	  HOLD_GROUPS_STAGE=$(HOLD_GROUPS_STAGE))
+	$(FLOW_PYTHON) flow/hold_groups.py $(HOLD_GROUPS_DIR)/paths.txt --run '$(HOLD_GROUPS_RUN)' \
+	  $(foreach lef,$(FLOW_LEFS_sosnar_attn),--lef $(lef)) \
+	  --layout tree $(B)/sosnar_attn/cts/cts.def --layout route $(B)/sosnar_attn/route/routed.def \
+	  --layout final $(B)/sosnar_attn/final/final.def --out $(HOLD_GROUPS_DIR)/groups.txt --endpoints $(HOLD_GROUPS_DIR)/endpoints.tsv
