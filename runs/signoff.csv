@@ -87,3 +87,35 @@ sosnar_attn-1g,setup_slack_ns,0.081576
 sosnar_attn-1g,synth_cells,8592
 sosnar_attn-1g,timed_endpoints,18984
 sosnar_attn-1g,wire_length_um,378957
+sosnar_attn-eco,bench_lanes,16
+sosnar_attn-eco,bench_row_cycles,275
+sosnar_attn-eco,cell_area_um2,2875.18
+sosnar_attn-eco,core_area_um2,75491.5
+sosnar_attn-eco,die_area_um2,76762.8
+sosnar_attn-eco,excepted_endpoints,750
+sosnar_attn-eco,exceptions,14
+sosnar_attn-eco,hold_slack_ns,0.010845
+sosnar_attn-eco,max_delays_ns,20.176
+sosnar_attn-eco,period_ns,1.176
+sosnar_attn-eco,power_mw,101.317
+sosnar_attn-eco,row_fill_cycles,19
+sosnar_attn-eco,setup_slack_ns,0.075692
+sosnar_attn-eco,synth_cells,8635
+sosnar_attn-eco,timed_endpoints,19066
+sosnar_attn-eco,wire_length_um,386742
+sosnar_attn-eco-1g,bench_lanes,16
+sosnar_attn-eco-1g,bench_row_cycles,275
+sosnar_attn-eco-1g,cell_area_um2,2818.66
+sosnar_attn-eco-1g,core_area_um2,75491.5
+sosnar_attn-eco-1g,die_area_um2,76762.8
+sosnar_attn-eco-1g,excepted_endpoints,774
+sosnar_attn-eco-1g,exceptions,15
+sosnar_attn-eco-1g,hold_slack_ns,0.006637
+sosnar_attn-eco-1g,max_delays_ns,20
+sosnar_attn-eco-1g,period_ns,1
+sosnar_attn-eco-1g,power_mw,113.008
+sosnar_attn-eco-1g,row_fill_cycles,19
+sosnar_attn-eco-1g,setup_slack_ns,0.081394
+sosnar_attn-eco-1g,synth_cells,8635
+sosnar_attn-eco-1g,timed_endpoints,19042
+sosnar_attn-eco-1g,wire_length_um,383112
