@@ -5,10 +5,15 @@ These notes are for the chip team that places Sosnar-ATTN in a compute core.
 The engine's ports, registers and reset rules are in the interface note; the
 clocking, floorplan and budgets are in the plan.
 
-Release 1.2 (run ``release-1.2``) carries two speed grades. Its 850 MHz
+Release 1.3 (run ``release-1.3``) is release 1.2 with one functional change,
+made as an ECO on release 1.2's routed top in each grade: the ``ERR_INFO``
+register at 0x024 and ``ID[15:8]`` 0x02 (interface note, "First stream
+error"). The partitions, ports, pins, outline, placement and clock tree are
+release 1.2's, so every figure below that does not concern the top's own
+logic holds for both releases. The ECO has a section of its own near the
+end. Release 1.2 (run ``release-1.2``) carries two speed grades. Its 850 MHz
 layouts are those of release 1.1 byte for byte, so the figures of run
-``release-1.1`` below hold for it; the 1 GHz grade has a section of its own
-near the end.
+``release-1.1`` below hold for it; the 1 GHz grade has a section of its own.
 
 Placement in the core
 ---------------------
@@ -101,7 +106,9 @@ Hand-off files
 
 We hand over one folder, ``build/handoff/``, which ``make handoff`` writes
 from the outputs of the last full ``make signoff`` and the flat timing of
-the same layouts. None of its files is committed. Each level has a folder of
+the same layouts. For release 1.3, ``make handoff ECO=1`` writes
+``build/handoff-eco/`` from the last ``make signoff-eco``, with the ECO's top
+and the release's partitions. None of its files is committed. Each level has a folder of
 its own (``attn_tile``, ``attn_norm`` and ``sosnar_attn``) with these files:
 
 ============================  ===============================================
@@ -254,6 +261,76 @@ tree pin reads 69.5 ps at SS. Static drop is 0.40% (tile), 0.26% (NORM) and
 1.49% (top), with 26.36, 4.23 and 112.97 mW of typical power; the SLVT
 share is 10.55%, 6.02% and 7.29%, the hold-cell share 2.81%, 6.13% and
 4.99%.
+
+Release 1.3: ERR_INFO by ECO
+----------------------------
+
+Release 1.3 adds one read-only core register and changes the ``ID``
+version. Nothing else changes for the chip: no port, pin, timing budget,
+partition or other register.
+
+=============  ============  =========================================================
+Register       Change        Fields
+=============  ============  =========================================================
+``ERR_INFO``   new, 0x024    ``[2:0]`` KIND, ``[5:4]`` TILE, ``[10:8]`` BEATS,
+                             ``[16]`` FRAME, ``[17]`` RSVD, ``[31]`` VALID; 0 when empty
+``ID``         ``[15:8]``    0x02 (0x01 in releases 1.0 to 1.2)
+=============  ============  =========================================================
+
+Software should test ``ID[15:8]`` for 0x02 or more before reading 0x024,
+which earlier releases answer with ERROR.
+
+The change was made on release 1.2's routed top database of each grade, not
+by a new build. ``make`` without the ECO still builds release 1.2 exactly,
+and the ECO checks that its starting top DEF has release 1.2's checksum
+(``make eco-base``). The patched RTL was synthesized at the release's
+period with the project's synthesis script, and the fan-in cones of the 29
+changed and 14 new registers were copied into the database by register
+name. Gates that then drove nothing were removed. Every other cell was
+locked while the new ones were legalized, the new flops joined the nearest
+core-clock leaf of the existing tree and the nearest top scan chain (chain
+21, now 1,169 flops), and setup and hold were repaired on the ECO's own
+cells only. Only the touched nets were routed again, then fill and the
+supply connection were redone.
+
+===================================  ==============  ==============
+Figure (frozen check of sign-off)    850 MHz         1 GHz
+===================================  ==============  ==============
+Cells added                          229             231
+Cells removed                        102             101
+Cells resized                        0               0
+Cells moved                          0               0
+Nets routed again                    579             582
+New clock sinks                      14              14
+Hold cells among the added           0               0
+Top hold-cell share (limit 8%)       7.09%           4.96%
+Same in release 1.2                  7.13%           4.99%
+Top SLVT share (limit 28%)           6.91%           7.41%
+Top setup at SS (sign-off)           +75.7 ps        +81.4 ps
+Top hold at FF (sign-off)            +10.8 ps        +6.6 ps
+===================================  ==============  ==============
+
+Flat over both levels (run ``eco-record``), the ECO's top gives setup at SS
+of +42.1 ps (850 MHz) and +33.2 ps (1 GHz) and hold at FF of +9.7 ps and
++6.6 ps. The 14 new flops all joined the clock leaf of ``u_regs.status[1]``,
+whose extra load makes its sinks later: the worst insertion at SS is
+340.6 ps and 374.9 ps and the skew 33.6 ps and 44.0 ps (release 1.2:
+337.9 and 367.1 ps, 30.9 and 36.2 ps). At 1 GHz the worst hold at FF is an
+ECO scan hop (``u_sequencer.message_sb_kind[1]`` into
+``u_sequencer.stage_valid[2]``). The worst clock tree pin at SS reads
+77.4 ps at 850 MHz (75.3 ps in release 1.2) and 69.5 ps at 1 GHz.
+
+Sign-off of each grade's ECO compares the final layout with release 1.2's
+top DEF and keeps its ports, pins, pin order, outline, placement, clock
+tree and netlist, except for the cells that the ECO adds and removes and
+the 30 cells whose inputs it rewires (29 changed registers and one chain
+flop), which its configuration lists with the reason. The new flops are
+the only new sinks of the tree, and no tree cell was added or moved.
+
+The block carries no spare cells. Any later functional change must also be
+made by adding cells, as this one was, so it changes the base layers and
+needs new masks from the first layer up. A metal-only change is not
+possible.
 
 Top hold cells and the next rebuild
 -----------------------------------
