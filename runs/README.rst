@@ -80,6 +80,15 @@ signoff-1g-second   sosnar_attn   sign-off    +82     0      +11     0         0
 signoff-1g-second   all levels    flat        +33     0      +10     --        --   --           signoff-1g-second.rst
 release-1.2         all levels    release     +42     0      +10     0         0    --           release-1.2.rst
 release-1.2-1g      all levels    release     +33     0      +10     0         0    --           release-1.2.rst
+hold-share          sosnar_attn   tree        --      --     --      --        --   --           hold-share.rst
+eco-1g-first        sosnar_attn   ECO         -196    -718   +10     --        0    --           eco-first.rst
+eco-1g-repair       sosnar_attn   ECO         +42     0      +10     --        0    --           eco-first.rst
+eco-first           sosnar_attn   ECO         +77     0      +11     --        0    --           eco-first.rst
+verification-eco    sosnar_attn   bench       --      --     --      --        --   --           verification-eco.rst
+eco-record          sosnar_attn   sign-off    +76     0      +11     0         0    2,875        eco-record.rst
+eco-record          all levels    flat        +42     0      +10     --        --   --           eco-record.rst
+eco-record-1g       sosnar_attn   sign-off    +81     0      +7      0         0    2,819        eco-record.rst
+eco-record-1g       all levels    flat        +33     0      +7      --        --   --           eco-record.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
@@ -93,7 +102,9 @@ hold), and its flat row is our flat timing of those outputs. The
 check and was stopped in its DRC); the ``grade-netlist`` row gives the least
 setup over the three levels from the flow's own reports. The two
 ``release-1.2`` rows are the two grades of the release run (flat setup and
-hold at FF).
+hold at FF). The ``eco-*`` ECO rows are the ECO stage's own report on the
+changed top (``eco-1g-*`` of the 1 GHz grade), and the ``hold-share`` row
+read the tree stage of four runs.
 
 Placement slacks are timed with ideal clocks; the top's rest on views of
 the placed partitions. Hold is before any hold repair.
