@@ -89,6 +89,8 @@ eco-record          sosnar_attn   sign-off    +76     0      +11     0         0
 eco-record          all levels    flat        +42     0      +10     --        --   --           eco-record.rst
 eco-record-1g       sosnar_attn   sign-off    +81     0      +7      0         0    2,819        eco-record.rst
 eco-record-1g       all levels    flat        +33     0      +7      --        --   --           eco-record.rst
+release-1.3         all levels    release     +42     0      +10     0         0    --           release-1.3.rst
+release-1.3-1g      all levels    release     +33     0      +7      0         0    --           release-1.3.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late

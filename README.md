@@ -14,62 +14,91 @@ scripts.
 
 ![Top level, routed: four tiles, NORM under the central column, the keep-out north-east of centre](runs/pictures/sosnar_attn-routed.png)
 
-Release 1.2 is commit `29b358b`, built and judged in run `release-1.2`:
-from one clean clone with the lock beside it, `make signoff
-SIGNOFF_RELEASE=--release` and `make signoff GRADE=1g
-SIGNOFF_RELEASE=--release` judged every level of both grades against the
-release bars and the committed record, and `make handoff` (with and without
-`GRADE=1g`) wrote both grades' hand-off folders. `attn_tile`, `attn_norm`
-and `sosnar_attn` give SIGNOFF PASS in both grades, every project script in
-`make signoff` passes, and nothing stands in
-[signoff/pending](signoff/pending). The 850 MHz grade's layouts are those
-of release 1.1 (`6be02c6`) byte for byte; the 1 GHz grade is new in this
-release ([runs/grade-1g.rst](runs/grade-1g.rst), record of the release run
-[runs/release-1.2.rst](runs/release-1.2.rst)). The RTL froze at
-`f0a0222`; one change since, with its reason, is `58e54f4`. The grade
-changed no RTL.
+Release 1.3 adds one register by a functional ECO on release 1.2's routed
+top, in both grades: `ERR_INFO` at 0x024 records the first framing or
+reserved-kind error of the stream (kind, tile, beat, error type), and
+`ID[15:8]` reads 0x02 ([doc/interface.rst](doc/interface.rst), "First
+stream error"). `eco/` holds the change as patches of the frozen RTL and
+testbench and as the ECO stage; the partitions, ports, pins, outline,
+placement and clock tree are release 1.2's.
+
+Release 1.3 is commit `bccc843`, built and judged in run `release-1.3`:
+from one clean clone with the lock beside it, `make signoff-eco
+SIGNOFF_RELEASE=--release` and `make signoff-eco GRADE=1g
+SIGNOFF_RELEASE=--release` rebuilt release 1.2's databases, made the ECO and
+judged the partitions and the ECO top against the release bars and the
+committed record, and `make handoff ECO=1` (with and without `GRADE=1g`)
+wrote both grades' hand-off folders ([runs/release-1.3.rst](runs/release-1.3.rst)).
+`attn_tile`, `attn_norm` and the ECO top (`sosnar_attn-eco`,
+`sosnar_attn-eco-1g`) give SIGNOFF PASS in both grades, record check
+included, every project script in `make signoff ECO=1` passes, and nothing
+stands in [signoff/pending](signoff/pending). The ECO's record is run `eco-record` on `da6f86d`
+([runs/eco-record.rst](runs/eco-record.rst)); its first passes, goals and
+fixes are in [runs/eco-first.rst](runs/eco-first.rst).
+
+![Release 1.3, 850 MHz: the ECO's cells alone with the partitions, in the part of the top that holds them](runs/pictures/sosnar_attn-eco.png)
+
+Release 1.2 (commit `29b358b`, run `release-1.2`) still builds without the
+ECO: `make` in either grade gives its top DEF byte for byte (`make
+eco-base` checks it against release 1.2's checksums, and did so in runs
+`eco-record` and `release-1.3`), and `make signoff SIGNOFF_RELEASE=--release`
+passed again with its record check on `2f5f4e0` in the 850 MHz grade. The
+RTL froze at `f0a0222`; one change since, with its reason, is `58e54f4`, and
+`rtl/` is now locked as release 1.2's. Release 1.3 changes the RTL only
+through `eco/rtl.patch`.
 
 ## Targets
 
-Figures of the 850 MHz grade come from run `release-1.1` on commit `6be02c6`
-([runs/release-1.1.rst](runs/release-1.1.rst)), whose layouts run
-`release-1.2` rebuilt unchanged; those of the 1 GHz grade from run
-`signoff-1g-second` on commit `831c730`
-([runs/signoff-1g-second.rst](runs/signoff-1g-second.rst)), whose layouts
-run `release-1.2` rebuilt ([runs/release-1.2.rst](runs/release-1.2.rst)).
+Figures are those of the ECO'd design of release 1.3, from run `eco-record`
+on commit `da6f86d` ([runs/eco-record.rst](runs/eco-record.rst)), whose
+layouts run `release-1.3` rebuilt byte for byte. The partitions are release
+1.2's, so their figures are those of runs `release-1.1` (850 MHz,
+[runs/release-1.1.rst](runs/release-1.1.rst)) and `signoff-1g-second`
+(1 GHz, [runs/signoff-1g-second.rst](runs/signoff-1g-second.rst)).
 Flat figures link the top over both partitions' final netlists with each
 level's extracted parasitics. SRAM timing and power rest on typical-only
 models with a 10% derate, so figures through the SRAMs are estimates.
 
 | Target | Limit | 850 MHz grade (1,176 ps) | 1 GHz grade (1,000 ps) | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, flat | >= 0 | +42.1 ps (func), +3,580 ps (shift) | +33.2 ps (func), +3,545 ps (shift) | met |
-| Hold at SS and FF, both modes, flat | >= 0 | +9.7 ps at FF, +30.8 ps at SS | +9.7 ps at FF, +32.2 ps at SS | met |
-| Core-clock insertion delay | <= 600 ps | 337.9 ps at SS | 367.1 ps at SS | met |
-| Core-domain skew | <= 100 ps | 30.9 ps at SS, 27.7 ps at FF | 36.2 ps at SS, 24.9 ps at FF | met |
-| Partition clock ports (plan) | <= 200 ps, within 20 ps | 4.2 ps apart at SS, 7.1 ps at FF | 7.3 ps apart at SS | met |
-| Clock slew (plan) | <= 100 ps at every tree pin | 75.3 ps at SS, 56.6 ps at FF | 69.5 ps at SS, 59.8 ps at FF | met |
-| Hold buffers | < 8% of cell area | tile 2.82%, NORM 6.29%, top 7.13% | tile 2.81%, NORM 6.13%, top 4.99% | met |
-| SLVT share | <= 28% per level | tile 3.02%, NORM 4.23%, top 6.77% | tile 10.55%, NORM 6.02%, top 7.29% | met |
+| Setup at SS with 5% OCV, flat | >= 0 | +42.1 ps (func), +3,574 ps (shift) | +33.2 ps (func), +3,527 ps (shift) | met |
+| Hold at SS and FF, both modes, flat | >= 0 | +9.7 ps at FF, +30.8 ps at SS | +6.6 ps at FF, +31.9 ps at SS | met |
+| Core-clock insertion delay | <= 600 ps | 340.6 ps at SS | 374.9 ps at SS | met |
+| Core-domain skew | <= 100 ps | 33.6 ps at SS, 28.6 ps at FF | 44.0 ps at SS, 24.9 ps at FF | met |
+| Partition clock ports (plan) | <= 200 ps, within 20 ps | 4.2 ps apart at SS, 7.1 ps at FF | 6.9 ps apart at SS, 8.2 ps at FF | met |
+| Clock slew (plan) | <= 100 ps at every tree pin | 77.4 ps at SS, 56.6 ps at FF | 69.5 ps at SS, 59.8 ps at FF | met |
+| Hold buffers | < 8% of cell area | tile 2.82%, NORM 6.29%, top 7.09% | tile 2.81%, NORM 6.13%, top 4.96% | met |
+| SLVT share | <= 28% per level | tile 3.02%, NORM 4.23%, top 6.91% | tile 10.55%, NORM 6.02%, top 7.41% | met |
 | Starting utilization | TILE 52%, NORM 58% | 52.0%, 57.8% | 52.0%, 57.8% (same netlists) | met |
 | Outline (frozen) | tile 11,080, NORM 5,470, top 76,770 um2 | 11,076, 5,466.6, 76,763 um2 | 11,076, 5,466.6, 76,763 um2 | met |
 | Plain channels | <= 12 um | 10.00 to 11.04 um | 10.00 to 11.04 um | met |
 | Keep-out 40 x 40 um | no cells, no M1 to M4 | none | none | met |
 | Static IR drop | <= 3% (1% partition, 2% top) | tile 0.34%, NORM 0.23%, top 1.34% | tile 0.40%, NORM 0.26%, top 1.49% | met |
-| Typical power (sign-off) | -- | 23.70, 3.62, 101.29 mW | 26.36, 4.23, 112.97 mW | -- |
-| Final netlists equal to RTL | full proof | every level, no point open | every level, no point open | met |
+| Typical power (sign-off) | -- | 23.70, 3.62, 101.32 mW | 26.36, 4.23, 113.01 mW | -- |
+| Final netlists equal to RTL | full proof | every level, the ECO top against the patched RTL, no point open | the same | met |
 | Lanes per tile | 8 to 16 | 16 | 16 | met |
 | Fill per row in sustained traffic | <= 32 cycles | 19 (row_cycles 275) | 19 (row_cycles 275) | met |
-| Placed cells | about 135,000 and 12 SRAMs | 129,851 placed (place-first); 156,400 routed, 14,013 of them hold cells | 156,949 routed, 13,038 of them hold cells | near plan when placed, 16% over when routed |
+| Placed cells | about 135,000 and 12 SRAMs | 129,851 placed (place-first); 156,527 routed, 14,011 of them hold cells | 157,079 routed, 13,038 of them hold cells | near plan when placed, 16% over when routed |
+
+The ECO's own figures, from sign-off's frozen check against release 1.2's
+top and the goals set from the synthesized patch before the first ECO run:
+
+| ECO figure | Goal | 850 MHz grade | 1 GHz grade |
+|---|---|---|---|
+| Cells added (new flops, cones, repair) | <= 272 / 270 | 229 (14 new clock sinks) | 231 (14 new clock sinks) |
+| Cells removed | <= 112 / 111 | 102 | 101 |
+| Cells resized | 0 | 0 | 0 |
+| Cells moved | 0 | 0 | 0 |
+| Nets routed again | <= 666 / 660 | 579 | 582 |
+| Frozen check (ports, pins, order, outline, placement, clock tree, netlist) | pass | 8 of 8 | 8 of 8 |
 
 Routed counts are without taps and fill. At 16 lanes a tile is 24,528
 placed cells (plan 27,000), NORM 18,852 (plan 18,000) and the top's own
 logic 12,887 (plan 9,000, of which 4,257 are long-wire buffers). 8 lanes
 would give about 18,450 cells a tile, further from the plan, so `LANES`
 stays 16. Routed, with the clock trees, hold cells and repair buffers, a
-tile is 27,797 cells, NORM 23,439 and the top 21,773 in the 850 MHz grade
-(run `signoff-fifth`), and 28,010, 24,052 and 20,857 in the 1 GHz grade
-(run `signoff-1g-second`).
+tile is 27,797 cells, NORM 23,439 and the ECO'd top 21,900 in the 850 MHz
+grade, and 28,010, 24,052 and 20,987 in the 1 GHz grade.
 
 ## Status
 
@@ -111,17 +140,56 @@ Closed:
 - `make handoff`: GDS, timing and LVS netlists, SPEF, resolved SDC, scan
   chain order, partition abstracts with their budgets, flat reports and a
   manifest ([doc/integration.rst](doc/integration.rst)).
+- The ERR_INFO ECO (release 1.3) in both grades: specification, a review of
+  the change with 26 findings and the check that covers each
+  ([doc/design_review.rst](doc/design_review.rst)), RTL and testbench
+  patches, the patch computed from the synthesized cones (29 changed and 14
+  new registers), the ECO stage on the routed top with every other cell
+  locked, new flops on the nearest clock leaf and the nearest core chain,
+  repair on the ECO's cells only, goals set before the first ECO run, and
+  sign-off with the frozen check against release 1.2's top
+  ([runs/eco-first.rst](runs/eco-first.rst), [runs/eco-record.rst](runs/eco-record.rst)).
+- The patched bench passes on the patched RTL and, in sign-off's gate-level
+  runs, on each grade's ECO netlist; mutants of the patched modules 29 of
+  30 and 20 of 20, every line and branch of the new logic reached, and
+  thirteen seeded faults each fail it
+  ([runs/verification-eco.rst](runs/verification-eco.rst)). The ECO top
+  netlist is proven equal to the patched RTL, and a gate planted among the
+  ECO's cells fails the proof.
+- The top's hold-cell swing (4.99% to 9.19% in the 1 GHz trials) explained
+  from the tree stage's hold slack grouped by source and sink: NORM's 1,162
+  output endpoints sit at the margin and cross it when the top's rebuilt
+  tree moves their capture, and the stream inputs never meet it
+  ([runs/hold-share.rst](runs/hold-share.rst), `make hold-groups`). What
+  the next full rebuild should change is in the integration notes; the
+  frozen flow is unchanged.
 
 Open and known weaknesses:
 
 - The router's own extraction reads about 1 ps more optimistic than
   sign-off's on the paths we compared; the finish stage's 10 ps hold margin
   covers it ([runs/findings-fifth.rst](runs/findings-fifth.rst)).
-- The top's hold cells swing with small moves of NORM's clock insertion:
-  with NORM's root delay cell changed the 1 GHz grade's top ranged from
-  4.99% to 9.19% of its cell area against the 8% limit. The release's cell
-  gives 4.99%; the swing is recorded, not explained
-  ([runs/grade-1g.rst](runs/grade-1g.rst)).
+- The top's hold cells still swing with NORM's clock insertion (explained,
+  not fixed): the recommended budget changes need a full rebuild, which the
+  frozen design does not get.
+- The ECO's 14 flops all joined one clock leaf, whose extra load made the
+  top's latest sinks 2.7 ps (850 MHz) and 7.8 ps (1 GHz) later: skew 33.6
+  and 44.0 ps against the release's 30.9 and 36.2 ps (limit 100 ps), and
+  41.0 ps of slew at the new flops against the tree's 37.5 ps aim.
+- At 1 GHz the worst hold at FF, flat and in sign-off, is an ECO scan hop at
+  +6.6 ps (release +9.7 ps flat). The ECO stage's own extraction read it at
+  +12.6 ps, above its 10 ps margin, so it got no hold cell.
+- The first review of the ERR_INFO change was made before the patch, but
+  its written findings were lost before they were committed; the table in
+  the design review is of a second review on the same inputs, made after
+  the patch was written.
+- One mutant of the patched modules survives (the staging clock gate's
+  enable stuck on), which no port can show.
+- `make signoff SIGNOFF_RELEASE=--release` of release 1.2 was repeated on
+  this tree only in the 850 MHz grade (`2f5f4e0`, outside the lock's
+  folder, so its lock item was not applicable); the 1 GHz repeat was stopped
+  to free the cores for the ECO runs. Both grades' base top DEFs were
+  checked byte for byte in runs `eco-record` and `release-1.3`.
 - The 1 GHz grade's scan-input exception rests on our equivalence proof of
   the final netlists; sign-off lists those inputs as a crossing with a
   reason and does not verify it.
@@ -136,9 +204,10 @@ Open and known weaknesses:
   the top). By our reading of the RTL, which is not a proof, no legal
   stimulus at the top's ports shows any of them
   ([runs/verification-third.rst](runs/verification-third.rst)).
-- Not checked by the bench: the wrap of ROWS, which no short run reaches,
-  and a STATUS event meeting a clearing write in the same cycle, which the
-  ports cannot time.
+- Not checked by the bench: the wrap of ROWS, which no short run reaches.
+  A STATUS event meeting a clearing write in the same cycle is reached by
+  the ECO bench's phase-aligned sweeps, which stand in for a probe inside
+  the design.
 - Sign-off's own equivalence check settles 2,402 of the tile's compare
   points and 226 of NORM's by random simulation. Our own proof of the same
   netlists is complete.
@@ -157,14 +226,16 @@ in `build/1g` and with `signoff/LEVEL-1g.toml`.
 
 `make test` is the test command. It runs, as separate counted steps: the
 reference model's own test, `signoff` on lock, design, bench, coverage and
-mutants at every level,
-synthesis of every level, the tile's layout through detailed placement,
-equivalence of the placed tile with the RTL, the early sign-off of every
-level, the floorplan check, the four-state reset check, the scan shift
-simulation of the tile, and for the 1 GHz grade the synthesis of every level
-and the grade's early sign-off. CI calls it from `.ci/run`; a dry run of it
-on a clean clone of `d529860` with the lock beside it and an empty HOME
-passed 19 steps, 0 failed, in 19 min 39 s.
+mutants of the two partitions side by side (`ci-partitions`), then of the
+release top beside the ECO top on the patched RTL (`ci-top`), synthesis of
+every level, the tile's layout through detailed placement, equivalence of
+the placed tile with the RTL, the early sign-off of every level, the
+floorplan check, the four-state reset check on the release RTL and on the
+patched RTL (`eco-reset-check`), the scan shift simulation of the tile, and
+for the 1 GHz grade the synthesis of every level and the grade's early
+sign-off. CI calls it from `.ci/run`; a dry run of it on a clean clone of
+`da6f86d` with the lock beside it and an empty HOME passed 19 steps, 0
+failed, in 19 min 36 s (`ci-partitions` 285 s, `ci-top` 591 s).
 
 `make signoff` rebuilds every level to GDS, the top over views of the routed
 partitions, checks the top's bump sources against its grid, runs `signoff`
@@ -177,6 +248,21 @@ final netlists equal to the RTL (`make equiv-final`, with a planted gate that
 must fail) and reads the clock slew (`make clock-slew`).
 `make signoff SIGNOFF_RELEASE=--release` judges every level against the
 release bars and compares with the committed record instead of writing it.
+
+`make signoff-eco` builds release 1.3 from a clean clone: release 1.2's
+databases as `make signoff` builds them, the check of the top DEF against
+release 1.2 (`make eco-base`), the ECO (`make eco`: patched sources,
+synthesis of the patched top, patch, ECO stage, GDS), and then `make
+signoff ECO=1`, which signs off the partitions and the ECO top
+(`signoff/sosnar_attn-eco.toml`, `-eco-1g.toml`) and runs every project
+script on the ECO's layout, with the ECO top's proof against the patched
+RTL (`make eco-equiv`, `eco-equiv-planted`). It took 61 minutes a grade
+(run `eco-record`). `ECO=1` on `make handoff`, `clock-table`, `measure`,
+`scan-shift` or `reset-check` points them at the ECO's top. `make
+eco-goals` counts the cells and nets that the patch will change, `make
+eco-frozen` writes the frozen check's list, `make eco-picture` draws the
+ECO's cells, and `make hold-groups` groups the top's hold endpoints at the
+tree stage.
 Other targets: `make synth`, `make place`, `make gds`, `make pictures`,
 `make routed-pictures`, `make checks`, `make signoff-LEVEL`, `make clock-table`,
 `make handoff` (the files for chip integration, after `make signoff`), and
@@ -200,6 +286,7 @@ run, in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC by level and mode, and the speed grades' period file |
 | `flow/` | floorplan to GDS stages, their settings, flat timing and measurements |
 | `tools/` | tool-specific make includes, synthesis script, equivalence job |
+| `eco/` | the release 1.3 ECO: RTL and testbench patches, cone comparison, ECO stage, goals and frozen list, release 1.2 checksums |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, pending list |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | runs table, run records, recorded sign-off figures and layout pictures |
