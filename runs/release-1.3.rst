@@ -62,6 +62,17 @@ loads after the incremental route, which we did not trace further. Their
 insertion
 and skew rows carry the loaded leaf of the ECO's flops (``eco-record.rst``).
 
+CI
+--
+
+``.ci/run`` on a clean clone of ``d86abfe`` (this release's record and
+README) with the lock beside it and an empty ``HOME``: 19 steps passed, 0
+failed, in 16 min 1 s. The sign-off parts ran as two steps, the partitions
+side by side (242 s) and the release top beside the ECO top on the patched
+RTL (488 s). An earlier dry run on ``da6f86d`` passed the same 19 steps in
+19 min 36 s (285 s and 591 s). Both had a full sign-off run beside them at
+the lowest priority, so the machine was not idle.
+
 Not run
 -------
 

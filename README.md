@@ -234,8 +234,10 @@ floorplan check, the four-state reset check on the release RTL and on the
 patched RTL (`eco-reset-check`), the scan shift simulation of the tile, and
 for the 1 GHz grade the synthesis of every level and the grade's early
 sign-off. CI calls it from `.ci/run`; a dry run of it on a clean clone of
-`da6f86d` with the lock beside it and an empty HOME passed 19 steps, 0
-failed, in 19 min 36 s (`ci-partitions` 285 s, `ci-top` 591 s).
+`d86abfe` with the lock beside it and an empty HOME passed 19 steps, 0
+failed, in 16 min 1 s (`ci-partitions` 242 s, `ci-top` 488 s), and one on
+`da6f86d` in 19 min 36 s (285 s and 591 s). Each had a full sign-off run
+beside it at the lowest priority.
 
 `make signoff` rebuilds every level to GDS, the top over views of the routed
 partitions, checks the top's bump sources against its grid, runs `signoff`
