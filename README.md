@@ -42,7 +42,10 @@ Release 1.2 (commit `29b358b`, run `release-1.2`) still builds without the
 ECO: `make` in either grade gives its top DEF byte for byte (`make
 eco-base` checks it against release 1.2's checksums, and did so in runs
 `eco-record` and `release-1.3`), and `make signoff SIGNOFF_RELEASE=--release`
-passed again with its record check on `2f5f4e0` in the 850 MHz grade. The
+passed again with its record check in both grades: the 850 MHz grade on
+`2f5f4e0` (in a clone outside the lock's folder, so its lock item was not
+applicable) and the 1 GHz grade on `d86abfe` with the lock beside it
+(SIGNOFF PASS at all three levels, every script passing, 38 min). The
 RTL froze at `f0a0222`; one change since, with its reason, is `58e54f4`, and
 `rtl/` is now locked as release 1.2's. Release 1.3 changes the RTL only
 through `eco/rtl.patch`.
@@ -185,11 +188,9 @@ Open and known weaknesses:
   the patch was written.
 - One mutant of the patched modules survives (the staging clock gate's
   enable stuck on), which no port can show.
-- `make signoff SIGNOFF_RELEASE=--release` of release 1.2 was repeated on
-  this tree only in the 850 MHz grade (`2f5f4e0`, outside the lock's
-  folder, so its lock item was not applicable); the 1 GHz repeat was stopped
-  to free the cores for the ECO runs. Both grades' base top DEFs were
-  checked byte for byte in runs `eco-record` and `release-1.3`.
+- The 850 MHz repeat of release 1.2's `make signoff
+  SIGNOFF_RELEASE=--release` ran outside the lock's folder, so its lock item
+  was not applicable there; the lock passed in every other run named here.
 - The 1 GHz grade's scan-input exception rests on our equivalence proof of
   the final netlists; sign-off lists those inputs as a crossing with a
   reason and does not verify it.
