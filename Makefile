@@ -26,47 +26,22 @@ export SOSNAR_GRADE := $(GRADE)
 B := build$(if $(GRADE),/$(GRADE))
 GRADE_SUFFIX := $(if $(GRADE),-$(GRADE))
 
-# FUNCTIONAL ECO
-# ECO=1 judges the ECO's top (eco/) in place of the release's: its own
-# sign-off configuration, final layout, scan chains and the patched RTL.
-# The partitions stay the release's.
-ECO ?=
-ifneq ($(filter-out 1,$(ECO)),)
-$(error ECO=$(ECO) is not 1)
-endif
-eco_suffix = $(if $(and $(ECO),$(filter sosnar_attn,$(1))),-eco)
-ifeq ($(ECO),1)
-TOP_FINAL_DEF := $(B)/eco/final/eco.def
-TOP_FINAL_GDS := $(B)/eco/final/eco.gds
-TOP_CHAINS := $(B)/eco/final/chains.txt
-RESET_CHECK_LISTS := build/eco/src/rtl/tile.f build/eco/src/rtl/norm.f build/eco/src/rtl/top.f
-RESET_CHECK_TB := build/eco/src/tb/reset_unknown_tb.sv
-HANDOFF_DIR := $(B)/handoff-eco
-HANDOFF_WORK := $(B)/handoff-eco-work
-endif
-TOP_FINAL_DEF ?= $(B)/sosnar_attn/final/final.def
-TOP_FINAL_GDS ?= $(B)/sosnar_attn/final/final.gds
-TOP_CHAINS ?= $(B)/sosnar_attn/stitch/chains.txt
+TOP_FINAL_DEF := $(B)/sosnar_attn/final/final.def
+TOP_FINAL_GDS := $(B)/sosnar_attn/final/final.gds
+TOP_CHAINS := $(B)/sosnar_attn/stitch/chains.txt
 # $(call final_file,LEVEL,EXTENSION): a level's finished layout
 final_file = $(if $(filter sosnar_attn,$(1)),$(TOP_FINAL_$(2)),$(B)/$(1)/final/final.$(call lowercase,$(2)))
 lowercase = $(subst DEF,def,$(subst GDS,gds,$(1)))
 
 # $(call signoff_name,LEVEL): the name of a level's sign-off configuration
-signoff_name = $(1)$(call eco_suffix,$(1))$(GRADE_SUFFIX)
+signoff_name = $(1)$(GRADE_SUFFIX)
 signoff_config = signoff/$(call signoff_name,$(1)).toml
 signoff_out = build/signoff/$(call signoff_name,$(1))
-
-# The ECO starts from the release's routed partitions, whose views come from
-# their final databases, as make signoff builds them.
-ifneq ($(filter eco eco-% signoff-eco%,$(MAKECMDGOALS)),)
-FLOW_VIEWS_FROM ?= final
-endif
 
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/measure.mk
 -include flow/handoff.mk
--include eco/eco.mk
 
 LEVELS := attn_tile attn_norm sosnar_attn
 SIGNOFF_CORES ?= 8
@@ -176,8 +151,8 @@ equiv-planted: $(EQUIV_FINAL_NETLIST_attn_tile) $(B)/attn_tile/synth/netlist.v
 .PHONY: reset-check
 reset-check: $(B)/reset_check/run.log
 
-RESET_CHECK_LISTS ?= $(RTL_LIST_sosnar_attn)
-RESET_CHECK_TB ?= tb/reset_unknown_tb.sv
+RESET_CHECK_LISTS := $(RTL_LIST_sosnar_attn)
+RESET_CHECK_TB := tb/reset_unknown_tb.sv
 
 $(B)/reset_check/files.f: FORCE
 	@mkdir -p $(@D)
@@ -239,27 +214,21 @@ $(foreach level,$(LEVELS),$(eval signoff-$(level): ; signoff run $(call signoff_
 # checks on the final netlists. Every part runs; the target fails at the end
 # if any part failed.
 SIGNOFF_FINAL_NETLISTS := $(foreach level,$(LEVELS),SCAN_NETLIST_$(level)=$(call signoff_out,$(level))/layout/final.v)
-SIGNOFF_FINAL_EQUIV := $(foreach level,$(LEVELS),EQUIV_FINAL_NETLIST_$(level)=$(call signoff_out,$(level))/layout/final.v) \
-  $(if $(ECO),ECO_EQUIV_NETLIST=$(call signoff_out,sosnar_attn)/layout/final.v)
+SIGNOFF_FINAL_EQUIV := $(foreach level,$(LEVELS),EQUIV_FINAL_NETLIST_$(level)=$(call signoff_out,$(level))/layout/final.v)
 
 .PHONY: signoff signoff-partitions bump-check
 signoff:
 	$(MAKE) gds-attn_tile gds-attn_norm FLOW_VIEWS_FROM=final
 	$(MAKE) views FLOW_VIEWS_FROM=final
 	$(MAKE) gds-sosnar_attn FLOW_VIEWS_FROM=final
-	$(if $(ECO),$(MAKE) eco-base eco-gds)
 	@failed=0; \
 	$(MAKE) bump-check || failed=1; \
-	$(MAKE) -k -j 2 signoff-partitions $(if $(ECO),SIGNOFF_RECORD=) || failed=1; \
+	$(MAKE) -k -j 2 signoff-partitions || failed=1; \
 	signoff run $(call signoff_config,sosnar_attn) -j $(SIGNOFF_CORES) $(SIGNOFF_RECORD) $(SIGNOFF_RELEASE) || failed=1; \
 	$(MAKE) -k scan-shift reset-check $(SIGNOFF_FINAL_NETLISTS) || failed=1; \
-	$(MAKE) -k $(SIGNOFF_EQUIV_TARGETS) $(SIGNOFF_FINAL_EQUIV) || failed=1; \
+	$(MAKE) -k equiv-final equiv-planted $(SIGNOFF_FINAL_EQUIV) || failed=1; \
 	$(MAKE) -k flat-timing clock-slew measure || failed=1; \
 	exit $$failed
-
-# With ECO=1 the top's proof is the ECO's, against the patched RTL, with a
-# gate planted among the ECO's own cells.
-SIGNOFF_EQUIV_TARGETS := $(if $(ECO),equiv-final-attn_tile equiv-final-attn_norm equiv-planted eco-equiv eco-equiv-planted,equiv-final equiv-planted)
 
 # A full sign-off writes its figures to runs/signoff.csv, which is then
 # committed; SIGNOFF_RECORD= leaves the file as it is. A release run adds
@@ -296,21 +265,17 @@ model-test:
 # Each step runs on its own and is counted; a failed step does not stop the
 # ones after it.
 TEST_STEPS := validate model-test ci-partitions ci-top $(addprefix synth-,$(LEVELS)) \
-  $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS) reset-check eco-reset-check \
+  $(FLOW_CI_TARGETS) equiv-attn_tile $(addprefix early-,$(LEVELS)) $(FLOW_CHECK_TARGETS) reset-check \
   scan-shift-attn_tile $(foreach grade,$(GRADES),grade-$(grade)-synth grade-$(grade)-early)
 
-# The sign-off parts run two at a time on seven cores each: the partitions
-# side by side, then the release top beside the ECO's (bench, coverage and
-# mutants on the patched RTL).
-.PHONY: ci-partitions ci-top eco-reset-check
+# The partitions' sign-off parts run side by side on seven cores each, and
+# the top's alone on fourteen.
+.PHONY: ci-partitions ci-top
 ci-partitions:
 	$(MAKE) --no-print-directory -k -j 2 SIGNOFF_CORES=7 ci-attn_tile ci-attn_norm
 
 ci-top:
-	$(MAKE) --no-print-directory -k -j 2 SIGNOFF_CORES=7 ci-sosnar_attn ci-eco
-
-eco-reset-check: eco-src
-	$(MAKE) --no-print-directory reset-check ECO=1
+	$(MAKE) --no-print-directory SIGNOFF_CORES=14 ci-sosnar_attn
 
 # Each speed grade shares the RTL, bench and cells of the release, which the
 # steps above judge; what a grade adds are its constraints and sign-off
@@ -340,4 +305,4 @@ test:
 .PHONY: clean
 clean:
 	rm -rf $(B)/attn_tile $(B)/attn_norm $(B)/sosnar_attn $(foreach level,$(LEVELS),$(call signoff_out,$(level))) \
-	  $(B)/signoff-ci $(B)/signoff-early $(if $(GRADE),,build/test) $(B)/scan_shift $(B)/reset_check $(B)/measure $(B)/handoff $(B)/handoff-work $(B)/eco $(B)/handoff-eco $(B)/handoff-eco-work
+	  $(B)/signoff-ci $(B)/signoff-early $(if $(GRADE),,build/test) $(B)/scan_shift $(B)/reset_check $(B)/measure $(B)/handoff $(B)/handoff-work

@@ -150,7 +150,8 @@ specification, two rules that could be read two ways and six hazards for
 software. The wording they asked for went into the interface note
 (``8329c39``); the RTL patch was not changed.
 
-Each finding is covered by a check of the patched testbench (``eco/tb.patch``),
+Each finding is covered by a check of the patched testbench (``eco/tb.patch``
+at ``bccc843``, now part of ``tb/``),
 named by its bench run. ``STATUS`` values are its bits ``[2:0]`` (1 NAN,
 2 FRAME, 4 KIND).
 

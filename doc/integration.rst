@@ -106,9 +106,9 @@ Hand-off files
 
 We hand over one folder, ``build/handoff/``, which ``make handoff`` writes
 from the outputs of the last full ``make signoff`` and the flat timing of
-the same layouts. For release 1.3, ``make handoff ECO=1`` writes
-``build/handoff-eco/`` from the last ``make signoff-eco``, with the ECO's top
-and the release's partitions. None of its files is committed. Each level has a folder of
+the same layouts. Release 1.3's hand-off comes from its own commit
+(``bccc843``), where ``make handoff ECO=1`` writes ``build/handoff-eco/``
+after ``make signoff-eco``. None of these files is committed. Each level has a folder of
 its own (``attn_tile``, ``attn_norm`` and ``sosnar_attn``) with these files:
 
 ============================  ===============================================
@@ -283,7 +283,7 @@ which earlier releases answer with ERROR.
 The change was made on release 1.2's routed top database of each grade, not
 by a new build. ``make`` without the ECO still builds release 1.2 exactly,
 and the ECO checks that its starting top DEF has release 1.2's checksum
-(``make eco-base``). The patched RTL was synthesized at the release's
+(``make eco-base`` at ``bccc843``). The patched RTL was synthesized at the release's
 period with the project's synthesis script, and the fan-in cones of the 29
 changed and 14 new registers were copied into the database by register
 name. Gates that then drove nothing were removed. Every other cell was

@@ -2,8 +2,8 @@
 # Everything that chip integration receives is gathered in one folder from
 # the outputs of the last sign-off run and the flat timing, and listed with
 # its checksum in the manifest. Nothing here is committed.
-HANDOFF_DIR ?= $(B)/handoff
-HANDOFF_WORK ?= $(B)/handoff-work
+HANDOFF_DIR := $(B)/handoff
+HANDOFF_WORK := $(B)/handoff-work
 HANDOFF_RUN ?= unnamed
 HANDOFF_THREADS := 4
 HANDOFF_MODES := func shift

@@ -70,8 +70,7 @@ flat-timing: $(MEASURE_FLAT_REPORTS)
 # CLOCK TABLE
 # The arrival at every partition clock port and SRAM clock pin in func at
 # SS and FF, set against the plan's budgets. make clock-table writes the
-# committed copy under runs/, named after the flat run in CLOCK_TABLE_RUN
-# (clock-table-eco.rst and so on with ECO=1).
+# committed copy under runs/, named after the flat run in CLOCK_TABLE_RUN.
 CLOCK_TABLE_RUN ?= unnamed
 CLOCK_TABLE_REPORTS := $(MEASURE_DIR)/flat/func_SS/timing.txt $(MEASURE_DIR)/flat/func_FF/timing.txt
 
@@ -81,7 +80,7 @@ clock_table = $(FLOW_PYTHON) flow/measure_timing.py $(CLOCK_TABLE_REPORTS) --clo
 
 .PHONY: clock-table
 clock-table: $(CLOCK_TABLE_REPORTS)
-	$(call clock_table,runs/clock-table$(if $(ECO),-eco)$(GRADE_SUFFIX).rst,$(CLOCK_TABLE_RUN))
+	$(call clock_table,runs/clock-table$(GRADE_SUFFIX).rst,$(CLOCK_TABLE_RUN))
 
 # CLOCK SLEW
 # The slew at every pin of every clock network, flat, against the clock

@@ -63,6 +63,9 @@ module sosnar_attn
   logic [31:0] ack_rdata;
   logic [2:0]  status;
   logic [2:0]  status_event;
+  logic [2:0]  error_kind;
+  logic [1:0]  error_tile;
+  logic [2:0]  error_beats;
   logic        busy;
   logic        row_sent;
   logic [23:0] key_pointers;
@@ -103,6 +106,9 @@ module sosnar_attn
     .ack            (ack),
     .ack_rdata      (ack_rdata),
     .status_event   (status_event),
+    .error_kind     (error_kind),
+    .error_tile     (error_tile),
+    .error_beats    (error_beats),
     .busy           (busy),
     .row_sent       (row_sent),
     .key_pointers   (key_pointers),
@@ -174,6 +180,9 @@ module sosnar_attn
     .key_pointers   (key_pointers),
     .value_pointers (value_pointers),
     .status_event   (status_event),
+    .error_kind     (error_kind),
+    .error_tile     (error_tile),
+    .error_beats    (error_beats),
     .busy           (sequencer_busy)
   );
 

@@ -29,12 +29,12 @@ module top_ahb_slave
   input  logic [31:0] ack_rdata        // held stable by the core while ack is high
 );
 
-  localparam logic [31:0] ID_VALUE = {16'h534E, 8'h01, 8'(LANES)};
+  localparam logic [31:0] ID_VALUE = {16'h534E, 8'h02, 8'(LANES)};
 
   localparam logic [9:0] WORD_ID = 10'h000;
   localparam logic [9:0] WORD_IRQ_EN = 10'h001;
   localparam logic [9:0] WORD_CTRL = 10'h004;
-  localparam logic [9:0] WORD_VAL_PTR = 10'h008;
+  localparam logic [9:0] WORD_ERR_INFO = 10'h009;
 
   typedef enum logic [1:0] {
     FAB_IDLE,
@@ -82,7 +82,7 @@ module top_ahb_slave
   assign word_address = ahb_haddr[11:2];
   assign transfer = ahb_hsel && ahb_hready && ahb_htrans[1];
   assign is_fabric_reg = (word_address == WORD_ID) || (word_address == WORD_IRQ_EN);
-  assign is_core_reg = (word_address >= WORD_CTRL) && (word_address <= WORD_VAL_PTR);
+  assign is_core_reg = (word_address >= WORD_CTRL) && (word_address <= WORD_ERR_INFO);
   assign bad_access = (ahb_hsize != 3'b010) || (ahb_haddr[1:0] != 2'b00) ||
                       !(is_fabric_reg || is_core_reg) || (is_core_reg && !core_running);
 

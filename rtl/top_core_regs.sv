@@ -11,6 +11,9 @@ module top_core_regs (
   output logic [31:0] ack_rdata,
 
   input  logic [2:0]  status_event,   // NAN, FRAME, KIND
+  input  logic [2:0]  error_kind,     // message at the stream head
+  input  logic [1:0]  error_tile,
+  input  logic [2:0]  error_beats,
   input  logic        busy,
   input  logic        row_sent,
   input  logic [23:0] key_pointers,
@@ -24,6 +27,16 @@ module top_core_regs (
   localparam logic [3:0] INDEX_ROWS = 4'd6;
   localparam logic [3:0] INDEX_KEY_PTR = 4'd7;
   localparam logic [3:0] INDEX_VAL_PTR = 4'd8;
+  localparam logic [3:0] INDEX_ERR_INFO = 4'd9;
+
+  typedef struct packed {
+    logic       valid;
+    logic       reserved;
+    logic       frame;
+    logic [2:0] beats;
+    logic [1:0] tile;
+    logic [2:0] kind;
+  } error_info_t;
 
   // REQUEST SYNCHRONIZER
   logic req_seen;
@@ -42,11 +55,18 @@ module top_core_regs (
   logic rx_enable;
   logic [31:0] rows;
   logic [31:0] read_data;
+  error_info_t error_info;
+  logic        error_found;
+  logic        error_clear;
 
   assign access = req_seen && !ack;
   assign write_ctrl = access && req_write && (req_index == INDEX_CTRL);
   assign write_status = access && req_write && (req_index == INDEX_STATUS);
   assign rx_enable_next = write_ctrl ? req_wdata[0] : rx_enable;
+
+  // A STATUS write that leaves FRAME and KIND clear empties ERR_INFO.
+  assign error_found = status_event[1] || status_event[2];
+  assign error_clear = write_status && ((status[2:1] & ~req_wdata[2:1]) == 2'b00);
 
   always_comb begin
     case (req_index)
@@ -55,6 +75,8 @@ module top_core_regs (
       INDEX_ROWS: read_data = rows;
       INDEX_KEY_PTR: read_data = {8'd0, key_pointers};
       INDEX_VAL_PTR: read_data = {8'd0, value_pointers};
+      INDEX_ERR_INFO: read_data = {error_info.valid, 13'd0, error_info.reserved, error_info.frame, 5'd0,
+                                   error_info.beats, 2'd0, error_info.tile, 1'd0, error_info.kind};
       default: read_data = 32'd0;
     endcase
   end
@@ -78,6 +100,25 @@ module top_core_regs (
       end else if (!req_seen) begin
         ack <= 1'b0;
       end
+    end
+  end
+
+  // FIRST STREAM ERROR
+  // An error in the cycle of the clearing write is recorded: the event wins.
+  always_ff @(posedge core_clk) begin
+    if (!core_rst_n) begin
+      error_info <= '0;
+    end else if (error_found && (!error_info.valid || error_clear)) begin
+      error_info <= '{
+        valid:    1'b1,
+        reserved: status_event[2],
+        frame:    status_event[1],
+        beats:    error_beats,
+        tile:     error_tile,
+        kind:     error_kind
+      };
+    end else if (error_clear) begin
+      error_info <= '0;
     end
   end
 

@@ -30,6 +30,9 @@ module top_sequencer
   output logic [23:0]  key_pointers,
   output logic [23:0]  value_pointers,
   output logic [2:0]   status_event,   // NAN, FRAME, KIND
+  output logic [2:0]   error_kind,     // first beat's kind of the message at the head
+  output logic [1:0]   error_tile,
+  output logic [2:0]   error_beats,    // beats of that message up to the head, 1 to 4
   output logic         busy
 );
 
@@ -47,6 +50,7 @@ module top_sequencer
   logic [1:0] beat_index;
   logic [1:0] message_kind;    // 0 for a reserved kind
   logic [1:0] message_tile;
+  logic [2:0] message_sb_kind; // reserved codes included
   logic [1:0] queries_out;     // queries framed but whose sets are not yet taken
 
   logic [1:0] index_now;
@@ -97,6 +101,7 @@ module top_sequencer
     if (pop && !in_message) begin
       message_kind <= kind_now;
       message_tile <= tile_now;
+      message_sb_kind <= sb_kind;
     end
   end
 
@@ -241,6 +246,10 @@ module top_sequencer
     pop && message_end && !frame_good,
     word_valid && word_nan
   };
+
+  assign error_kind = in_message ? message_sb_kind : sb_kind;
+  assign error_tile = tile_now;
+  assign error_beats = {1'b0, index_now} + 3'd1;
 
   assign busy = head_valid || in_message || cv_in_valid || (line_valid != '0) || word_valid ||
                 (stage_valid != 4'b0000) || (queries_out != 2'd0);

@@ -214,6 +214,7 @@ package attn_ref_pkg;
 
     logic [2:0]   status;
     logic [2:0]   status_unknown;     // bits that the specification leaves open
+    logic [31:0]  error_info;         // ERR_INFO as read
     int           rows_sent;
     int           rows_queued;
 
@@ -248,6 +249,7 @@ package attn_ref_pkg;
       end
       status = '0;
       status_unknown = '0;
+      error_info = '0;
       rows_sent = 0;
       rows_queued = 0;
       beat_count = 0;
@@ -255,9 +257,11 @@ package attn_ref_pkg;
       expected.delete();
     endfunction
 
+    // A write that leaves FRAME and KIND clear empties ERR_INFO.
     function void clear_status(logic [2:0] mask);
       status &= ~mask;
       status_unknown &= ~mask;
+      if (status[2:1] == 2'b00) error_info = '0;
     endfunction
 
     function logic [31:0] key_pointer_word();
@@ -284,14 +288,36 @@ package attn_ref_pkg;
     endfunction
 
     // INBOUND BEATS
+    // A reserved kind is found on the first beat of its message and a framing error on
+    // the beat that ends it, so both set their STATUS bit and ERR_INFO on that beat.
     function void add_beat(logic [255:0] data, logic [7:0] sideband);
+      bit ends;
+      bit framed;
+      bit reserved;
       if (beat_count == 0) first_sideband = sideband;
       beats[beat_count] = data;
       beat_count++;
-      if (sideband[5] || beat_count == 4) begin
-        end_message(sideband[5] && beat_count == 4);
+      ends = sideband[5] || beat_count == 4;
+      framed = sideband[5] && beat_count == 4;
+      reserved = first_sideband[2:0] != KIND_KEY && first_sideband[2:0] != KIND_VALUE &&
+                 first_sideband[2:0] != KIND_QUERY;
+      if (reserved && beat_count == 1) begin
+        status[2] = 1'b1;
+        record_error(ends, 1'b1);
+      end else if (ends && !framed) begin
+        record_error(1'b1, 1'b0);
+      end
+      if (ends) begin
+        end_message(framed);
         beat_count = 0;
       end
+    endfunction
+
+    // The first error is kept until a write empties the record.
+    function void record_error(bit frame, bit reserved);
+      if (error_info[31]) return;
+      error_info = {1'b1, 13'd0, reserved, frame, 5'd0, 3'(beat_count), 2'd0, first_sideband[4:3], 1'b0,
+                    first_sideband[2:0]};
     endfunction
 
     function void end_message(bit framed);
@@ -313,7 +339,6 @@ package attn_ref_pkg;
 
       // Reserved kinds are never converted, so they never set NAN.
       if (kind != KIND_KEY && kind != KIND_VALUE && kind != KIND_QUERY) begin
-        status[2] = 1'b1;
         if (!framed) status[1] = 1'b1;
         return;
       end

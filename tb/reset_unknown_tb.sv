@@ -5,6 +5,7 @@ module reset_unknown_tb;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int FAB_RESET_CYCLES = 8;
   localparam int CHECK_CYCLES = 200;
+  localparam int WAIT_LIMIT = 40;
 
   // PORTS
   logic         core_clk = 1'b0;
@@ -19,11 +20,14 @@ module reset_unknown_tb;
   logic         ahb_hresp;
   logic         irq;
   logic [23:0]  scan_out;
+  logic         ahb_hsel = 1'b0;
+  logic [11:0]  ahb_haddr = 12'd0;
+  logic [1:0]   ahb_htrans = 2'b00;
 
   always #0.588 core_clk = ~core_clk;
   always #1.0 fab_clk = ~fab_clk;
 
-  // Every input is held idle, so only the resets bring the design out of X.
+  // Every input is held idle until the register reads, so only the resets bring the design out of X.
   sosnar_attn dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -36,9 +40,9 @@ module reset_unknown_tb;
     .tx_data       (tx_data),
     .fab_clk       (fab_clk),
     .fab_rst_n     (fab_rst_n),
-    .ahb_hsel      (1'b0),
-    .ahb_haddr     (12'd0),
-    .ahb_htrans    (2'b00),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
     .ahb_hwrite    (1'b0),
     .ahb_hsize     (3'b010),
     .ahb_hwdata    (32'd0),
@@ -69,6 +73,33 @@ module reset_unknown_tb;
   endfunction
 
   int unknown_cycles = 0;
+  int failures = 0;
+
+  // CORE REGISTER READ
+  // One NONSEQ read, taken on the next fabric edge. The data phase ends at the first
+  // falling edge that finds hreadyout high.
+  task automatic expect_zero(input logic [11:0] address, input string name);
+    int waits;
+    @(posedge fab_clk);
+    #0.1;
+    ahb_hsel = 1'b1;
+    ahb_htrans = 2'b10;
+    ahb_haddr = address;
+    @(posedge fab_clk);
+    #0.1;
+    ahb_hsel = 1'b0;
+    ahb_htrans = 2'b00;
+    waits = 0;
+    do begin
+      @(negedge fab_clk);
+      waits++;
+    end while (ahb_hreadyout === 1'b0 && waits < WAIT_LIMIT);
+    if (ahb_hreadyout !== 1'b1 || ahb_hresp !== 1'b0 || ahb_hrdata !== 32'd0) begin
+      failures++;
+      $display("%s read: hreadyout %b hresp %b hrdata %h after %0d fabric cycles, expected OKAY and 0",
+               name, ahb_hreadyout, ahb_hresp, ahb_hrdata, waits);
+    end
+  endtask
 
   initial begin
     repeat (CORE_RESET_CYCLES) @(posedge core_clk);
@@ -90,11 +121,17 @@ module reset_unknown_tb;
       end
     end
 
-    if (unknown_cycles != 0) begin
-      $error("%0d core cycles with an unknown control output after reset", unknown_cycles);
+    // REGISTERS AFTER RESET
+    expect_zero(12'h014, "STATUS");
+    expect_zero(12'h024, "ERR_INFO");
+
+    if (unknown_cycles != 0 || failures != 0) begin
+      $error("%0d core cycles with an unknown control output and %0d register reads wrong after reset",
+             unknown_cycles, failures);
       $display("RESET CHECK FAIL");
     end else begin
-      $display("RESET CHECK PASS: %0d core cycles, every control output known", CHECK_CYCLES);
+      $display("RESET CHECK PASS: %0d core cycles, every control output known, STATUS and ERR_INFO read 0",
+               CHECK_CYCLES);
     end
     $finish;
   end

@@ -18,9 +18,19 @@ Release 1.3 adds one register by a functional ECO on release 1.2's routed
 top, in both grades: `ERR_INFO` at 0x024 records the first framing or
 reserved-kind error of the stream (kind, tile, beat, error type), and
 `ID[15:8]` reads 0x02 ([doc/interface.rst](doc/interface.rst), "First
-stream error"). `eco/` holds the change as patches of the frozen RTL and
-testbench and as the ECO stage; the partitions, ports, pins, outline,
-placement and clock tree are release 1.2's.
+stream error"). Its partitions, ports, pins, outline, placement and clock
+tree are release 1.2's.
+
+Revision 2 (release 2.0, in progress) is the full rebuild after that ECO.
+The change now stands in `rtl/` and `tb/` themselves (release 1.2's sources
+with release 1.3's `eco/rtl.patch` and `eco/tb.patch` applied, as the lock
+holds them), and the tree has no ECO stage any more. The function, the
+register map, `ID` (0x02) and every port are release 1.3's. Until a run of
+revision 2 replaces them, the figures below are release 1.3's.
+
+Release 1.3 is built from its own commit: `git checkout bccc843`, then
+`make signoff-eco SIGNOFF_RELEASE=--release` and `make handoff ECO=1` (each
+also with `GRADE=1g`), with the lock beside the clone.
 
 Release 1.3 is commit `bccc843`, built and judged in run `release-1.3`:
 from one clean clone with the lock beside it, `make signoff-eco
@@ -47,8 +57,8 @@ passed again with its record check in both grades: the 850 MHz grade on
 applicable) and the 1 GHz grade on `d86abfe` with the lock beside it
 (SIGNOFF PASS at all three levels, every script passing, 38 min). The
 RTL froze at `f0a0222`; one change since, with its reason, is `58e54f4`, and
-`rtl/` is now locked as release 1.2's. Release 1.3 changes the RTL only
-through `eco/rtl.patch`.
+`rtl/` was then locked as release 1.2's. Release 1.3 changed the RTL only
+through `eco/rtl.patch` (at `bccc843`); revision 2 folds it into `rtl/`.
 
 ## Targets
 
@@ -228,14 +238,14 @@ in `build/1g` and with `signoff/LEVEL-1g.toml`.
 `make test` is the test command. It runs, as separate counted steps: the
 reference model's own test, `signoff` on lock, design, bench, coverage and
 mutants of the two partitions side by side (`ci-partitions`), then of the
-release top beside the ECO top on the patched RTL (`ci-top`), synthesis of
+top (`ci-top`), synthesis of
 every level, the tile's layout through detailed placement, equivalence of
 the placed tile with the RTL, the early sign-off of every level, the
-floorplan check, the four-state reset check on the release RTL and on the
-patched RTL (`eco-reset-check`), the scan shift simulation of the tile, and
+floorplan check, the four-state reset check, the scan shift simulation of the tile, and
 for the 1 GHz grade the synthesis of every level and the grade's early
-sign-off. CI calls it from `.ci/run`; a dry run of it on a clean clone of
-`d86abfe` with the lock beside it and an empty HOME passed 19 steps, 0
+sign-off. CI calls it from `.ci/run`. The figures that follow are of
+release 1.3's tree, which also ran the ECO top's bench and reset check: a
+dry run on a clean clone of `d86abfe` with the lock beside it and an empty HOME passed 19 steps, 0
 failed, in 16 min 1 s (`ci-partitions` 242 s, `ci-top` 488 s), and one on
 `da6f86d` in 19 min 36 s (285 s and 591 s). Each had a full sign-off run
 beside it at the lowest priority.
@@ -252,19 +262,7 @@ must fail) and reads the clock slew (`make clock-slew`).
 `make signoff SIGNOFF_RELEASE=--release` judges every level against the
 release bars and compares with the committed record instead of writing it.
 
-`make signoff-eco` builds release 1.3 from a clean clone: release 1.2's
-databases as `make signoff` builds them, the check of the top DEF against
-release 1.2 (`make eco-base`), the ECO (`make eco`: patched sources,
-synthesis of the patched top, patch, ECO stage, GDS), and then `make
-signoff ECO=1`, which signs off the partitions and the ECO top
-(`signoff/sosnar_attn-eco.toml`, `-eco-1g.toml`) and runs every project
-script on the ECO's layout, with the ECO top's proof against the patched
-RTL (`make eco-equiv`, `eco-equiv-planted`). It took 61 minutes a grade
-(run `eco-record`). `ECO=1` on `make handoff`, `clock-table`, `measure`,
-`scan-shift` or `reset-check` points them at the ECO's top. `make
-eco-goals` counts the cells and nets that the patch will change, `make
-eco-frozen` writes the frozen check's list, `make eco-picture` draws the
-ECO's cells, and `make hold-groups` groups the top's hold endpoints at the
+`make hold-groups` groups the top's hold endpoints at the
 tree stage.
 Other targets: `make synth`, `make place`, `make gds`, `make pictures`,
 `make routed-pictures`, `make checks`, `make signoff-LEVEL`, `make clock-table`,
@@ -289,7 +287,6 @@ run, in [tools/README.rst](tools/README.rst).
 | `constraints/` | SDC by level and mode, and the speed grades' period file |
 | `flow/` | floorplan to GDS stages, their settings, flat timing and measurements |
 | `tools/` | tool-specific make includes, synthesis script, equivalence job |
-| `eco/` | the release 1.3 ECO: RTL and testbench patches, cone comparison, ECO stage, goals and frozen list, release 1.2 checksums |
 | `designs/`, `signoff/` | design descriptions, sign-off configurations, pending list |
 | `doc/` | plan, interface, design review, integration notes |
 | `runs/` | runs table, run records, recorded sign-off figures and layout pictures |
