@@ -7,7 +7,7 @@ from dataclasses import dataclass
 from pathlib import Path
 
 import lefdef
-from measure_layout import HOLD_BUFFER
+from measure_layout import is_hold_cell
 from measure_timing import table
 
 SCENES = ("ss", "ff", "ss_shift", "ff_shift")
@@ -177,7 +177,7 @@ class Endpoint:
 # Each hold cell is followed forward through hold cells and buffers to the
 # pins that end its chain.
 
-def hold_cell_endpoints(design, masters):
+def hold_cell_endpoints(design, masters, delay_cells):
     drivers = {}
     loads = defaultdict(list)
     for net, connections in design.nets.items():
@@ -202,8 +202,8 @@ def hold_cell_endpoints(design, masters):
         output_nets[owner].append(net)
 
     found = {}
-    for name in design.components:
-        if not HOLD_BUFFER.match(name):
+    for name, component in design.components.items():
+        if not is_hold_cell(component, delay_cells):
             continue
         ends = set()
         pending = list(output_nets.get(name, []))
@@ -328,6 +328,7 @@ def main():
     parser.add_argument("--layout", nargs=2, action="append", default=[], metavar=("NAME", "DEF"),
                         help="a layout whose hold cells are counted by group")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--delay-cell", action="append", required=True, help="master pattern of a delay cell")
     parser.add_argument("--run", required=True)
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--fabric-clock", default="fab_clk")
@@ -358,7 +359,7 @@ def main():
         for name, design in layouts.items():
             areas = {cell: masters[component.master].width * masters[component.master].height
                      for cell, component in design.components.items() if component.master in masters}
-            cells[name], area, spanning[name] = attribute(hold_cell_endpoints(design, masters), groups, areas)
+            cells[name], area, spanning[name] = attribute(hold_cell_endpoints(design, masters, args.delay_cell), groups, areas)
     except (ParseError, lefdef.ReadError, OSError) as error:
         print(f"hold groups: {error}", file=sys.stderr)
         return 2

@@ -132,8 +132,28 @@ measure-layout:
 	  $(foreach level,$(FLOW_LEVELS),--level $(level) $(call final_file,$(level),DEF) $(B)/$(level)/floorplan/plan.json \
 	    '$(MEASURE_LEVEL_LEFS_$(level))')
 
+# RENAMED HOLD CELLS
+# The top's final DEF with every delay cell that hold repair named given
+# another name must give the same hold cells, area and share.
+MEASURE_RENAMED_DIR := $(MEASURE_DIR)/hold_renamed
+measure_layout_levels = $(foreach level,$(FLOW_LEVELS),--level $(level) $(if $(filter $(MEASURE_TOP),$(level)),$(1),$(call final_file,$(level),DEF)) \
+  $(B)/$(level)/floorplan/plan.json '$(MEASURE_LEVEL_LEFS_$(level))')
+
+.PHONY: measure-hold-renamed
+measure-hold-renamed: measure-layout
+	python3 tests/rename_hold.py $(call final_file,$(MEASURE_TOP),DEF) $(MEASURE_RENAMED_DIR)/renamed.def
+	$(FLOW_PYTHON) flow/measure_layout.py --out $(MEASURE_RENAMED_DIR)/layout.txt --top $(MEASURE_TOP) \
+	  --settings flow/settings/$(MEASURE_TOP).toml $(MEASURE_LAYOUT_TARGETS) --keep-going \
+	  $(call measure_layout_levels,$(MEASURE_RENAMED_DIR)/renamed.def) > /dev/null
+	@grep '^$(MEASURE_TOP) ' $(MEASURE_DIR)/layout.txt | awk '{print $$4, $$5, $$6}' > $(MEASURE_RENAMED_DIR)/original.txt
+	@grep '^$(MEASURE_TOP) ' $(MEASURE_RENAMED_DIR)/layout.txt | awk '{print $$4, $$5, $$6}' > $(MEASURE_RENAMED_DIR)/renamed.txt
+	@if ! cmp -s $(MEASURE_RENAMED_DIR)/original.txt $(MEASURE_RENAMED_DIR)/renamed.txt; then \
+	  echo "measure-hold-renamed: hold cells, area, share $$(cat $(MEASURE_RENAMED_DIR)/original.txt) as built," \
+	    "$$(cat $(MEASURE_RENAMED_DIR)/renamed.txt) renamed"; exit 1; fi
+	@echo "measure-hold-renamed: $$(cat $(MEASURE_RENAMED_DIR)/renamed.txt) (cells, area, share) with the hold cells renamed, as built"
+
 .PHONY: measure
-measure: flat-timing measure-layout
+measure: flat-timing measure-layout measure-hold-renamed
 
 # HOLD GROUPS
 # The top's hold slack at the tree stage before the tree's own repair (or
@@ -157,6 +177,6 @@ hold-groups:
 	  HOLD_GROUPS_OUTPUT=$(HOLD_GROUPS_DIR)/paths.txt HOLD_GROUPS_PLACED=$(B)/sosnar_attn/place/placed.def \
 	  HOLD_GROUPS_STAGE=$(HOLD_GROUPS_STAGE))
 	$(FLOW_PYTHON) flow/hold_groups.py $(HOLD_GROUPS_DIR)/paths.txt --run '$(HOLD_GROUPS_RUN)' \
-	  $(foreach lef,$(FLOW_LEFS_sosnar_attn),--lef $(lef)) \
+	  $(foreach lef,$(FLOW_LEFS_sosnar_attn),--lef $(lef)) --delay-cell 'HB*xp67_ASAP7_75t_*' \
 	  --layout tree $(B)/sosnar_attn/cts/cts.def --layout route $(B)/sosnar_attn/route/routed.def \
 	  --layout final $(B)/sosnar_attn/final/final.def --out $(HOLD_GROUPS_DIR)/groups.txt --endpoints $(HOLD_GROUPS_DIR)/endpoints.tsv

@@ -1,4 +1,5 @@
 import argparse
+import fnmatch
 import json
 import re
 import sys
@@ -9,15 +10,25 @@ import lefdef
 from measure_timing import Judge, table
 
 HOLD_BUFFER = re.compile(r"^hold\d+$")      # the name that hold repair gives its cells
+SPARE = re.compile(r"^spare_")
 SLVT = re.compile(r"_SL$")
 KEEPOUT_LAYERS = ("M1", "M2", "M3", "M4")
 
 
 # CELL SHARES AND UTILIZATION
 
-def level_row(level, design, plan, masters, judge, args):
-    cells = area = hold_area = 0.0
-    hold_count = slvt = 0
+# A hold cell is any delay cell, whatever its name, since port buffers and
+# resized repair buffers can be delay cells too, and any cell that hold
+# repair named, since later repairs may resize it to a plain buffer.
+def is_hold_cell(component, delay_cells):
+    if HOLD_BUFFER.match(component.name):
+        return True
+    return any(fnmatch.fnmatchcase(component.master, pattern) for pattern in delay_cells)
+
+
+def level_row(level, design, plan, masters, delay_cells, judge, args):
+    cells = area = hold_area = spare_area = 0.0
+    hold_count = slvt = spares = 0
     halos = []
     core = tuple(plan["core"])
     for component in design.components.values():
@@ -36,9 +47,12 @@ def level_row(level, design, plan, masters, judge, args):
         cells += 1
         cell_area = master.width * master.height
         area += cell_area
-        if HOLD_BUFFER.match(component.name):
+        if is_hold_cell(component, delay_cells):
             hold_count += 1
             hold_area += cell_area
+        if SPARE.match(component.name):
+            spares += 1
+            spare_area += cell_area
         if SLVT.search(component.master):
             slvt += 1
     if not cells:
@@ -50,7 +64,7 @@ def level_row(level, design, plan, masters, judge, args):
             judge.limit(hold_share < args.hold_share_limit, f"{level} hold buffers {hold_share:.2f}% of cell area"),
             slvt, f"{slvt_share:.2f}",
             judge.limit(slvt_share <= args.slvt_share_limit, f"{level} SLVT {slvt_share:.2f}% of cells"),
-            f"{100 * area / free:.1f}")
+            spares, f"{spare_area:.0f}", f"{100 * area / free:.1f}", f"{100 * (area - spare_area) / free:.1f}")
 
 
 # CHANNELS
@@ -227,13 +241,16 @@ def main():
             masters = lefdef.read_lef_masters(lef_paths)
             plan = json.loads(Path(plan_path).read_text())
             design = lefdef.read_def(def_path)
-            rows.append(level_row(name, design, plan, masters, judge, args))
+            level_settings = tomllib.loads((args.settings.parent / f"{name}.toml").read_text())
+            delay_cells = level_settings["clock"]["hold_cells"]
+            rows.append(level_row(name, design, plan, masters, delay_cells, judge, args))
             if name == args.top:
                 top = (design, Path(def_path).read_text(), masters, lef_paths)
         if "top" not in locals():
             raise lefdef.ReadError(f"no level {args.top} given")
-        text += table(("Level", "Cells", "Area (um2)", "Hold buffers", "Hold area (um2)", "Hold share (%)",
-                       "Limit", "SLVT cells", "SLVT share (%)", "Limit", "Utilization (%)"), rows)
+        text += table(("Level", "Cells", "Area (um2)", "Hold cells", "Hold area (um2)", "Hold share (%)",
+                       "Limit", "SLVT cells", "SLVT share (%)", "Limit", "Spares", "Spare area (um2)",
+                       "Utilization (%)", "Without spares (%)"), rows)
         design, def_text, masters, lef_paths = top
         text += "\nPlain channels at the top\n\n" + table(
             ("From", "To", "Direction", "Width (um)", "Limit"), channel_rows(design, masters, settings, judge, args))
