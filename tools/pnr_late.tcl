@@ -10,10 +10,19 @@ proc pnr_extract {rules} {
   extract_parasitics -for_timing -ext_model_file $rules
 }
 
+# HOLD REPAIR
+# By default the router's hold repair also pads endpoints that already meet
+# the margin ("meet hold too narrowly for coupling and variation",
+# RSZ-9495), by its own rule, one to three delay cells each. The options
+# below keep it to the endpoints that miss the margin.
+proc pnr_hold_options {} {
+  return [list -hold_missed_only]
+}
+
 # REPAIR ON ROUTED WIRES
 proc pnr_routed_repair {setup_margin hold_margin rules} {
   repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules]
+    -extract_args [list -ext_model_file $rules] -hold_args [pnr_hold_options]
 }
 
 # CHECKS
