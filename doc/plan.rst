@@ -410,7 +410,10 @@ than 350 ps for stations that end up further away than planned.
 For the minimum, hold is repaired at the receiving register. An input can
 change 44 + 5 - 80 = -31 ps from the partition's mean arrival, which we
 round to -40 ps. Outputs feed a station of the top, which repairs its own
-hold, so their minimum is 0.
+hold, so their minimum is 0. NORM's two output buses are the exception from
+revision 2 on: they pay the top's hold at NORM's pins, with minimums of
+-40 ps (``nm_*``) and -60 ps (``cv_out_*``), derived under "NORM's outputs"
+below.
 
 The scan ports of a partition run straight to the chip's scan pins without a
 station. In ``shift`` they take the test-port budget of 3.0 ns, and their
@@ -421,7 +424,9 @@ Functional ports keep their values in ``shift``, since the tree is the same.
 ==============================================================  ======  ================  ================
 Ports                                                           Mode    Input min, max    Output min, max
 ==============================================================  ======  ================  ================
-``core_rst_n``, ``bc_*``, ``pt_*``, ``cv_*`` and ``nm_*``       both    -40, 570 ps [1]   0, 570 ps [1]
+``core_rst_n``, ``bc_*``, ``pt_*``, ``cv_in_*``, ``nm_credit``  both    -40, 570 ps [1]   0, 570 ps [1]
+``nm_valid`` and ``nm_data``                                    both    --                -40, 570 ps [1]
+``cv_out_*``                                                    both    --                -60, 570 ps [1]
 ``scan_in`` and ``scan_out``                                    func    -40, 570 ps [1]   0, 570 ps [1]
 ``scan_in`` and ``scan_out``                                    shift   -80, 3,000 ps     0, 3,000 ps
 ==============================================================  ======  ================  ================
@@ -472,3 +477,177 @@ every level's final netlist with ``scan_en`` held at 0 shows. Their paths
 hold the hold delay that shift needs (over 400 ps at SS inside a tile), so
 the grade times their setup in ``shift`` only; the release meets the
 stream budget on them and keeps them timed in ``func``.
+
+Hold budgets at the boundaries
+------------------------------
+
+Release 1.3 spent a large part of each level's hold cells on two
+boundaries whose hold was set by construction and not by the logic (run
+record "Top hold cells and NORM's clock insertion"), and on padding that
+the repairs added above the margin. Revision 2 pays for each where it
+starts. Every figure below comes from release 1.3's final databases, read
+with both corners and modes on the flow's own extracted wires, or from that
+run record's tree databases. The review of these changes is in the design
+review, "Revision 2 hold budgets and spares".
+
+A hold cell is any delay cell (``HB*xp67``) and any cell named by hold
+repair, whatever its name, so port delay cells and repair buffers that
+hold repair resized count too. Counted so, release 1.3 holds these shares
+of each level's cell area:
+
+===========  ===============  ===============
+Level        850 MHz          1 GHz
+===========  ===============  ===============
+attn_tile    2.84% (2,000)    2.84% (2,013)
+attn_norm    7.05% (3,339)    7.50% (3,811)
+sosnar_attn  9.26% (4,214)    7.28% (3,272)
+===========  ===============  ===============
+
+Padding in the repairs
+~~~~~~~~~~~~~~~~~~~~~~
+
+The router's hold repair pads, by default, endpoints that already meet its
+margin, by a rule of its own for coupling and variation. Our margin does not
+bound it. At the 850 MHz top the route stage found no endpoint under its
+2 ps margin and still put 889 cells on 403 endpoints that read 3.2 to
+17.1 ps at FF, which then read 30 to 57 ps. The finish stage's 1,431 cells
+for 24 failing endpoints are the same effect. The route and finish repairs
+of every level now give cells only to endpoints under the margin. Repeated
+on release 1.3's databases, route and finish with that setting gave:
+
+===========  =========================  =========================
+Level        850 MHz                    1 GHz
+===========  =========================  =========================
+attn_tile    2.84% -> 1.38%             2.84% -> 1.37%
+attn_norm    7.05% -> 5.28%             7.50% -> 6.43%
+sosnar_attn  9.26% -> 4.72%             7.28% -> 4.23%
+===========  =========================  =========================
+
+The worst hold at FF after the finish stage stays 10.0 to 10.1 ps at every
+level. Sign-off reads 9.37 ps at NORM, 9.59 ps at the tile and 7.19 ps at
+the top with it (850 MHz), against 9.70, 11.15 and 11.01 ps before. The
+tree stage keeps its padding: most of its endpoints truly miss, and without
+it NORM's setup after the finish fell from 35.7 to 16.7 ps. The top's
+margin on global routes stays 2 ps, since 10 ps there added 150 cells to
+the final count with no padding.
+
+NORM's outputs
+~~~~~~~~~~~~~~
+
+``nm_valid`` and ``nm_data`` (257 outputs) fan out to the four entries of
+``u_tx``, and ``cv_out_*`` (138) to the sequencer's converter registers.
+NORM's own check of these outputs, against a minimum output delay of 0,
+reads far more hold slack than the top's check of the same paths, because
+the top derates its whole tree up to NORM's pin on both sides. At FF:
+
+==============  ===========================  ===========================  ==========
+Outputs         NORM, final (850 / 1 GHz)    top, tree (850 / 1 GHz)      Offset
+==============  ===========================  ===========================  ==========
+``nm_*``        +35.6 / +35.4 ps             +11.4 / +10.7 ps             24.7 ps
+``cv_out_*``    +38.1 / +39.5 ps             +9.9 / +4.2 ps               35.3 ps
+==============  ===========================  ===========================  ==========
+
+The offset is the larger of the two grades. The top's tree, rebuilt around
+each NORM view, moved the capture of these groups against NORM's launch by
+up to 13.8 ps (``u_tx``, worst endpoint 10.7 to -3.1 ps) and 21.3 ps
+(``cv_out_*``) at FF in the BUFx4 trial of that record. We want the top's
+endpoints that far above the 10 ps margin, so each output budget is the
+offset plus the move, rounded up to 10 ps:
+
+- ``nm_valid`` and ``nm_data``: minimum output delay -40 ps (24.7 + 13.8 = 38.5 ps).
+- ``cv_out_*``: minimum output delay -60 ps (35.3 + 21.3 = 56.6 ps).
+
+Both stand in NORM's ``func`` and ``shift`` constraints and in its sign-off
+configurations, since the functional ports keep their budgets in
+``shift``. NORM's repair then delays each output bit once, ahead of the
+fan-out, by the budget less what it already has: about 15 ps at FF for
+``nm_*`` (one ``HB2xp67``) and 32 ps for ``cv_out_*`` (one ``HB4xp67``).
+That is 395 cells and about 33 um2, 0.9 point of NORM's 3,742 um2, so NORM
+comes to about 6.2% at 850 MHz and 7.3% at 1 GHz with the padding removed.
+
+The setup cost is the cells' slower edge at SS with the 5% late derate,
+about 58 ps for the ``HB2xp67`` and 103 ps for the ``HB4xp67``. NORM's worst
+output setup slack at SS of +332.0 / +243.4 ps (``nm_*``) and
++330.4 / +235.8 ps (``cv_out_*``) becomes about +274 / +185 ps and
++227 / +133 ps. At the top the worst path from NORM's output pins keeps
+about +377 / +173 ps of its +480.1 / +276.6 ps.
+
+Stream inputs
+~~~~~~~~~~~~~
+
+Each ``rx_data`` and ``rx_sb`` bit (264 inputs) gets ``HB4xp67`` as its
+port buffer, ahead of its two skid entries, placed with the other cells
+and kept by ``dont_touch`` so that later repairs neither resize nor remove
+it. The port gets no ``BUFx2`` after it. The stream inputs' hold is worst at
+SS, where the 5% derates act on the top's whole insertion: at the tree
+they read -37.3 / -43.5 ps with a ``BUFx2`` (-50.0 ps in the BUFx4 trial).
+The ``HB4xp67`` is 55.6 ps slower than the ``BUFx2`` at SS on its faster
+edge with the early derate, so they read about +18 / +12 ps (+6 ps in the
+BUFx4 tree) and the repair adds little. Release 1.3 reached hold on these
+inputs with far more: at 1 GHz ``rx_data[32]`` ran through five delay cells
+and a resized port buffer, about 240 ps at SS.
+
+After the 470 ps input budget and the 35 ps uncertainty, a stream path has
+671 ps at 850 MHz and 495 ps at 1 GHz. The data bits' worst setup slack
+at SS of +177 ps (1 GHz) loses at most 84 ps to the cell's falling edge.
+``rx_valid`` gets no delay cell. It drives the skid's pointers and the
+clock gates of its entries, not two entries, and at 1 GHz its path into a
+clock gate keeps only +83.1 ps at SS, which the cell's falling edge would
+take. ``rx_ready`` is an output. In ``shift`` the stream inputs keep their
+``func`` budgets, so the check at FF is the same in both modes.
+
+Skid to sequencer
+~~~~~~~~~~~~~~~~~
+
+The top's own group ``u_rx -> u_sequencer`` (267 endpoints, 251 under the
+margin and 552 final cells at 850 MHz) comes from leaf skew on a path that
+is short by design. The skid entries launch behind their own clock gates
+and ``u_sequencer.cv_in_data`` captures ``head_data``, the skid's two-way
+read mux, every cycle: 33.0 ps of clock to output and 8.4 ps of logic at
+FF. At 850 MHz the two sides share the tree only down to its second level,
+so the reconvergence credit is 6.3 ps, and at FF the derated capture clock
+arrives 42.2 ps (median) after the launch clock, 13.1 ps of it nominal. At
+1 GHz the tree split the same pair below a fourth-level buffer, the credit
+was 20.3 ps, and the group's worst was +7.4 ps against -14.3 ps.
+
+The fix belongs in the tree, with the clock gates and their readers on one
+deep branch. One extra clock buffer driving those 264 clock pins was tried
+at the tree stage of the release top: the group's worst rose to +6.5 ps and
+its tree cells fell from 253 to 119, but the whole tree came 32 ps later at
+FF, the stream inputs then took 486 cells in place of 315 and a scan group
+of the sequencer fell to -18.4 ps. It is not built. With the padding removed
+the group keeps only its tree-stage cells.
+Spare cells
+-----------
+
+Every level carries spare cells, so that a late change of a few gates can
+be made in metal only. The tile's spares serve all four tile instances,
+since they are one layout. The one late change this block has seen, the
+``ERR_INFO`` register of release 1.3, took 208 gates and 14 flops in its
+fan-in cones. Each level carries about 1% of its cells as spares, in small
+groups spread over its standard-cell area; at the top the groups sit
+around the control logic (``u_sequencer``, ``u_regs`` and the AHB slave).
+
+- Every spare's name starts with ``spare_`` and carries its group, so a
+  script finds them by name.
+- Inputs are tied low by one tie cell in each group; outputs are open.
+- Gates are kept by ``dont_touch`` from their creation on. Flops are kept
+  too, except while the clock tree is built, since the tree builder refuses
+  a kept sink.
+- Spares are placed after the first global placement, so the floorplan and
+  the starting utilization are those of the netlist without spares.
+
+A spare flop is the design's scan flop (``SDFHx1``). Its clock pin is on the
+level's core clock from the start, so it is a sink of the tree that is
+built, and a metal-only change never adds load to a finished leaf. Its
+``D``, ``SI`` and ``SE`` pins are tied low and it is on no scan chain. A
+change that uses it cuts the ties in metal, connects ``SE`` to the
+``scan_en`` net, and splices it into the nearest chain: the next flop's
+``SI`` moves to the spare's output and the spare's ``SI`` takes the net that
+fed it. The chain files then gain one entry.
+
+Spares cost the tree one sink for each spare flop, about one flop in 14
+spares. The hold, SLVT and utilization figures of every level are stated
+without the spares in the denominator, so spares never make a share look
+smaller than the logic's own, and the utilization with spares is listed
+beside it.

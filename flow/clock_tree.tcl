@@ -154,7 +154,10 @@ detailed_placement
 
 # REPAIR
 # Hold is repaired with a margin for the flat timing of the chip, which
-# reads hold inside a partition a few picoseconds worse than alone.
+# reads hold inside a partition a few picoseconds worse than alone. This
+# repair still pads endpoints that meet the margin narrowly: most of its
+# endpoints truly miss, and without the padding NORM's setup after the
+# finish fell by 19 ps.
 estimate_parasitics -placement
 read_modes_on_wires {estimate_parasitics -placement}
 set reports [file dirname $::env(FLOW_OUTPUT)]

@@ -9,6 +9,31 @@ if {$setting(place.repair_timing)} {
   repair_timing -setup
 }
 
+# PORT DELAY CELLS
+# Inputs whose hold falls short by construction take a delay cell as their
+# port buffer, so that each bit pays once ahead of its fan-out. It is kept
+# by dont_touch, since later repairs would resize it to a buffer.
+if {[info exists setting(clock.port_delay_cell)]} {
+  set count 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || $net eq "NULL"} {
+      continue
+    }
+    foreach pattern $setting(clock.port_delay_ports) {
+      if {[string match $pattern [$bterm getName]]} {
+        set name [string map {[ _ ] _} [$bterm getName]]
+        set cell [insert_buffer -net [$net getName] -buffer_cell $setting(clock.port_delay_cell) \
+          -buffer_name port_delay_$name -net_name port_delay_net_$name]
+        set_dont_touch $cell
+        incr count
+        break
+      }
+    }
+  }
+  puts "port delay cells: $count"
+}
+
 # LEGALIZE
 # The density caps beside the macro pins have kept room for hold buffers
 # through global placement. They go now, because the legality check counts

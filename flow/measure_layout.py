@@ -47,19 +47,20 @@ def level_row(level, design, plan, masters, delay_cells, judge, args):
         cells += 1
         cell_area = master.width * master.height
         area += cell_area
-        if is_hold_cell(component, delay_cells):
+        if is_hold_cell(component, delay_cells) and not SPARE.match(component.name):
             hold_count += 1
             hold_area += cell_area
         if SPARE.match(component.name):
             spares += 1
             spare_area += cell_area
-        if SLVT.search(component.master):
+        if SLVT.search(component.master) and not SPARE.match(component.name):
             slvt += 1
     if not cells:
         raise lefdef.ReadError(f"{level}: no standard cell in the DEF")
     free = (core[2] - core[0]) * (core[3] - core[1]) - lefdef.union_area(halos)
-    hold_share = 100 * hold_area / area
-    slvt_share = 100 * slvt / cells
+    # Shares count the logic's own cells, spares left out.
+    hold_share = 100 * hold_area / (area - spare_area)
+    slvt_share = 100 * slvt / (cells - spares)
     return (level, int(cells), f"{area:.0f}", hold_count, f"{hold_area:.0f}", f"{hold_share:.2f}",
             judge.limit(hold_share < args.hold_share_limit, f"{level} hold buffers {hold_share:.2f}% of cell area"),
             slvt, f"{slvt_share:.2f}",

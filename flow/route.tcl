@@ -19,9 +19,12 @@ puts "global route timing"
 report_scenes
 
 # REPAIR ON GLOBAL ROUTES
+# Hold cells go only to endpoints under the margin, here and at the finish.
+# Padding the endpoints that met it had tripled the top's hold cells.
 repair_design
 repair_timing -setup -setup_margin $setting(clock.setup_margin)
-repair_timing -hold -hold_margin $setting(clock.routed_hold_margin) -max_buffer_percent $setting(clock.hold_buffer_percent)
+repair_timing -hold -hold_margin $setting(clock.routed_hold_margin) -max_buffer_percent $setting(clock.hold_buffer_percent) \
+  {*}[pnr_hold_options]
 buffer_ports
 global_route -start_incremental
 detailed_placement

@@ -17,9 +17,23 @@ sdc = ["constraints/attn_norm/shift_held.sdc", "constraints/attn_norm/shift.sdc"
 # Port budgets at 1,176 ps, derived in the plan under "Port budgets": half of
 # the period less the 35 ps setup uncertainty, as constraints/grade.tcl sets
 [[timing.port]]
-name = ["core_rst_n", "cv_in_*", "pt_set_*", "pt_acc_*", "nm_credit", "cv_out_*", "pt_ready", "nm_valid", "nm_data*"]
+name = ["core_rst_n", "cv_in_*", "pt_set_*", "pt_acc_*", "nm_credit", "pt_ready"]
 input_ns = [-0.04, 0.57]
 output_ns = [0.0, 0.57]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# NORM's output buses pay the top's hold at NORM's pins (the plan, "NORM's
+# outputs")
+[[timing.port]]
+name = ["nm_valid", "nm_data*"]
+output_ns = [-0.04, 0.57]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[timing.port]]
+name = ["cv_out_*"]
+output_ns = [-0.06, 0.57]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 

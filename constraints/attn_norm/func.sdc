@@ -38,3 +38,11 @@ set_input_delay {*}$outside -max $core_hop $inputs
 set_input_delay {*}$outside -min -40 $inputs
 set_output_delay {*}$outside -max $core_hop $outputs
 set_output_delay {*}$outside -min 0 $outputs
+
+# NORM'S OUTPUT BUSES
+# Each bit pays its hold here once, ahead of its fan-out to the top's
+# registers. The budget covers the top's derated tree up to NORM's pin and
+# how far the top's capture moved against NORM's launch when NORM's view
+# changed (13.8 ps on nm_*, 21.3 ps on cv_out_*).
+set_output_delay {*}$outside -min -40 [get_ports {nm_valid nm_data*}]
+set_output_delay {*}$outside -min -60 [get_ports cv_out_*]
