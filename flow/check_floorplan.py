@@ -414,7 +414,10 @@ def check_scan(report, settings, design, masters, synchronizers):
     counts = {chain["domain"]: len(chain["ports"]) for chain in settings["scan"]["chains"]}
     report.check(counts == CHAIN_TARGETS[settings["top"]] and complete == expected, "chain count",
                  f"{complete} of {expected} complete, {counts} against {CHAIN_TARGETS[settings['top']]}")
-    left = scan_flops - chained
+    # Spare flops stay off the chains until a change takes them into one.
+    spares = {name for name in scan_flops if name.startswith("spare_")}
+    report.check(not spares & chained, "no spare flop on a chain", f"{len(spares)} spare flops")
+    left = scan_flops - chained - spares
     report.check(not left, "every scan flop on a chain", f"{len(left)} left off" if left else f"{len(chained)} flops")
 
 

@@ -100,17 +100,19 @@ $(call flow_stage,$(1),pdn,pdn,flow/pdn.tcl,$(B)/$(1)/floorplan/floorplan.def)
 $(call flow_stage,$(1),scan,swapped,flow/scan_swap.tcl,$(B)/$(1)/pdn/pdn.def)
 $(call flow_stage,$(1),gplace,gplace,flow/global_place.tcl,$(B)/$(1)/scan/swapped.def)
 $(call flow_stage,$(1),stitch,stitched,flow/scan_stitch.tcl,$(B)/$(1)/gplace/gplace.def)
-$(call flow_stage,$(1),place,placed,flow/detail_place.tcl,$(B)/$(1)/stitch/stitched.def)
+$(call flow_stage,$(1),spares,spared,flow/spares.tcl,$(B)/$(1)/stitch/stitched.def)
+$(call flow_stage,$(1),place,placed,flow/detail_place.tcl,$(B)/$(1)/spares/spared.def)
 
 $(B)/$(1)/place/placed.v: $(B)/$(1)/place/placed.def ;
 $(B)/$(1)/stitch/chains.txt: $(B)/$(1)/stitch/stitched.def ;
 
-.PHONY: floorplan-$(1) pdn-$(1) swap-$(1) gplace-$(1) stitch-$(1) place-$(1) picture-$(1) check-$(1)
+.PHONY: floorplan-$(1) pdn-$(1) swap-$(1) gplace-$(1) stitch-$(1) spares-$(1) place-$(1) picture-$(1) check-$(1)
 floorplan-$(1): $(B)/$(1)/floorplan/floorplan.def
 pdn-$(1): $(B)/$(1)/pdn/pdn.def
 swap-$(1): $(B)/$(1)/scan/swapped.def
 gplace-$(1): $(B)/$(1)/gplace/gplace.def
 stitch-$(1): $(B)/$(1)/stitch/stitched.def
+spares-$(1): $(B)/$(1)/spares/spared.def
 place-$(1): $(B)/$(1)/place/placed.def
 picture-$(1): $(B)/$(1)/place/placed.png
 check-$(1): $(B)/$(1)/place/check.txt
