@@ -34,9 +34,24 @@ puts "clock tree: [llength $macro_pins] macro clock pins taken off"
 set_wire_rc -clock -layer M5
 set_routing_layers -signal $setting(layers.signal) -clock $setting(clock.layers)
 estimate_parasitics -placement
+
+# OpenROAD's tree builder stops on a dont_touch sink (ODB-0370), so the
+# spare flops are free while the tree is built and held again before any
+# repair.
+set spare_flops {}
+foreach inst [$block getInsts] {
+  if {[string match spare_* [$inst getName]] && [[$inst getMaster] isSequential]} {
+    $inst setDoNotTouch 0
+    lappend spare_flops $inst
+  }
+}
 clock_tree_synthesis -buf_list $setting(clock.buffers) -root_buf $setting(clock.root_buffer) \
   -sink_clustering_size $setting(clock.cluster_size) -sink_clustering_max_diameter $setting(clock.cluster_diameter) \
   {*}[pnr_tree_options $setting(clock.max_skew) $setting(clock.leaf_slew)]
+foreach inst $spare_flops {
+  $inst setDoNotTouch 1
+}
+puts "clock tree: [llength $spare_flops] spare flops held again"
 
 # ROOT DELAY
 # The top's tree balances every sink flat, so a partition whose own tree is
