@@ -89,17 +89,15 @@ proc nearest_site {aim origins spacing} {
 # GROUP ORIGINS
 # A partition spreads its groups on a grid over the core. The top keeps
 # them around the centre of its control logic, so that a change there
-# finds spares within a few rows.
-set groups $setting(spares.groups)
-set core [$block getCoreArea]
-set origins {}
-if {[info exists setting(spares.near)]} {
+# finds spares within a few rows, and puts a few beside the AHB slave,
+# whose flops clock from the fabric clock.
+proc centre_of {patterns} {
   set sum_x 0.0
   set sum_y 0.0
   set count 0
-  foreach inst [$block getInsts] {
+  foreach inst [$::block getInsts] {
     set name [string map {\\ {}} [$inst getName]]
-    foreach pattern $setting(spares.near) {
+    foreach pattern $patterns {
       if {[string match $pattern $name]} {
         lassign [$inst getLocation] x y
         set sum_x [expr {$sum_x + $x}]
@@ -110,14 +108,31 @@ if {[info exists setting(spares.near)]} {
     }
   }
   if {$count == 0} {
-    error "no cell matches the spare groups' modules $setting(spares.near)"
+    error "no cell matches the spare groups' modules $patterns"
   }
-  set centre [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
-  puts [format "spares: %d control cells, centre at %.1f %.1f um" $count \
-    [expr {[lindex $centre 0] / $dbu}] [expr {[lindex $centre 1] / $dbu}]]
+  puts [format "spares: %d cells of %s, centre at %.1f %.1f um" $count $patterns \
+    [expr {$sum_x / $count / $::dbu}] [expr {$sum_y / $count / $::dbu}]]
+  return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}]]
+}
+
+set groups $setting(spares.groups)
+set core [$block getCoreArea]
+set origins {}
+set group_clocks {}
+if {[info exists setting(spares.near)]} {
   set spacing [expr {$setting(spares.spacing) * $dbu}]
+  set centre [centre_of $setting(spares.near)]
   for {set group 0} {$group < $groups} {incr group} {
     lappend origins [nearest_site $centre $origins $spacing]
+    lappend group_clocks $setting(pins.clock)
+  }
+  if {[info exists setting(spares.fabric_near)]} {
+    set centre [centre_of $setting(spares.fabric_near)]
+    for {set group 0} {$group < $setting(spares.fabric_groups)} {incr group} {
+      lappend origins [nearest_site $centre $origins $spacing]
+      lappend group_clocks $setting(spares.fabric_clock)
+    }
+    incr groups $setting(spares.fabric_groups)
   }
 } else {
   set width [$core dx]
@@ -132,6 +147,7 @@ if {[info exists setting(spares.near)]} {
     for {set column 0} {$column < $across} {incr column} {
       set x [expr {[$core xMin] + ($column + 0.5) * $width / $across}]
       lappend origins [nearest_site [list $x $y] $origins $spacing]
+      lappend group_clocks $setting(pins.clock)
     }
     incr left -$across
   }
@@ -139,10 +155,9 @@ if {[info exists setting(spares.near)]} {
 
 # CELLS
 # Every input of a group sits on the group's tie cell and every output is
-# left open. The flop clocks from the level's clock port net, so the tree
-# takes it as a sink and a later change needs no new clock wiring.
+# left open. The flop clocks from its clock's port net, so the tree takes
+# it as a sink and a later change needs no new clock wiring.
 set db [ord::get_db]
-set clock_net [[$block findBTerm $setting(pins.clock)] getNet]
 set masters {}
 foreach entry $setting(spares.cells) {
   lassign $entry name count
@@ -165,6 +180,7 @@ set created 0
 set group_width [expr {round($setting(spares.group_width) * $dbu)}]
 for {set group 0} {$group < $groups} {incr group} {
   lassign [lindex $origins $group] origin_x y
+  set clock_net [[$block findBTerm [lindex $group_clocks $group]] getNet]
   set row [row_at $y]
   set x $origin_x
   set tie_master [$db findMaster $setting(spares.tie)]
