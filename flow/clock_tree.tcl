@@ -169,10 +169,9 @@ detailed_placement
 
 # REPAIR
 # Hold is repaired with a margin for the flat timing of the chip, which
-# reads hold inside a partition a few picoseconds worse than alone. This
-# repair still pads endpoints that meet the margin narrowly: most of its
-# endpoints truly miss, and without the padding NORM's setup after the
-# finish fell by 19 ps.
+# reads hold inside a partition a few picoseconds worse than alone. NORM's
+# repair here still pads endpoints that meet the margin narrowly, since
+# without it NORM's setup after the finish fell by 19 ps.
 estimate_parasitics -placement
 read_modes_on_wires {estimate_parasitics -placement}
 set reports [file dirname $::env(FLOW_OUTPUT)]
@@ -180,7 +179,7 @@ report_clock_tree $reports/clock_built.rpt
 repair_design
 repair_timing -setup -setup_margin $setting(clock.setup_margin)
 report_checks -path_delay min -group_path_count 10 -digits 1 > $reports/hold_before.rpt
-repair_timing -hold -hold_margin $setting(clock.hold_margin) -max_buffer_percent $setting(clock.hold_buffer_percent)
+repair_hold $setting(clock.hold_margin) {*}[expr {$setting(clock.tree_hold_padding) ? {} : [pnr_hold_options]}]
 buffer_ports
 detailed_placement
 check_placement -verbose

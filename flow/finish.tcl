@@ -10,7 +10,9 @@ read_modes_on_wires [list pnr_extract $rules]
 puts "routed timing before repair"
 report_scenes
 if {$setting(route.routed_repair)} {
+  unset_dont_use $setting(clock.hold_cells)
   pnr_routed_repair $setting(clock.setup_margin) $setting(clock.extracted_hold_margin) $rules
+  set_dont_use $setting(clock.hold_cells)
 }
 
 # FILL

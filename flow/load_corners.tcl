@@ -28,11 +28,17 @@ proc read_modes {} {
   set_propagated_clock [all_clocks]
   set_mode func
   set_propagated_clock [all_clocks]
+}
 
-  # The platform's delay cells are barred with every other weak cell, but
-  # hold repair needs them at the ports, whose budgets ask for far more
-  # delay than a buffer gives.
+# HOLD REPAIR
+# The platform's delay cells are barred with every other weak cell. Hold
+# repair alone may use them, since the port budgets ask for far more delay
+# than a buffer gives; with them free, design and setup repair had taken
+# them as plain buffers (1,010 of the top's 2,002 delay cells).
+proc repair_hold {margin args} {
   unset_dont_use $::setting(clock.hold_cells)
+  repair_timing -hold -hold_margin $margin -max_buffer_percent $::setting(clock.hold_buffer_percent) {*}$args
+  set_dont_use $::setting(clock.hold_cells)
 }
 
 # PORT BUDGETS ON WIRES

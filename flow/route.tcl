@@ -23,8 +23,7 @@ report_scenes
 # Padding the endpoints that met it had tripled the top's hold cells.
 repair_design
 repair_timing -setup -setup_margin $setting(clock.setup_margin)
-repair_timing -hold -hold_margin $setting(clock.routed_hold_margin) -max_buffer_percent $setting(clock.hold_buffer_percent) \
-  {*}[pnr_hold_options]
+repair_hold $setting(clock.routed_hold_margin) {*}[pnr_hold_options]
 buffer_ports
 global_route -start_incremental
 detailed_placement
