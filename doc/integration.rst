@@ -327,10 +327,53 @@ the 30 cells whose inputs it rewires (29 changed registers and one chain
 flop), which its configuration lists with the reason. The new flops are
 the only new sinks of the tree, and no tree cell was added or moved.
 
-The block carries no spare cells. Any later functional change must also be
-made by adding cells, as this one was, so it changes the base layers and
-needs new masks from the first layer up. A metal-only change is not
-possible.
+Release 1.3 carried no spare cells, so that change, made by adding cells,
+changed the base layers. From revision 2 on, every level carries spares
+(below, "Spare cells").
+
+Spare cells
+-----------
+
+Every level carries spare cells for a change in metal only. The tile's
+spares are in every tile instance, since the four are one layout, so a
+change inside the tile changes all four alike.
+
+===========  ======  =========  ==========================================
+Level        Groups  Instances  Where
+===========  ======  =========  ==========================================
+attn_tile    17      289        a grid over the core, in each instance
+attn_norm    14      238        a grid over the core
+sosnar_attn  12      204        9 in the spine around ``u_sequencer``, the
+                                branch stations and ``u_partial``, 3 beside
+                                ``u_ahb`` and ``u_regs``
+===========  ======  =========  ==========================================
+
+A group is 16 cells and a tie cell: ``INVx1`` (2), ``INVx2``, ``INVx4``,
+``BUFx4``, ``NAND2x1``, ``NOR2x1``, ``AND2x2``, ``OR3x1``, ``OAI22x1``,
+``AO21x1``, ``OA211x2``, ``OA332x1``, ``FAx1``, ``HB1xp67`` (all RVT) and
+one ``SDFHx1`` flop (LVT). Every instance is named ``spare_G_MASTER_K`` (the
+tie ``spare_G_tie``, its net ``spare_G_tie_low``), so a script finds them
+with ``get_cells spare_*``. Every input is on the group's tie net, every
+output is open, and every cell is ``dont_touch``. The flop's clock pin is a
+sink of the built tree: ``core_clk`` in the partitions and in the top's
+spine groups, ``fab_clk`` in the top's three groups beside the AHB slave.
+No spare flop is on a scan chain.
+
+A metal-only change:
+
+- Reads the spares of the level from its final database and picks the
+  group nearest the logic to change.
+- Cuts each used input from the tie net and wires it to the new logic. The
+  flop's ``D`` takes the new function, its clock stays as it is, and
+  ``QN`` drives the new loads.
+- Splices a used flop into the nearest chain on the same clock leaf:
+  ``SE`` to the nearest ``scan_en`` buffer, ``SI`` from a chain flop's
+  output, and that flop's old successor from the spare's ``QN``. The chain
+  then grows by one bit and inverts once more, so the chain file and the
+  scan patterns change with it. Where the new hop's hold falls short, the
+  group's ``HB1xp67`` goes into it.
+- Routes the changed nets again, then fill and the supply connection, and
+  leaves every base layer as it was.
 
 Top hold cells and the next rebuild
 -----------------------------------

@@ -624,30 +624,79 @@ Every level carries spare cells, so that a late change of a few gates can
 be made in metal only. The tile's spares serve all four tile instances,
 since they are one layout. The one late change this block has seen, the
 ``ERR_INFO`` register of release 1.3, took 208 gates and 14 flops in its
-fan-in cones. Each level carries about 1% of its cells as spares, in small
-groups spread over its standard-cell area; at the top the groups sit
-around the control logic (``u_sequencer``, ``u_regs`` and the AHB slave).
+fan-in cones:
+
+==========  =================================================================  =====
+Family      Masters in the cones (count)                                       Cells
+==========  =================================================================  =====
+inverter    INVx1 (54), INVx2 (2), INVx3 (1), INVx4 (1)                        58
+OA          OA332x1 (23), OA331x1 (6), OA211x2 (4), OA22x2 (3), OA21x2 (2),    39
+            OA33x2 (1)
+AND         AND2x2 (20), AND3x1 (5), AND5x1 (5), AND4x1 (3)                    33
+OR          OR2x2 (9), OR4x1 (7), OR3x1 (4), OR5x1 (2), OR2x4 (1), OR3x2 (1)   24
+AO          AO21x1 (8), AO32x1 (6), AO33x2 (4), AO221x1 (2), AO332x1 (1)       21
+OAI, AOI    OAI22x1 (16), AOI21x1 (2), OAI21x1 (1)                             19
+NAND, NOR   NOR2x1 (8), NAND2x1 (4)                                            12
+adder       FAx1 (2)                                                           2
+flop        SDFHx1 (14)                                                        14
+==========  =================================================================  =====
+
+183 of the gates are RVT, the rest LVT, and all but three are x1 or x2
+drives. A spare group takes each family's share rounded to whole cells of a
+group of 16, with the family's commonest master, and one tie cell:
+
+=======================  =====  =======================  =====
+Cell (RVT unless noted)  Count  Cell                     Count
+=======================  =====  =======================  =====
+INVx1                    2      OAI22x1                  1
+INVx2, INVx4             1, 1   AO21x1                   1
+BUFx4                    1      OA211x2                  1
+NAND2x1, NOR2x1          1, 1   OA332x1                  1
+AND2x2                   1      FAx1                     1
+OR3x1                    1      HB1xp67                  1
+SDFHx1 (LVT)             1      TIELOx1 (LVT, the tie)   1
+=======================  =====  =======================  =====
+
+The delay cell is there for hold on a new scan hop, which metal alone cannot
+mend otherwise. Each level carries about 1% of its cells as spares, counted
+with their ties:
+
+===========  ======  ===========  ==========================================
+Level        Groups  Instances    Where
+===========  ======  ===========  ==========================================
+attn_tile    17      289          a grid over the core
+attn_norm    14      238          a grid over the core
+sosnar_attn  12      204          9 around the sequencer, stations and
+                                  partial station, 3 beside ``u_ahb`` and
+                                  ``u_regs`` with their flop on ``fab_clk``
+===========  ======  ===========  ==========================================
 
 - Every spare's name starts with ``spare_`` and carries its group, so a
-  script finds them by name.
-- Inputs are tied low by one tie cell in each group; outputs are open.
-- Gates are kept by ``dont_touch`` from their creation on. Flops are kept
-  too, except while the clock tree is built, since the tree builder refuses
-  a kept sink.
-- Spares are placed after the first global placement, so the floorplan and
-  the starting utilization are those of the netlist without spares.
+  script finds them by name (``spare_7_NAND2x1_0``, tie ``spare_7_tie`` on
+  net ``spare_7_tie_low``).
+- Inputs are tied low by the group's tie cell; outputs are open.
+- Gates, ties and tie nets are kept by ``dont_touch`` from their creation
+  on. Flops are kept too, except while the clock tree is built, since
+  OpenROAD's tree builder refuses a kept sink.
+- Spares are placed after the scan chains are stitched, which follows the
+  first global placement, so the floorplan and the starting utilization
+  are those of the netlist without spares, and no spare is on a chain.
 
-A spare flop is the design's scan flop (``SDFHx1``). Its clock pin is on the
-level's core clock from the start, so it is a sink of the tree that is
+A spare flop is the design's scan flop (``SDFHx1``). Its clock pin is on
+its clock's port net from the start, so it is a sink of the tree that is
 built, and a metal-only change never adds load to a finished leaf. Its
 ``D``, ``SI`` and ``SE`` pins are tied low and it is on no scan chain. A
-change that uses it cuts the ties in metal, connects ``SE`` to the
-``scan_en`` net, and splices it into the nearest chain: the next flop's
-``SI`` moves to the spare's output and the spare's ``SI`` takes the net that
-fed it. The chain files then gain one entry.
+change that uses it cuts the ties in metal and connects ``D`` to the new
+logic, built from the group's gates, whose inputs are cut from the tie in
+the same way. For scan, ``SE`` goes to the nearest ``scan_en`` buffer, the
+spare's ``SI`` to the output of a chain flop on the same clock leaf, and
+that flop's old successor takes the spare's output. The chain grows by
+one bit and inverts once more, since ``SDFHx1`` has only ``QN``, so the
+chain files and the scan patterns change with it. Where the new hop's hold
+falls short, the group's delay cell sits in it.
 
-Spares cost the tree one sink for each spare flop, about one flop in 14
-spares. The hold, SLVT and utilization figures of every level are stated
-without the spares in the denominator, so spares never make a share look
-smaller than the logic's own, and the utilization with spares is listed
-beside it.
+Spares cost the tree one sink for each spare flop, within the registers'
+spread of arrivals. The hold and SLVT shares of every level are stated
+without the spares, in numerator and denominator, so spares never make a
+share look smaller than the logic's own, and the utilization is listed with
+and without them.
