@@ -180,3 +180,35 @@ hold-groups:
 	  $(foreach lef,$(FLOW_LEFS_sosnar_attn),--lef $(lef)) --delay-cell 'HB*xp67_ASAP7_75t_*' \
 	  --layout tree $(B)/sosnar_attn/cts/cts.def --layout route $(B)/sosnar_attn/route/routed.def \
 	  --layout final $(B)/sosnar_attn/final/final.def --out $(HOLD_GROUPS_DIR)/groups.txt --endpoints $(HOLD_GROUPS_DIR)/endpoints.tsv
+
+# HOLD AGAINST SIGN-OFF PARASITICS
+# The top's final layout timed for hold at FF on the flow's own extraction
+# and on sign-off's SPEF in one session with both corners, then on the SPEF
+# with one corner and one mode a session, as sign-off times it. Needs the
+# top's sign-off run (build/signoff/sosnar_attn{,-1g}/parasitics).
+HOLD_COMPARE_DIR := $(MEASURE_DIR)/hold_compare
+HOLD_COMPARE_INPUT ?= $(B)/sosnar_attn/final/final.odb
+HOLD_COMPARE_SIGNOFF := $(MEASURE_SIGNOFF_DIR)/$(call signoff_name,sosnar_attn)
+hold_compare_env = FLOW_LIBS_SS='$(strip $(FLOW_LIBS_SS_sosnar_attn))' FLOW_LIBS_FF='$(strip $(FLOW_LIBS_FF_sosnar_attn))' \
+  FLOW_SHIFT_SDC=$(call flow_shift_sdc,sosnar_attn) FLOW_TOOL_TCL=$(PNR_LATE_TCL) \
+  HOLD_COMPARE_SPEF_DIR=$(HOLD_COMPARE_SIGNOFF)/parasitics
+
+.PHONY: hold-compare
+hold-compare: FLOW_SDC = $(call flow_sdc,sosnar_attn)
+hold-compare: FLOW_THREADS = 4
+hold-compare:
+	@$(call measure_inputs_present,hold-compare,$(HOLD_COMPARE_INPUT) $(HOLD_COMPARE_SIGNOFF)/parasitics/SS.spef \
+	  $(HOLD_COMPARE_SIGNOFF)/parasitics/FF.spef)
+	@mkdir -p $(HOLD_COMPARE_DIR)
+	@$(call flow_run,sosnar_attn,flow/hold_compare.tcl,$(HOLD_COMPARE_INPUT),$(HOLD_COMPARE_DIR)/corners.odb,, \
+	  $(hold_compare_env) HOLD_COMPARE_SESSION=corners HOLD_COMPARE_OUTPUT=$(HOLD_COMPARE_DIR)/corners.txt)
+	@$(call flow_run,sosnar_attn,flow/hold_compare.tcl,$(HOLD_COMPARE_INPUT),$(HOLD_COMPARE_DIR)/func.odb,, \
+	  $(hold_compare_env) HOLD_COMPARE_SESSION=single HOLD_COMPARE_SCENE=ff HOLD_COMPARE_SDC='$(MEASURE_SDC_func)' \
+	  HOLD_COMPARE_OUTPUT=$(HOLD_COMPARE_DIR)/single_func.txt)
+	@$(call flow_run,sosnar_attn,flow/hold_compare.tcl,$(HOLD_COMPARE_INPUT),$(HOLD_COMPARE_DIR)/shift.odb,, \
+	  $(hold_compare_env) HOLD_COMPARE_SESSION=single HOLD_COMPARE_SCENE=ff_shift HOLD_COMPARE_SDC='$(MEASURE_SDC_shift)' \
+	  HOLD_COMPARE_OUTPUT=$(HOLD_COMPARE_DIR)/single_shift.txt)
+	$(FLOW_PYTHON) flow/hold_compare.py $(HOLD_COMPARE_DIR)/corners.txt \
+	  --single ff $(HOLD_COMPARE_DIR)/single_func.txt --single ff_shift $(HOLD_COMPARE_DIR)/single_shift.txt \
+	  --signoff ff $(HOLD_COMPARE_SIGNOFF)/timing/func/FF/sta.tsv --signoff ff_shift $(HOLD_COMPARE_SIGNOFF)/timing/shift/FF/sta.tsv \
+	  --partitions $(MEASURE_INSTANCES) --table $(HOLD_COMPARE_DIR)/endpoints.txt | tee $(HOLD_COMPARE_DIR)/summary.txt
