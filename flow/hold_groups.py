@@ -203,7 +203,7 @@ def hold_cell_endpoints(design, masters, delay_cells):
 
     found = {}
     for name, component in design.components.items():
-        if not is_hold_cell(component, delay_cells):
+        if not is_hold_cell(component, delay_cells) or name.startswith("spare_"):
             continue
         ends = set()
         pending = list(output_nets.get(name, []))
