@@ -162,14 +162,16 @@ The budget file gives the latency assumed at the partition clock port
 any sink (240 ps) and spread (60 ps), the measured insertion and spread of
 every instance at SS and FF from the flat run, and the port delays by mode
 and group against the reference register of the hand-off SDC. The port
-groups are those of the plan's port budgets. In run ``release-1.1`` the
-partitions measured:
+groups are those of the plan's port budgets, and NORM's output buses carry
+their own minimums (-40 ps on ``nm_*``, -60 ps on ``cv_out_*``). Flat over
+both levels in run ``rev2-record`` (the release 2.0 layouts), from each
+partition's clock port to its sinks:
 
 ==============  ==============  ==============  ==============  ==============
 Partition       Insertion, SS   Spread, SS      Insertion, FF   Spread, FF
 ==============  ==============  ==============  ==============  ==============
-``attn_tile``   179.4 ps        14.1 ps         111.6 ps        16.7 ps
-``attn_norm``   182.9 ps        14.3 ps         108.5 ps        13.3 ps
+``attn_tile``   186.5 ps        16.8 ps         116.6 ps        19.7 ps
+``attn_norm``   188.9 ps        13.9 ps         112.8 ps        14.7 ps
 ==============  ==============  ==============  ==============  ==============
 
 Timing the block flat
@@ -181,23 +183,25 @@ partition's SPEF under its instance (``u_tile0`` to ``u_tile3``,
 ``u_norm``), and read the top's SDC of the mode. The SRAMs have a typical
 view only and take a 10% cell derate both ways. ``timing/`` holds the ten
 worst paths of every path group for setup at SS and hold at SS and FF in
-``func`` and ``shift``, and ``summary.txt``. Run ``release-1.1`` gave:
+``func`` and ``shift``, and ``summary.txt``. Run ``rev2-record`` gave, and
+run ``release-2.0`` rebuilt:
 
 =======  ============  ============  ==========  ==========
 Mode     Clock         Setup at SS   Hold at SS  Hold at FF
 =======  ============  ============  ==========  ==========
-func     ``core_clk``  +42.1 ps      +30.8 ps    +9.7 ps
-func     ``fab_clk``   +439.2 ps     +32.8 ps    +11.4 ps
-shift    ``core_clk``  +3,580.3 ps   +30.8 ps    +9.7 ps
-shift    ``fab_clk``   +6,519.9 ps   +32.8 ps    +11.4 ps
+func     ``core_clk``  +35.8 ps      +28.8 ps    +7.0 ps
+func     ``fab_clk``   +395.2 ps     +32.7 ps    +10.8 ps
+shift    ``core_clk``  +3,388.1 ps   +28.8 ps    +7.0 ps
+shift    ``fab_clk``   +6,495.2 ps   +32.7 ps    +10.8 ps
 =======  ============  ============  ==========  ==========
 
-The worst setup path in ``func`` runs inside the tiles, from the value
-memory's read data into the value products. The worst hold path at FF
-runs inside NORM, from one merge register's scan output to the next one's
-scan input. Of the chip's inputs, the stream inputs have +20.6 ps of hold
-at FF or more (``tx_ready``; ``rx_data`` +21.7 ps), the AHB inputs
-+13.6 ps.
+The worst setup path in ``func`` runs from a tile's last scan register to
+its chip ``scan_out`` port, and the next ones inside NORM's converter and a
+tile's dot products. The worst hold path at FF runs inside the sequencer,
+between two stages of its line information, at the skid's reader. In the
+top's own final timing the stream data inputs keep +11.9 ps of hold at FF
+or more with their delay cells, and NORM's outputs reach the top's
+registers with +19.6 ps or more.
 
 Clock table
 -----------
@@ -206,14 +210,13 @@ The arrival of ``core_clk`` at the five partition clock ports and the
 twelve SRAM clock pins, at SS and FF in ``func``, is kept with the runs as
 a generated table (``make clock-table``). Each port is set against 200 ps
 or less, with the five within 20 ps, and each SRAM clock pin against the
-440 ps of port latency and insertion. In run ``release-1.1`` at SS:
+440 ps of port latency and insertion. In run ``rev2-record`` at SS:
 
-- the partition ports arrive at 141.9 to 146.2 ps, 4.2 ps apart (7.1 ps at
-  FF);
-- the SRAM clock pins arrive at 312.9 to 318.6 ps, 170.9 to 172.5 ps after
+- the partition ports arrive at 131.8 to 144.0 ps, 9.6 ps apart;
+- the SRAM clock pins arrive at 311.4 to 322.9 ps, 172.4 to 180.3 ps after
   their tile's port;
-- the worst insertion over every core-domain sink is 337.9 ps (limit
-  600 ps) and the skew 30.9 ps (limit 100 ps).
+- the worst insertion over every core-domain sink is 344.0 ps (limit
+  600 ps) and the skew 35.3 ps (limit 100 ps).
 
 The 1 GHz grade
 ---------------
@@ -242,25 +245,27 @@ same RTL, netlists and scripts (the plan, "Speed grades"). For the chip:
   release, with a goal that holds its core period to 1.0 ns, by
   ``signoff/LEVEL-1g.toml``.
 
-Run ``signoff-1g-second`` gave, and run ``release-1.2`` rebuilt byte for byte, flat over
-both levels (the same SDCs with
-the grade's period):
+Run ``rev2-record`` gave, and run ``release-2.0`` rebuilt, flat over both
+levels (the same SDCs with the grade's period):
 
 =======  ============  ============  ==========  ==========
 Mode     Clock         Setup at SS   Hold at SS  Hold at FF
 =======  ============  ============  ==========  ==========
-func     ``core_clk``  +33.2 ps      +32.2 ps    +9.7 ps
-func     ``fab_clk``   +440.6 ps     +32.8 ps    +11.2 ps
-shift    ``core_clk``  +3,545.1 ps   +32.2 ps    +9.7 ps
+func     ``core_clk``  +29.9 ps      +29.5 ps    +7.6 ps
+func     ``fab_clk``   +372.0 ps     +32.6 ps    +9.9 ps
+shift    ``core_clk``  +3,451.6 ps   +29.5 ps    +7.6 ps
 =======  ============  ============  ==========  ==========
 
-The worst setup and hold paths both run inside NORM's merge. The partition
-clock ports arrive at 152.2 to 167.2 ps at SS, 7.3 ps apart; the worst
-insertion is 367.1 ps and the skew 36.2 ps (24.9 ps at FF); the worst clock
-tree pin reads 69.5 ps at SS. Static drop is 0.40% (tile), 0.26% (NORM) and
-1.49% (top), with 26.36, 4.23 and 112.97 mW of typical power; the SLVT
-share is 10.55%, 6.02% and 7.29%, the hold-cell share 2.81%, 6.13% and
-4.99%.
+The worst setup path runs from a tile's last scan register to its chip
+``scan_out`` port, the worst hold path from the skid into the sequencer's
+converter register. The partition clock ports arrive at 137.3 to 160.2 ps
+at SS, 22.4 ps apart, 2.4 ps over the plan's 20 ps (19.6 ps at FF): the
+1 GHz tile's own tree is 173.0 ps from its port and NORM's 183.7 ps. The
+worst insertion is 341.4 ps and the skew 35.1 ps (28.7 ps at FF); the
+worst clock tree pin reads 81.1 ps at SS. Static drop is 0.32% (tile),
+0.23% (NORM) and 1.49% (top), with 26.28, 4.34 and 112.84 mW of typical
+power; the SLVT share is 9.81%, 9.04% and 5.65%, the hold-cell share
+1.34%, 5.87% and 2.14%.
 
 Release 1.3: ERR_INFO by ECO
 ----------------------------
@@ -375,36 +380,28 @@ A metal-only change:
 - Routes the changed nets again, then fill and the supply connection, and
   leaves every base layer as it was.
 
-Top hold cells and the next rebuild
------------------------------------
+Hold cells at the boundaries
+----------------------------
 
-The top's hold cells are 7.13% of its cell area in the 850 MHz grade and
-4.99% in the 1 GHz grade, against the 8% limit, and in the 1 GHz grade they
-rose to 7.43% and 9.19% when only NORM's root delay cell changed. Read at
-the tree stage before its repair (run record "Top hold cells and NORM's
-clock insertion", ``make hold-groups``), three groups of endpoints hold most
-of that area:
+Release 1.2 and 1.3 spent most of the top's hold cells on two boundaries
+that sat at the margin by construction, and the top's count swung with
+NORM's clock insertion (run record "Top hold cells and NORM's clock
+insertion"). Revision 2 pays for them where they start, and the chip sees
+it at two places:
 
-- the stream inputs into ``u_rx``, which never meet the margin, because
-  their budget counts from the mean clock arrival and the derates apply to
-  the whole insertion with no common path (about -43 ps at SS);
-- NORM's ``nm_*`` outputs into ``u_tx`` (1,024 endpoints) and its
-  ``cv_out_*`` outputs into the sequencer (138), which sit at the 10 ps
-  margin by construction. They are the group that crosses it. The top's
-  tree is rebuilt around each NORM view and moved the capture 32 to 43 ps
-  with the BUFx4 while NORM's launch moved 22 ps, so 1,065 of them fell
-  under the margin at the tree. With the BUFx12f they came 3 to 7 ps closer
-  to it and the route stage's repair padded them.
+- NORM's ``nm_*`` and ``cv_out_*`` outputs are delayed inside NORM, once a
+  bit, against minimum output delays of -40 and -60 ps. NORM's abstract and
+  budget file carry them. A chip top that moves NORM's clock port by up to
+  about 14 ps (``nm_*``) and 21 ps (``cv_out_*``) against its own registers
+  needs no hold cell on them.
+- Each ``rx_data`` and ``rx_sb`` input has a delay cell (``HB4xp67``) as
+  its port buffer. The stream inputs' minimum input delay stays 0 ps after
+  the top's mean clock arrival.
 
-The frozen design's flow is not changed. The next full rebuild should give
-NORM's ``nm_*`` and ``cv_out_*`` outputs their hold margin in NORM's own
-port budget (a larger minimum output delay), so that each bit is delayed
-once inside NORM and not at each of its top-level registers, and give each
-stream input a delay cell as its port buffer, so that each bit pays its
-hold once ahead of its two skid entries. NORM's root delay cell should stay
-until both are in, and the trials should then be judged by the groups at
-the tree and route stages, not by the final share alone. Neither change has
-been built or timed.
+With the route and finish repairs padding no endpoint that meets the
+margin, the top holds 2.63% (850 MHz) and 2.14% (1 GHz) hold cells, and
+stayed at 2.50% and 2.35% when NORM's root delay cell was changed to a
+BUFx12f and a BUFx4 (run record "Revision 2: NORM root-delay trials").
 
 Known limits
 ------------
@@ -412,9 +409,9 @@ Known limits
 - The SRAM models have typical timing only. Every figure that rests on them
   is an estimate and carries a 10% derate at sign-off.
 - The stream inputs' hold is met with the router's minimum input delay
-  taken as 0 ps after the mean clock arrival, with +20.6 ps to spare at FF
-  flat. A router that launches earlier than that must add its own hold
-  delay.
+  taken as 0 ps after the mean clock arrival, with +11.9 ps to spare at FF
+  behind their port delay cells in the top's own final timing. A router that launches earlier than
+  that must add its own hold delay.
 - The bench does not reach the wrap of ``ROWS`` or a STATUS event that meets
   a clearing write in the same cycle. Both follow the rules of the interface
   note by reading of the RTL only.

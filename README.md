@@ -14,214 +14,206 @@ scripts.
 
 ![Top level, routed: four tiles, NORM under the central column, the keep-out north-east of centre](runs/pictures/sosnar_attn-routed.png)
 
-Release 1.3 adds one register by a functional ECO on release 1.2's routed
-top, in both grades: `ERR_INFO` at 0x024 records the first framing or
-reserved-kind error of the stream (kind, tile, beat, error type), and
-`ID[15:8]` reads 0x02 ([doc/interface.rst](doc/interface.rst), "First
-stream error"). Its partitions, ports, pins, outline, placement and clock
-tree are release 1.2's.
+Release 2.0 is revision 2, the full rebuild after release 1.3's late ECO,
+in both grades. The ECO's change (`ERR_INFO` at 0x024, which records the
+first framing or reserved-kind error of the stream, and `ID[15:8]` at 0x02;
+[doc/interface.rst](doc/interface.rst), "First stream error") now stands in
+`rtl/` and `tb/` themselves, as the lock holds them, and the function,
+register map and ports are release 1.3's. Revision 2 pays each boundary's
+hold where it starts and gives every level spare cells for a metal-only
+change ([doc/plan.rst](doc/plan.rst), "Hold budgets at the boundaries" and
+"Spare cells"):
 
-Revision 2 (release 2.0, in progress) is the full rebuild after that ECO.
-The change now stands in `rtl/` and `tb/` themselves (release 1.2's sources
-with release 1.3's `eco/rtl.patch` and `eco/tb.patch` applied, as the lock
-holds them), and the tree has no ECO stage any more. The function, the
-register map, `ID` (0x02) and every port are release 1.3's. Until a run of
-revision 2 replaces them, the figures below are release 1.3's.
+- NORM's output buses (`nm_valid`, `nm_data`, `cv_out_*`) carry minimum
+  output delays of -40 and -60 ps, so NORM delays each bit once ahead of
+  its fan-out, and the top's tree can move by the 14 to 21 ps seen in
+  release 1.2's trials without touching them.
+- Every `rx_data` and `rx_sb` input has a delay cell as its port buffer.
+- The repairs give hold cells only to endpoints under their margin. The
+  router's hold repair had padded endpoints that already met it, by a rule
+  of its own, and took delay cells as plain buffers elsewhere
+  ([runs/hold-padding.rst](runs/hold-padding.rst),
+  [runs/rev2-builds.rst](runs/rev2-builds.rst)).
+- Spares: 289 instances in the tile, 238 in NORM and 204 at the top, in
+  groups of 16 cells and a tie, mixed from the ERR_INFO cones, with their
+  flops on the clock trees ([doc/integration.rst](doc/integration.rst),
+  "Spare cells").
 
-Release 1.3 is built from its own commit: `git checkout bccc843`, then
-`make signoff-eco SIGNOFF_RELEASE=--release` and `make handoff ECO=1` (each
-also with `GRADE=1g`), with the lock beside the clone.
+Release 2.0 is commit `097f39a`, judged in run `release-2.0` from one clean
+clone with the lock beside it: `make signoff SIGNOFF_RELEASE=--release` and
+`make handoff` in both grades, and both clock tables
+([runs/release-2.0.rst](runs/release-2.0.rst)). Its figures come from run
+`rev2-record` on `6fc12d3` ([runs/rev2-record.rst](runs/rev2-record.rst)),
+whose record it is judged against.
 
-Release 1.3 is commit `bccc843`, built and judged in run `release-1.3`:
-from one clean clone with the lock beside it, `make signoff-eco
-SIGNOFF_RELEASE=--release` and `make signoff-eco GRADE=1g
-SIGNOFF_RELEASE=--release` rebuilt release 1.2's databases, made the ECO and
-judged the partitions and the ECO top against the release bars and the
-committed record, and `make handoff ECO=1` (with and without `GRADE=1g`)
-wrote both grades' hand-off folders ([runs/release-1.3.rst](runs/release-1.3.rst)).
-`attn_tile`, `attn_norm` and the ECO top (`sosnar_attn-eco`,
-`sosnar_attn-eco-1g`) give SIGNOFF PASS in both grades, record check
-included, every project script in `make signoff ECO=1` passes, and nothing
-stands in [signoff/pending](signoff/pending). The ECO's record is run `eco-record` on `da6f86d`
-([runs/eco-record.rst](runs/eco-record.rst)); its first passes, goals and
-fixes are in [runs/eco-first.rst](runs/eco-first.rst).
-
-![Release 1.3, 850 MHz: the ECO's cells alone with the partitions, in the part of the top that holds them](runs/pictures/sosnar_attn-eco.png)
-
-Release 1.2 (commit `29b358b`, run `release-1.2`) still builds without the
-ECO: `make` in either grade gives its top DEF byte for byte (`make
-eco-base` checks it against release 1.2's checksums, and did so in runs
-`eco-record` and `release-1.3`), and `make signoff SIGNOFF_RELEASE=--release`
-passed again with its record check in both grades: the 850 MHz grade on
-`2f5f4e0` (in a clone outside the lock's folder, so its lock item was not
-applicable) and the 1 GHz grade on `d86abfe` with the lock beside it
-(SIGNOFF PASS at all three levels, every script passing, 38 min). The
-RTL froze at `f0a0222`; one change since, with its reason, is `58e54f4`, and
-`rtl/` was then locked as release 1.2's. Release 1.3 changed the RTL only
-through `eco/rtl.patch` (at `bccc843`); revision 2 folds it into `rtl/`.
+Release 1.3 (commit `bccc843`, run `release-1.3`) is built from its own
+commit: `git checkout bccc843`, then `make signoff-eco
+SIGNOFF_RELEASE=--release` and `make handoff ECO=1`, each also with
+`GRADE=1g`, with the lock beside the clone
+([runs/release-1.3.rst](runs/release-1.3.rst)). Release 1.2 (commit
+`29b358b`) is built the same way with `make signoff`. The RTL froze at
+`f0a0222`, changed once since with its reason (`58e54f4`), and took
+release 1.3's patch in `5a7f4c9`.
 
 ## Targets
 
-Figures are those of the ECO'd design of release 1.3, from run `eco-record`
-on commit `da6f86d` ([runs/eco-record.rst](runs/eco-record.rst)), whose
-layouts run `release-1.3` rebuilt byte for byte. The partitions are release
-1.2's, so their figures are those of runs `release-1.1` (850 MHz,
-[runs/release-1.1.rst](runs/release-1.1.rst)) and `signoff-1g-second`
-(1 GHz, [runs/signoff-1g-second.rst](runs/signoff-1g-second.rst)).
-Flat figures link the top over both partitions' final netlists with each
-level's extracted parasitics. SRAM timing and power rest on typical-only
-models with a 10% derate, so figures through the SRAMs are estimates.
+Figures are those of run `rev2-record` on commit `6fc12d3`. Flat figures
+link the top over both partitions' final netlists with each level's
+extracted parasitics. SRAM timing and power rest on typical-only models
+with a 10% derate, so figures through the SRAMs are estimates.
 
 | Target | Limit | 850 MHz grade (1,176 ps) | 1 GHz grade (1,000 ps) | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, flat | >= 0 | +42.1 ps (func), +3,574 ps (shift) | +33.2 ps (func), +3,527 ps (shift) | met |
-| Hold at SS and FF, both modes, flat | >= 0 | +9.7 ps at FF, +30.8 ps at SS | +6.6 ps at FF, +31.9 ps at SS | met |
-| Core-clock insertion delay | <= 600 ps | 340.6 ps at SS | 374.9 ps at SS | met |
-| Core-domain skew | <= 100 ps | 33.6 ps at SS, 28.6 ps at FF | 44.0 ps at SS, 24.9 ps at FF | met |
-| Partition clock ports (plan) | <= 200 ps, within 20 ps | 4.2 ps apart at SS, 7.1 ps at FF | 6.9 ps apart at SS, 8.2 ps at FF | met |
-| Clock slew (plan) | <= 100 ps at every tree pin | 77.4 ps at SS, 56.6 ps at FF | 69.5 ps at SS, 59.8 ps at FF | met |
-| Hold buffers | < 8% of cell area | tile 2.82%, NORM 6.29%, top 7.09% | tile 2.81%, NORM 6.13%, top 4.96% | met |
-| SLVT share | <= 28% per level | tile 3.02%, NORM 4.23%, top 6.91% | tile 10.55%, NORM 6.02%, top 7.41% | met |
+| Setup at SS with 5% OCV, flat | >= 0 | +35.8 ps (func), +3,388 ps (shift) | +29.9 ps (func), +3,452 ps (shift) | met |
+| Hold at SS and FF, both modes, flat | >= 0 | +7.0 ps at FF, +28.8 ps at SS | +7.6 ps at FF, +29.5 ps at SS | met |
+| Core-clock insertion delay | <= 600 ps | 344.0 ps at SS | 341.4 ps at SS | met |
+| Core-domain skew | <= 100 ps | 35.3 ps at SS, 32.9 ps at FF | 35.1 ps at SS, 28.7 ps at FF | met |
+| Partition clock ports (plan) | <= 200 ps, within 20 ps | 9.6 ps apart at SS | 22.4 ps apart at SS, 19.6 ps at FF | 850 MHz met; 1 GHz 2.4 ps over the plan's spread |
+| Clock slew (plan) | <= 100 ps at every tree pin | 78.9 ps at SS, 64.8 ps at FF | 81.1 ps at SS, 69.5 ps at FF | met |
+| Hold cells, every delay cell counted | < 8% of cell area | tile 1.43%, NORM 5.97%, top 2.63% | tile 1.34%, NORM 5.87%, top 2.14% | met |
+| Top hold cells (revision 2) | <= 4.0% | 2.63% | 2.14% | met |
+| Flat hold cells (tiles four times) | < release 1.3's 14,011 / 13,038 | 7,163 | 6,722 | met |
+| SLVT share | <= 28% per level | tile 4.32%, NORM 4.49%, top 5.18% | tile 9.81%, NORM 9.04%, top 5.65% | met |
 | Starting utilization | TILE 52%, NORM 58% | 52.0%, 57.8% | 52.0%, 57.8% (same netlists) | met |
 | Outline (frozen) | tile 11,080, NORM 5,470, top 76,770 um2 | 11,076, 5,466.6, 76,763 um2 | 11,076, 5,466.6, 76,763 um2 | met |
 | Plain channels | <= 12 um | 10.00 to 11.04 um | 10.00 to 11.04 um | met |
 | Keep-out 40 x 40 um | no cells, no M1 to M4 | none | none | met |
-| Static IR drop | <= 3% (1% partition, 2% top) | tile 0.34%, NORM 0.23%, top 1.34% | tile 0.40%, NORM 0.26%, top 1.49% | met |
-| Typical power (sign-off) | -- | 23.70, 3.62, 101.32 mW | 26.36, 4.23, 113.01 mW | -- |
-| Final netlists equal to RTL | full proof | every level, the ECO top against the patched RTL, no point open | the same | met |
+| Static IR drop | <= 3% (1% partition, 2% top) | tile 0.35%, NORM 0.22%, top 1.34% | tile 0.32%, NORM 0.23%, top 1.49% | met |
+| Typical power (sign-off) | -- | 23.74, 3.68, 101.61 mW | 26.28, 4.34, 112.84 mW | -- |
+| Final netlists equal to RTL | full proof | every level, no point open, planted gate fails | the same | met |
 | Lanes per tile | 8 to 16 | 16 | 16 | met |
 | Fill per row in sustained traffic | <= 32 cycles | 19 (row_cycles 275) | 19 (row_cycles 275) | met |
-| Placed cells | about 135,000 and 12 SRAMs | 129,851 placed (place-first); 156,527 routed, 14,011 of them hold cells | 157,079 routed, 13,038 of them hold cells | near plan when placed, 16% over when routed |
+| Placed cells | about 135,000 and 12 SRAMs | 151,161 routed, 7,163 of them hold cells, 1,598 spares | 151,907 routed, 6,722 hold cells, 1,598 spares | 12% over the plan when routed |
 
-The ECO's own figures, from sign-off's frozen check against release 1.2's
-top and the goals set from the synthesized patch before the first ECO run:
+Hold cells against release 1.3, per level, counted the same way (every
+delay cell and every cell named by hold repair, spares left out; release
+1.3's own record counted names only and read 7.09% and 4.96% at the top):
 
-| ECO figure | Goal | 850 MHz grade | 1 GHz grade |
-|---|---|---|---|
-| Cells added (new flops, cones, repair) | <= 272 / 270 | 229 (14 new clock sinks) | 231 (14 new clock sinks) |
-| Cells removed | <= 112 / 111 | 102 | 101 |
-| Cells resized | 0 | 0 | 0 |
-| Cells moved | 0 | 0 | 0 |
-| Nets routed again | <= 666 / 660 | 579 | 582 |
-| Frozen check (ports, pins, order, outline, placement, clock tree, netlist) | pass | 8 of 8 | 8 of 8 |
+| Level | 850 MHz, release 1.3 | 850 MHz, release 2.0 | 1 GHz, release 1.3 | 1 GHz, release 2.0 |
+|---|---|---|---|---|
+| attn_tile | 2,000 cells, 2.84% | 896 cells, 1.43% | 2,013 cells, 2.84% | 832 cells, 1.34% |
+| attn_norm | 3,339 cells, 7.05% | 2,589 cells, 5.97% | 3,811 cells, 7.50% | 2,601 cells, 5.87% |
+| sosnar_attn | 4,214 cells, 9.26% | 990 cells, 2.63% | 3,272 cells, 7.28% | 793 cells, 2.14% |
+| flat | 15,553 | 7,163 | 15,135 | 6,722 |
 
-Routed counts are without taps and fill. At 16 lanes a tile is 24,528
-placed cells (plan 27,000), NORM 18,852 (plan 18,000) and the top's own
-logic 12,887 (plan 9,000, of which 4,257 are long-wire buffers). 8 lanes
-would give about 18,450 cells a tile, further from the plan, so `LANES`
-stays 16. Routed, with the clock trees, hold cells and repair buffers, a
-tile is 27,797 cells, NORM 23,439 and the ECO'd top 21,900 in the 850 MHz
-grade, and 28,010, 24,052 and 20,987 in the 1 GHz grade.
+Sign-off's own figures per level (setup at SS, hold at FF): tile +40.0 /
++8.2 ps, NORM +46.1 / +9.2 ps, top +82.9 / +7.0 ps at 850 MHz; +30.5 /
++8.8, +28.7 / +9.5 and +75.9 / +7.7 ps at 1 GHz. Routed, a tile is 27,104
+cells, NORM 23,191 and the top 19,554 at 850 MHz (27,139, 23,986 and
+19,365 at 1 GHz), spares and their ties included. At 16 lanes a tile is
+24,528 placed cells (plan 27,000), NORM 18,852 (plan 18,000) and the top's
+own logic 12,887 (plan 9,000, of which 4,257 are long-wire buffers), as
+placed in run `place-first`; 8 lanes would give about 18,450 cells a tile,
+further from the plan, so `LANES` stays 16.
 
 ## Status
 
 Closed:
 
 - Specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)),
-  design review table ([doc/design_review.rst](doc/design_review.rst)) and
+  design review tables ([doc/design_review.rst](doc/design_review.rst)) and
   integration notes ([doc/integration.rst](doc/integration.rst)).
 - Bit-exact reference model with its accuracy test (`model/`), run in CI.
-- RTL of every level at 16 lanes with all 12 SRAMs behind wrappers.
-- Testbench with its own reference: twelve runs pass on the RTL and on the
-  netlists. Coverage is above 99% of lines and branches at every level, and
-  the mutant draws pass at every level.
-- Every level rebuilt to GDS and signed off by one `make signoff`, in each
-  grade, against the release bars in run `release-1.2`.
+- RTL of every level at 16 lanes with all 12 SRAMs behind wrappers, with
+  release 1.3's ERR_INFO change folded in (`5a7f4c9`, the lock passes).
+- Testbench with its own reference: every run passes on the RTL and, in
+  sign-off's gate-level runs, on the netlists. Coverage is above 99% of
+  lines and branches at every level, and the mutant draws pass at every
+  level.
+- Revision 2 rebuilt to GDS and signed off at every level in both grades
+  by `make signoff` (run `rev2-record`), then judged against the release
+  bars as release 2.0 (run `release-2.0`).
+- Hold budgets at the boundaries (NORM's output buses, the stream inputs'
+  delay cells), derived in the plan with their setup cost at SS in both
+  grades, and reviewed before the first build, 18 findings with the run
+  that covers each ([doc/design_review.rst](doc/design_review.rst),
+  "Revision 2 hold budgets and spares"; results in
+  [runs/rev2-record.rst](runs/rev2-record.rst)).
+- The repairs' padding bound found (the router's own padding of endpoints
+  that meet the margin) and removed at the route and finish stages of every
+  level and the tree stage of the top and the tile; delay cells serve hold
+  repair alone ([runs/hold-padding.rst](runs/hold-padding.rst),
+  [runs/rev2-builds.rst](runs/rev2-builds.rst)).
+- The layout measure counts every delay cell as a hold cell, whatever its
+  name; `make measure-hold-renamed` runs it on the top with its hold cells
+  renamed and must read the same, and the name-only measure fails it.
+- NORM's root-delay trials repeated on revision 2: the top's hold cells
+  2.14% (BUFx6f), 2.50% (BUFx12f) and 2.35% (BUFx4), and NORM's two groups
+  take no cell at the tree or the route stage in any
+  ([runs/rev2-trials.rst](runs/rev2-trials.rst)).
+- Spare cells at every level for a metal-only change, sized and mixed from
+  the ERR_INFO cones, flops on the clock trees, named `spare_*` and kept by
+  `dont_touch` (plan and integration notes, "Spare cells").
+- The finish stage's hold slack against sign-off's parasitics per endpoint
+  (`make hold-compare`): near the margin the gap is 3.5 ps or less, and the
+  one gap over 10 ps sits on an endpoint with 177 ps of slack
+  ([runs/hold-compare.rst](runs/hold-compare.rst)).
 - The 1 GHz grade (`make GRADE=1g`): the failing path classes of the grade
-  as it first stood, their causes and fixes, with figures before and after
-  ([runs/grade-1g.rst](runs/grade-1g.rst)). Both grades read the same
-  constraint files, which derive the period and every figure that follows
-  from it in one place (`constraints/grade.tcl`), and synthesize the same
-  netlists; the grade times the chip's scan inputs for setup in shift only
-  (they carry no data in functional use, as the final netlists' proof
-  shows) and changes no flow setting. CI synthesizes every level of the
-  grade and runs its early sign-off.
+  as it first stood, their causes and fixes ([runs/grade-1g.rst](runs/grade-1g.rst)).
+  Both grades read the same constraint files, which derive the period and
+  every figure that follows from it in one place (`constraints/grade.tcl`),
+  and synthesize the same netlists; the grade times the chip's scan inputs
+  for setup in shift only (they carry no data in functional use, as the
+  final netlists' proof shows).
 - The clock slew limit of 100 ps at SS in every SDC and mode, the trees
   built to it and every tree pin read by `make clock-slew`
   ([runs/clock-slew.rst](runs/clock-slew.rst)).
 - The final netlist of every level proven equal to its RTL, the top with the
   partitions as black boxes, and a planted wrong gate seen to fail the proof.
-- Flat hold at FF +9.7 ps and flat setup at SS +42.1 ps, above the +7.7 ps
-  and +30.6 ps of run `signoff-third` that were to be kept: the port
-  budgets now count from wires in every stage after the tree
-  ([runs/findings-fifth.rst](runs/findings-fifth.rst)).
 - Flat timing across both levels at SS and FF in `func` and `shift`, the
-  clock arrival table ([runs/clock-table.rst](runs/clock-table.rst),
-  generated), and the project's own area, channel and keep-out measures.
+  clock arrival tables ([runs/clock-table.rst](runs/clock-table.rst),
+  [runs/clock-table-1g.rst](runs/clock-table-1g.rst), generated), and the
+  project's own area, channel and keep-out measures.
 - Scan shift through all 24 chains of the final netlists, and a four-state
   check that no control output is unknown after reset.
 - `make handoff`: GDS, timing and LVS netlists, SPEF, resolved SDC, scan
   chain order, partition abstracts with their budgets, flat reports and a
   manifest ([doc/integration.rst](doc/integration.rst)).
-- The ERR_INFO ECO (release 1.3) in both grades: specification, a review of
-  the change with 26 findings and the check that covers each
-  ([doc/design_review.rst](doc/design_review.rst)), RTL and testbench
-  patches, the patch computed from the synthesized cones (29 changed and 14
-  new registers), the ECO stage on the routed top with every other cell
-  locked, new flops on the nearest clock leaf and the nearest core chain,
-  repair on the ECO's cells only, goals set before the first ECO run, and
-  sign-off with the frozen check against release 1.2's top
-  ([runs/eco-first.rst](runs/eco-first.rst), [runs/eco-record.rst](runs/eco-record.rst)).
-- The patched bench passes on the patched RTL and, in sign-off's gate-level
-  runs, on each grade's ECO netlist; mutants of the patched modules 29 of
-  30 and 20 of 20, every line and branch of the new logic reached, and
-  thirteen seeded faults each fail it
-  ([runs/verification-eco.rst](runs/verification-eco.rst)). The ECO top
-  netlist is proven equal to the patched RTL, and a gate planted among the
-  ECO's cells fails the proof.
-- The top's hold-cell swing (4.99% to 9.19% in the 1 GHz trials) explained
-  from the tree stage's hold slack grouped by source and sink: NORM's 1,162
-  output endpoints sit at the margin and cross it when the top's rebuilt
-  tree moves their capture, and the stream inputs never meet it
-  ([runs/hold-share.rst](runs/hold-share.rst), `make hold-groups`). What
-  the next full rebuild should change is in the integration notes; the
-  frozen flow is unchanged.
+- Release 1.3's ERR_INFO ECO and its review and verification, recorded at
+  `bccc843` ([runs/eco-record.rst](runs/eco-record.rst),
+  [runs/verification-eco.rst](runs/verification-eco.rst)).
 
 Open and known weaknesses:
 
-- The router's own extraction reads about 1 ps more optimistic than
-  sign-off's on the paths we compared; the finish stage's 10 ps hold margin
-  covers it ([runs/findings-fifth.rst](runs/findings-fifth.rst)).
-- The top's hold cells still swing with NORM's clock insertion (explained,
-  not fixed): the recommended budget changes need a full rebuild, which the
-  frozen design does not get.
-- The ECO's 14 flops all joined one clock leaf, whose extra load made the
-  top's latest sinks 2.7 ps (850 MHz) and 7.8 ps (1 GHz) later: skew 33.6
-  and 44.0 ps against the release's 30.9 and 36.2 ps (limit 100 ps), and
-  41.0 ps of slew at the new flops against the tree's 37.5 ps aim.
-- At 1 GHz the worst hold at FF, flat and in sign-off, is an ECO scan hop at
-  +6.6 ps (release +9.7 ps flat). The ECO stage's own extraction read it at
-  +12.6 ps, above its 10 ps margin, so it got no hold cell.
-- The first review of the ERR_INFO change was made before the patch, but
-  its written findings were lost before they were committed; the table in
-  the design review is of a second review on the same inputs, made after
-  the patch was written.
-- One mutant of the patched modules survives (the staging clock gate's
-  enable stuck on), which no port can show.
-- The 850 MHz repeat of release 1.2's `make signoff
-  SIGNOFF_RELEASE=--release` ran outside the lock's folder, so its lock item
-  was not applicable there; the lock passed in every other run named here.
+- `u_rx -> u_sequencer`, the top's own register-to-register hold group, is
+  explained but not fixed where it starts: leaf skew between tree branches
+  on a path that is short by design (at 850 MHz the skid and its reader
+  share the tree only down to its second level). One extra clock buffer
+  for the skid's clock gates and their reader, tried at the tree stage of
+  release 1.3's top, helped the group but made the whole tree 32 ps later
+  and cost the stream inputs more, so it was not kept. With the padding
+  gone the group keeps 231 cells at 850 MHz and 90 at 1 GHz (552 and 242
+  in release 1.3), and holds the top's worst hold in sign-off (+7.0 and
+  +7.7 ps) ([runs/hold-padding.rst](runs/hold-padding.rst)).
+- In the 1 GHz grade the five partition clock ports arrive 22.4 ps apart at
+  SS, 2.4 ps over the plan's 20 ps (the requirement's insertion and skew
+  limits are met); NORM's tree is 10.7 ps longer than the 1 GHz tile's.
+- Sign-off's hold at FF is now +7.0 to +9.5 ps at each level, where the
+  padding had kept it at +9.7 to +11.5 ps, and flat hold at FF is +7.0 and
+  +7.6 ps (release 1.3 +9.7 and +6.6 ps).
+- Counted with every delay cell, release 1.3's 850 MHz top held 9.26% hold
+  cells, over the 8% limit; its record read 7.09% because the measure then
+  counted names only.
+- No metal-only change was tried on the spares. A used spare flop inverts
+  its chain once more (`SDFHx1` has only `QN`), which the chain files and
+  patterns must follow.
+- The tree stage still pads NORM's endpoints that meet the margin; without
+  that padding NORM's setup fell 19 ps in a trial on release 1.3, not
+  traced.
+- The router's extraction and sign-off's differ by up to 12.4 ps on single
+  long routes (capacitance spread along the wire, inferred and not shown
+  net by net); the 10 ps margin covers every endpoint near it.
 - The 1 GHz grade's scan-input exception rests on our equivalence proof of
   the final netlists; sign-off lists those inputs as a crossing with a
   reason and does not verify it.
-- The 1 GHz grade's flat hold at FF is +9.7 ps, the same 10 ps hold margin
-  as the release; its worst setup and hold paths both run inside NORM's
-  merge.
-- The double derate of partition views listed in release 1.1 does not
-  exist: each view arc is derated once (a comparison recorded in
-  [runs/grade-1g.rst](runs/grade-1g.rst); it was run by hand and is not a
-  project check).
 - The mutant draws pass with 15 survivors (1 at the tile, 7 at NORM, 7 at
-  the top). By our reading of the RTL, which is not a proof, no legal
-  stimulus at the top's ports shows any of them
+  the top), the same as before the fold. By our reading of the RTL, which
+  is not a proof, no legal stimulus at the top's ports shows any of them
   ([runs/verification-third.rst](runs/verification-third.rst)).
 - Not checked by the bench: the wrap of ROWS, which no short run reaches.
-  A STATUS event meeting a clearing write in the same cycle is reached by
-  the ECO bench's phase-aligned sweeps, which stand in for a probe inside
-  the design.
-- Sign-off's own equivalence check settles 2,402 of the tile's compare
-  points and 226 of NORM's by random simulation. Our own proof of the same
-  netlists is complete.
+- Sign-off's own equivalence check settles 2,398 (850 MHz) and 2,392
+  (1 GHz) of the tile's 17,642 compare points and 234 and 228 of NORM's by
+  random simulation. Our own proof of the same netlists is complete.
 - Sign-off's electrical check did not appear to hold clock pins to the
   clock path limit; `make clock-slew` is the reading of it.
 - The clock tree's trunk and branches run on M5 and above; its leaf nets to
@@ -243,27 +235,26 @@ every level, the tile's layout through detailed placement, equivalence of
 the placed tile with the RTL, the early sign-off of every level, the
 floorplan check, the four-state reset check, the scan shift simulation of the tile, and
 for the 1 GHz grade the synthesis of every level and the grade's early
-sign-off. CI calls it from `.ci/run`. The figures that follow are of
-release 1.3's tree, which also ran the ECO top's bench and reset check: a
-dry run on a clean clone of `d86abfe` with the lock beside it and an empty HOME passed 19 steps, 0
-failed, in 16 min 1 s (`ci-partitions` 242 s, `ci-top` 488 s), and one on
-`da6f86d` in 19 min 36 s (285 s and 591 s). Each had a full sign-off run
-beside it at the lowest priority.
+sign-off. CI calls it from `.ci/run`. The ECO's CI steps (the ECO top's
+bench, coverage and mutants and its reset check) left with the fold. CI_TIME_PLACEHOLDER
 
 `make signoff` rebuilds every level to GDS, the top over views of the routed
 partitions, checks the top's bump sources against its grid, runs `signoff`
 on the two partitions side by side and then on the top (each writing its
 figures to `runs/signoff.csv`), and then the scan shift on the final
-netlists, the reset check, `make flat-timing`, `make clock-slew` and `make measure`. From a
-clean clone it took 44 minutes (run `signoff-fifth`), and 49 minutes for
-the 1 GHz grade (run `signoff-1g-second`). It also proves the
+netlists, the reset check, `make flat-timing`, `make clock-slew` and `make measure`
+(which includes `make measure-hold-renamed`). From clean clones, both
+grades side by side on 4 flow threads and 7 sign-off cores each, it took
+72 and 73 minutes (run `rev2-record`). It also proves the
 final netlists equal to the RTL (`make equiv-final`, with a planted gate that
 must fail) and reads the clock slew (`make clock-slew`).
 `make signoff SIGNOFF_RELEASE=--release` judges every level against the
 release bars and compares with the committed record instead of writing it.
 
-`make hold-groups` groups the top's hold endpoints at the
-tree stage.
+`make hold-groups` groups the top's hold endpoints at the tree stage
+(`HOLD_GROUPS_STAGE=route` at the route stage), and `make hold-compare`
+times the top's final hold at FF on the router's extraction and on
+sign-off's parasitics, per endpoint, after a sign-off run.
 Other targets: `make synth`, `make place`, `make gds`, `make pictures`,
 `make routed-pictures`, `make checks`, `make signoff-LEVEL`, `make clock-table`,
 `make handoff` (the files for chip integration, after `make signoff`), and
