@@ -91,6 +91,23 @@ eco-record-1g       sosnar_attn   sign-off    +81     0      +7      0         0
 eco-record-1g       all levels    flat        +33     0      +7      --        --   --           eco-record.rst
 release-1.3         all levels    release     +42     0      +10     0         0    --           release-1.3.rst
 release-1.3-1g      all levels    release     +33     0      +7      0         0    --           release-1.3.rst
+hold-padding        sosnar_attn   finish      +80     0      +10     --        0    --           hold-padding.rst
+hold-padding        attn_norm     finish      +36     0      +10     --        0    --           hold-padding.rst
+hold-padding        attn_tile     finish      +32     0      +10     --        0    --           hold-padding.rst
+rev2-first          sosnar_attn   routed      +108    0      +10     --        0    2,752        rev2-builds.rst
+rev2-second         sosnar_attn   routed      +44     0      +10     --        0    2,753        rev2-builds.rst
+rev2-second-1g      sosnar_attn   routed      +42     0      +10     --        0    2,741        rev2-builds.rst
+rev2-trial-x12f     sosnar_attn   routed      --      --     --      --        --   2,750        rev2-trials.rst
+rev2-trial-x4       sosnar_attn   routed      --      --     --      --        --   2,737        rev2-trials.rst
+rev2-record         attn_tile     sign-off    +40     0      +8      0         0    4,442        rev2-record.rst
+rev2-record         attn_norm     sign-off    +46     0      +9      0         0    3,753        rev2-record.rst
+rev2-record         sosnar_attn   sign-off    +83     0      +7      0         0    2,753        rev2-record.rst
+rev2-record         all levels    flat        +36     0      +7      --        --   --           rev2-record.rst
+rev2-record-1g      attn_tile     sign-off    +31     0      +9      0         0    4,448        rev2-record.rst
+rev2-record-1g      attn_norm     sign-off    +29     0      +9      0         0    3,811        rev2-record.rst
+rev2-record-1g      sosnar_attn   sign-off    +76     0      +8      0         0    2,741        rev2-record.rst
+rev2-record-1g      all levels    flat        +30     0      +8      --        --   --           rev2-record.rst
+hold-compare        sosnar_attn   sign-off    --      --     +7      --        --   --           hold-compare.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
@@ -106,7 +123,12 @@ setup over the three levels from the flow's own reports. The two
 ``release-1.2`` rows are the two grades of the release run (flat setup and
 hold at FF). The ``eco-*`` ECO rows are the ECO stage's own report on the
 changed top (``eco-1g-*`` of the 1 GHz grade), and the ``hold-share`` row
-read the tree stage of four runs.
+read the tree stage of four runs. The ``hold-padding`` rows are the route
+and finish stages repeated on release 1.3's 850 MHz databases with hold
+repair kept to endpoints under the margin (the router's own figures); the
+``rev2-*`` routed rows are the flow's own final reports, the trials' of the
+1 GHz grade with no figure but the area kept; the ``hold-compare`` row is
+the top's worst hold at FF on sign-off's parasitics in one corner and mode.
 
 Placement slacks are timed with ideal clocks; the top's rest on views of
 the placed partitions. Hold is before any hold repair.
