@@ -699,4 +699,9 @@ Spares cost the tree one sink for each spare flop, within the registers'
 spread of arrivals. The hold and SLVT shares of every level are stated
 without the spares, in numerator and denominator, so spares never make a
 share look smaller than the logic's own, and the utilization is listed with
-and without them.
+and without them. In run ``rev2-record`` (850 MHz) they took 32, 26 and
+22 um2 of cell area (tile, NORM, top), raised the final utilization from
+61.4% to 61.8%, 72.7% to 73.2% and 11.6% to 11.7%, and added 17, 14 and 12
+sinks to the trees, none of them a latest sink at SS. Counted in the
+denominators, they would have lowered the hold shares by 0.01 to
+0.04 points.
