@@ -564,6 +564,8 @@ fan-out, by the budget less what it already has: about 15 ps at FF for
 ``nm_*`` (one ``HB2xp67``) and 32 ps for ``cv_out_*`` (one ``HB4xp67``).
 That is 395 cells and about 33 um2, 0.9 point of NORM's 3,742 um2, so NORM
 comes to about 6.2% at 850 MHz and 7.3% at 1 GHz with the padding removed.
+Run ``rev2-record`` measured 5.97% and 5.87%, with 374 and 372 delay cells
+at NORM's output pins.
 
 The setup cost is the cells' slower edge at SS with the 5% late derate,
 about 58 ps for the ``HB2xp67`` and 103 ps for the ``HB4xp67``. NORM's worst
@@ -583,7 +585,10 @@ SS, where the 5% derates act on the top's whole insertion: at the tree
 they read -37.3 / -43.5 ps with a ``BUFx2`` (-50.0 ps in the BUFx4 trial).
 The ``HB4xp67`` is 55.6 ps slower than the ``BUFx2`` at SS on its faster
 edge with the early derate, so they read about +18 / +12 ps (+6 ps in the
-BUFx4 tree) and the repair adds little. Release 1.3 reached hold on these
+BUFx4 tree) and the repair adds little. In run ``rev2-record`` the stream
+inputs met SS with room, and FF, where the cell adds least, became their
+worst corner: 38 and 22 endpoints under the margin at the tree (worst
+-1.0 and +3.8 ps), which took 268 and 257 more cells. Release 1.3 reached hold on these
 inputs with far more: at 1 GHz ``rx_data[32]`` ran through five delay cells
 and a resized port buffer, about 240 ps at SS.
 

@@ -108,6 +108,8 @@ rev2-record-1g      attn_norm     sign-off    +29     0      +9      0         0
 rev2-record-1g      sosnar_attn   sign-off    +76     0      +8      0         0    2,741        rev2-record.rst
 rev2-record-1g      all levels    flat        +30     0      +8      --        --   --           rev2-record.rst
 hold-compare        sosnar_attn   sign-off    --      --     +7      --        --   --           hold-compare.rst
+release-2.0         all levels    release     +36     0      +7      0         0    --           release-2.0.rst
+release-2.0-1g      all levels    release     +30     0      +8      0         0    --           release-2.0.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late

@@ -40,11 +40,18 @@ change ([doc/plan.rst](doc/plan.rst), "Hold budgets at the boundaries" and
   "Spare cells").
 
 Release 2.0 is commit `097f39a`, judged in run `release-2.0` from one clean
-clone with the lock beside it: `make signoff SIGNOFF_RELEASE=--release` and
-`make handoff` in both grades, and both clock tables
-([runs/release-2.0.rst](runs/release-2.0.rst)). Its figures come from run
-`rev2-record` on `6fc12d3` ([runs/rev2-record.rst](runs/rev2-record.rst)),
-whose record it is judged against.
+clone with the lock beside it: `make signoff SIGNOFF_RELEASE=--release` in
+both grades side by side (72 and 73 minutes) gave SIGNOFF PASS at
+`attn_tile`, `attn_norm` and `sosnar_attn` in each (29, 28 and 30 passed,
+record check included), every project script passed, `make handoff` wrote
+45 files and a manifest per grade, and `make clock-table` wrote
+[runs/clock-table.rst](runs/clock-table.rst) and
+[runs/clock-table-1g.rst](runs/clock-table-1g.rst)
+([runs/release-2.0.rst](runs/release-2.0.rst)). Its final DEFs and flat
+reports are byte for byte those of run `rev2-record` on `6fc12d3`
+([runs/rev2-record.rst](runs/rev2-record.rst)), whose figures it was judged
+against and which the README gives. Nothing stands in
+[signoff/pending](signoff/pending).
 
 Release 1.3 (commit `bccc843`, run `release-1.3`) is built from its own
 commit: `git checkout bccc843`, then `make signoff-eco
