@@ -243,7 +243,11 @@ the placed tile with the RTL, the early sign-off of every level, the
 floorplan check, the four-state reset check, the scan shift simulation of the tile, and
 for the 1 GHz grade the synthesis of every level and the grade's early
 sign-off. CI calls it from `.ci/run`. The ECO's CI steps (the ECO top's
-bench, coverage and mutants and its reset check) left with the fold. The dry run of `.ci/run` on this tree is recorded in [runs/release-2.0.rst](runs/release-2.0.rst) once made.
+bench, coverage and mutants and its reset check) left with the fold. A dry
+run of `.ci/run` on a clean clone of `a74aea1` with the lock beside it, an
+empty HOME and nothing else running passed 18 steps, 0 failed, in 15 min
+7 s (`ci-partitions` 294 s, `ci-top` 340 s;
+[runs/release-2.0.rst](runs/release-2.0.rst)).
 
 `make signoff` rebuilds every level to GDS, the top over views of the routed
 partitions, checks the top's bump sources against its grid, runs `signoff`
