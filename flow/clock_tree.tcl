@@ -164,6 +164,17 @@ foreach entry $macro_pins {
   puts "clock tree: [[$iterm getInst] getName] on $name ([$leaf_master getName]) beside [$best getName]"
   incr count
 }
+
+# SHARED BRANCH
+# Capture registers that read clock-gated registers every cycle over a short
+# path are moved under the gates' branch (flow/shared_branch.tcl).
+if {[info exists setting(clock.shared_branch_gates)]} {
+  source [file dirname [info script]]/shared_branch.tcl
+  estimate_parasitics -placement
+  read_modes_on_wires {estimate_parasitics -placement}
+  shared_branch $setting(clock.shared_branch_gates) $setting(clock.shared_branch_readers) \
+    $setting(clock.shared_branch_tolerance) $setting(clock.shared_branch_reach)
+}
 global_connect
 detailed_placement
 
