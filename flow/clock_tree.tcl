@@ -166,8 +166,14 @@ foreach entry $macro_pins {
 }
 
 # SHARED BRANCH
-# Capture registers that read clock-gated registers every cycle over a short
-# path are moved under the gates' branch (flow/shared_branch.tcl).
+# The builder clusters by place, so a register that captures from clock-gated
+# registers every cycle over a short path can hang from a branch that parts
+# from the gates' high in the tree. The derates then act on nearly the whole
+# insertion of both sides, and the path misses the hold margin by leaf skew
+# alone (the plan, "Skid to sequencer"). Each tree buffer that clocks such
+# readers only and lies within reach of a gate is driven from the gate's clock
+# net, directly or through one or two tree buffers, where its late arrival at
+# FF stays within the tolerance. A move that shifts a gate by more is undone.
 if {[info exists setting(clock.shared_branch_gates)]} {
   source [file dirname [info script]]/shared_branch.tcl
   estimate_parasitics -placement

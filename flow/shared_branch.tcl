@@ -1,81 +1,83 @@
-# SHARED BRANCH
-# Sourced by the tree stage once the tree is built. Some registers capture
-# every cycle from registers behind a clock gate, over a path that is short
-# by design: the top's u_sequencer.cv_in_data takes the skid's read mux.
-# The builder clusters by place, so the capture registers and the gates can
-# hang from different branches that part high in the tree, although they sit
-# side by side. The derates then act on nearly the whole insertion of both
-# sides and only the common part comes back as reconvergence credit, so the
-# path misses the hold margin at FF by leaf skew alone (doc/plan.rst, "Skid
-# to sequencer").
-#
-# The fix moves the capture side under the gates' branch without moving any
-# clock arrival: each tree buffer on the readers' side whose input is within
-# reach of a gate's clock pin is driven from that gate's clock net, directly
-# if the arrivals there differ by no more than the tolerance, or through a
-# chain of one or two of the tree's buffers that brings the arrival back
-# within it. Buffers are tried from the largest subtree down; a buffer
-# below one already moved is left alone. Arrivals are the late ones at FF
-# on placement estimates, as the tree's hold repair reads them.
+# PINS AND TREE WALKS
+proc shared_branch_pin {inst direction} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    if {($direction eq "output" && [$iterm isOutputSignal]) || ($direction eq "input" && [$iterm isInputSignal])} {
+      return $iterm
+    }
+  }
+  error "shared branch: [$inst getName] has no $direction pin"
+}
+
+proc shared_branch_clock_pin {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "CLK"} {
+      return $iterm
+    }
+  }
+  error "shared branch: [$inst getName] has no clock pin"
+}
+
+proc shared_branch_is_tree {inst} {
+  set master [[$inst getMaster] getName]
+  return [expr {$master in $::setting(clock.buffers) || $master eq $::setting(clock.root_buffer)}]
+}
 
 proc shared_branch_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
-      return $iterm
+      return [$iterm getInst]
     }
   }
   return ""
 }
 
-proc shared_branch_input {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"
-        && [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-proc shared_branch_output {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return $iterm
-    }
-  }
-  return ""
-}
-
-# Tree buffers from the root down to a clock pin.
+# Tree buffers from the root down to a pin.
 proc shared_branch_path {iterm} {
   set path {}
   set net [$iterm getNet]
   while {$net ne "NULL"} {
-    set driver [shared_branch_driver $net]
-    if {$driver eq ""} {
-      break
-    }
-    set inst [$driver getInst]
-    if {[lsearch -exact $::setting(clock.buffers) [[$inst getMaster] getName]] < 0
-        && [[$inst getMaster] getName] ne $::setting(clock.root_buffer)} {
+    set inst [shared_branch_driver $net]
+    if {$inst eq "" || ![shared_branch_is_tree $inst]} {
       break
     }
     set path [linsert $path 0 $inst]
-    set input [shared_branch_input $inst]
-    if {$input eq ""} {
-      break
-    }
-    set net [$input getNet]
+    set net [[shared_branch_pin $inst input] getNet]
   }
   return $path
 }
 
+# Every pin below a tree buffer that is not itself a tree buffer.
+proc shared_branch_sinks {inst} {
+  set sinks {}
+  set pending [list [[shared_branch_pin $inst output] getNet]]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        continue
+      }
+      set load [$iterm getInst]
+      if {[shared_branch_is_tree $load]} {
+        lappend pending [[shared_branch_pin $load output] getNet]
+      } else {
+        lappend sinks $load
+      }
+    }
+    if {[llength [$net getBTerms]] > 0} {
+      lappend sinks port
+    }
+  }
+  return $sinks
+}
+
 proc shared_branch_arrival {iterm} {
-  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  set pin [get_pins [string map {\\ {}} $name]]
-  with_output_to_variable text [list report_arrival -scene ff -digits 2 $pin]
-  if {![regexp {\(([^ ]+) \^\) r [-0-9.]+:([-0-9.]+)} $text -> clock late]} {
-    error "shared branch: no clock arrival at $name"
+  set name [string map {\\ {}} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+  with_output_to_variable text [list report_arrival -scene ff -digits 2 [get_pins $name]]
+  if {![regexp "\\($::setting(pins.clock) \\^\\) r \[-0-9.\]+:(\[-0-9.\]+)" $text -> late]} {
+    error "shared branch: no arrival of $::setting(pins.clock) at $name"
   }
   return $late
 }
@@ -86,23 +88,23 @@ proc shared_branch_distance {a b} {
   return [expr {(abs($ax - $bx) + abs($ay - $by)) / double([$::block getDbUnitsPerMicron])}]
 }
 
-# Drives the input pin from the net through a chain of buffers placed on the
-# line from the gate to the pin; returns what it made.
+# EDITS
+# A chain's buffers go on the line from the gate to the moved buffer and are
+# legalized with the rest of the tree stage.
 proc shared_branch_chain {input net gate masters prefix} {
   lassign [[$gate getInst] getLocation] gx gy
   lassign [[$input getInst] getLocation] ix iy
   set made {}
-  set count [llength $masters]
   set step 0
   foreach master $masters {
     incr step
-    set name "${prefix}_$step"
-    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] $name]
-    set chain_net [odb::dbNet_create $::block ${name}_net]
+    set inst [odb::dbInst_create $::block [[ord::get_db] findMaster $master] ${prefix}_$step]
+    set chain_net [odb::dbNet_create $::block ${prefix}_${step}_net]
     $chain_net setSigType CLOCK
-    [shared_branch_input_pin $inst] connect $net
-    [shared_branch_output $inst] connect $chain_net
-    $inst setLocation [expr {$gx + ($ix - $gx) * $step / ($count + 1)}] [expr {$gy + ($iy - $gy) * $step / ($count + 1)}]
+    [shared_branch_pin $inst input] connect $net
+    [shared_branch_pin $inst output] connect $chain_net
+    $inst setLocation [expr {$gx + ($ix - $gx) * $step / ([llength $masters] + 1)}] \
+      [expr {$gy + ($iy - $gy) * $step / ([llength $masters] + 1)}]
     $inst setPlacementStatus PLACED
     lappend made $inst $chain_net
     set net $chain_net
@@ -111,33 +113,6 @@ proc shared_branch_chain {input net gate masters prefix} {
   $input connect $net
   estimate_parasitics -placement
   return $made
-}
-
-proc shared_branch_input_pin {inst} {
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
-      return $iterm
-    }
-  }
-  error "shared branch: [$inst getName] has no input"
-}
-
-# A tree buffer left with no load goes, and so on up the tree.
-proc shared_branch_prune {net} {
-  while {$net ne "NULL" && [llength [$net getITerms]] == 1} {
-    set driver [shared_branch_driver $net]
-    if {$driver eq ""} {
-      return
-    }
-    set inst [$driver getInst]
-    set input [shared_branch_input $inst]
-    set upper [expr {$input eq "" ? "NULL" : [$input getNet]}]
-    puts "shared branch: [$inst getName] has no load left and goes"
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $net
-    set net $upper
-  }
-  estimate_parasitics -placement
 }
 
 proc shared_branch_undo {input old made} {
@@ -150,48 +125,72 @@ proc shared_branch_undo {input old made} {
   estimate_parasitics -placement
 }
 
+# A tree buffer left without a load goes, and so on up the tree.
+proc shared_branch_prune {net} {
+  set pruned 0
+  while {$net ne "NULL" && [llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+    set inst [shared_branch_driver $net]
+    if {$inst eq "" || ![shared_branch_is_tree $inst]} {
+      break
+    }
+    set upper [[shared_branch_pin $inst input] getNet]
+    puts "shared branch: [$inst getName] has no load left and is removed"
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr pruned
+    set net $upper
+  }
+  estimate_parasitics -placement
+  return $pruned
+}
+
+# Largest change of any gate's arrival from its arrival before the moves.
+proc shared_branch_gate_shift {hosts} {
+  set shift 0.0
+  foreach {pin arrival} $hosts {
+    set shift [expr {max($shift, abs([shared_branch_arrival $pin] - $arrival))}]
+  }
+  return $shift
+}
+
+# MOVES
 proc shared_branch {gate_patterns reader_patterns tolerance reach} {
-  set ::shared_branch_count 0
   set gates {}
   set readers {}
   foreach inst [$::block getInsts] {
+    set name [string map {\\ {}} [$inst getName]]
     foreach pattern $gate_patterns {
-      if {[string match $pattern [$inst getName]]} {
-        lappend gates $inst
+      if {[string match $pattern $name]} {
+        dict set gates [$inst getName] $inst
       }
     }
     foreach pattern $reader_patterns {
-      if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
-        lappend readers $inst
+      if {[string match $pattern $name] && [[$inst getMaster] isSequential]} {
+        dict set readers [$inst getName] $inst
       }
     }
   }
-  if {[llength $gates] == 0 || [llength $readers] == 0} {
-    error "shared branch: [llength $gates] gates and [llength $readers] readers match the settings"
+  if {[dict size $gates] == 0 || [dict size $readers] == 0} {
+    error "shared branch: [dict size $gates] gates and [dict size $readers] readers match the settings"
   }
 
-  # The gates' clock pins and every buffer above them.
+  # gates' clock pins, their arrivals and the buffers above them
   set gate_side {}
   set hosts {}
-  foreach gate $gates {
-    set clock_pin [shared_branch_input $gate]
-    foreach inst [$gate getITerms] {
-      if {[[$inst getMTerm] getSigType] eq "CLOCK"} {
-        set clock_pin $inst
-      }
-    }
-    foreach inst [shared_branch_path $clock_pin] {
+  dict for {name gate} $gates {
+    set pin [shared_branch_clock_pin $gate]
+    foreach inst [shared_branch_path $pin] {
       dict set gate_side [$inst getName] 1
     }
-    lappend hosts [list $clock_pin [shared_branch_arrival $clock_pin]]
+    lappend hosts $pin [shared_branch_arrival $pin]
   }
 
-  # Buffers on the readers' side only, with the readers below each.
+  # buffers on the readers' side, with the readers below each
   set below {}
   set depth {}
-  foreach reader $readers {
+  dict for {name reader} $readers {
     set level 0
-    foreach inst [shared_branch_path [$reader findITerm CLK]] {
+    foreach inst [shared_branch_path [shared_branch_clock_pin $reader]] {
       incr level
       if {![dict exists $gate_side [$inst getName]]} {
         dict incr below [$inst getName]
@@ -207,11 +206,17 @@ proc shared_branch {gate_patterns reader_patterns tolerance reach} {
 
   set moved {}
   set moved_readers 0
+  set added 0
+  set pruned 0
   foreach candidate $candidates {
     lassign $candidate name count level
     set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set input [shared_branch_pin $inst input]
     set under_moved 0
-    foreach upper [shared_branch_path [shared_branch_input $inst]] {
+    foreach upper [shared_branch_path $input] {
       if {[$upper getName] in $moved} {
         set under_moved 1
       }
@@ -219,59 +224,86 @@ proc shared_branch {gate_patterns reader_patterns tolerance reach} {
     if {$under_moved} {
       continue
     }
-    set input [shared_branch_input $inst]
+    set others [lsearch -all -inline -not -exact [lmap sink [shared_branch_sinks $inst] {
+      expr {$sink eq "port" || ![dict exists $readers [$sink getName]] ? "other" : "reader"}
+    }] reader]
+    if {[llength $others] > 0} {
+      puts "shared branch: $name left, it also clocks [llength $others] other sinks"
+      continue
+    }
+
+    set arrival [shared_branch_arrival $input]
     set host ""
-    set host_error 1e18
-    foreach entry $hosts {
-      lassign $entry clock_pin arrival
-      if {[shared_branch_distance $clock_pin $input] > $reach} {
+    set best_miss 1e18
+    foreach {pin host_arrival} $hosts {
+      if {[shared_branch_distance $pin $input] > $reach} {
         continue
       }
-      set miss [expr {abs([shared_branch_arrival $input] - $arrival)}]
-      if {$miss < $host_error} {
-        set host $entry
-        set host_error $miss
+      set miss [expr {abs([shared_branch_arrival $pin] - $arrival)}]
+      if {$miss < $best_miss} {
+        set host $pin
+        set best_miss $miss
       }
     }
     if {$host eq ""} {
+      puts "shared branch: $name ($count readers) left, out of reach of the gates"
       continue
     }
-    lassign $host clock_pin host_arrival
-    set arrival [shared_branch_arrival $input]
+
+    # direct, or the chain of one or two tree buffers nearest in arrival
     set old [$input getNet]
-    set net [$clock_pin getNet]
+    set net [$host getNet]
+    if {$old eq $net} {
+      puts "shared branch: $name ($count readers) already on the gate's net"
+      lappend moved $name
+      incr moved_readers $count
+      continue
+    }
     set best {}
-    set best_error $host_error
-    if {$arrival > $host_arrival + $tolerance} {
+    if {$best_miss > $tolerance} {
       foreach first $::setting(clock.buffers) {
         foreach chain [concat [list [list $first]] [lmap second $::setting(clock.buffers) {list $first $second}]] {
-          set made [shared_branch_chain $input $net $clock_pin $chain clkshare_trial]
+          set made [shared_branch_chain $input $net $host $chain shared_trial]
           set miss [expr {abs([shared_branch_arrival $input] - $arrival)}]
           shared_branch_undo $input $old $made
-          if {$miss < $best_error} {
+          if {$miss < $best_miss} {
             set best $chain
-            set best_error $miss
+            set best_miss $miss
           }
         }
       }
     }
-    if {$best_error > $tolerance} {
-      puts [format "shared branch: %s (%d readers) left, %.1f ps from the nearest gate" $name $count $best_error]
+    if {$best_miss > $tolerance} {
+      puts [format "shared branch: %s (%d readers) left, %.1f ps from the nearest gate" $name $count $best_miss]
       continue
     }
+    set prefix clkshare_[llength $moved]
     if {[llength $best] == 0} {
       $input disconnect
       $input connect $net
       estimate_parasitics -placement
+      set made {}
     } else {
-      shared_branch_chain $input $net $clock_pin $best clkshare_[llength $moved]
-      incr ::shared_branch_count [llength $best]
+      set made [shared_branch_chain $input $net $host $best $prefix]
     }
-    shared_branch_prune $old
+    set now [shared_branch_arrival $input]
+    set shift [shared_branch_gate_shift $hosts]
+    if {abs($now - $arrival) > $tolerance || $shift > $tolerance} {
+      shared_branch_undo $input $old $made
+      puts [format "shared branch: %s left, the move shifts it %.1f ps and a gate %.1f ps" $name [expr {$now - $arrival}] $shift]
+      continue
+    }
     puts [format "shared branch: %s (%d readers) under %s through %d buffers, input %.1f ps, was %.1f ps" \
-      $name $count [[$clock_pin getInst] getName] [llength $best] [shared_branch_arrival $input] $arrival]
+      $name $count [[$host getInst] getName] [llength $best] $now $arrival]
     lappend moved $name
     incr moved_readers $count
+    incr added [llength $best]
+    incr pruned [shared_branch_prune $old]
   }
-  puts "shared branch: $moved_readers of [llength $readers] readers under the gates' branch, [llength $moved] buffers moved, $::shared_branch_count added"
+
+  foreach {pin arrival} $hosts {
+    puts [format "shared branch: gate %s at %.1f ps, was %.1f ps" [[$pin getInst] getName] [shared_branch_arrival $pin] $arrival]
+  }
+  puts "shared branch: $moved_readers of [dict size $readers] readers under the gates' branch;\
+    [llength $moved] tree buffers moved, $added added, $pruned removed"
 }
