@@ -305,7 +305,10 @@ BUFx4 there NORM's port then came up to 23 ps before the tiles' (run
 ``slew-second``). Without a buffer NORM's sinks ran 20 ps ahead of the
 tiles' and the top's hold margin fell to 3.4 ps (run ``slew-third``). The
 buffer is now a BUFx6f, about 14 ps faster into the root, which gives NORM
-182.9 ps from port to sinks against a tile's 181.4 ps. Both partitions are built and timed with 200 ps assumed at their clock port,
+182.9 ps from port to sinks against a tile's 181.4 ps. In the 1 GHz grade
+NORM's own tree runs longer than the tile's (183.7 against 173.0 ps at SS
+with the buffer), and the ports spread 22.4 ps in run ``release-2.0``, so
+NORM takes no root delay cell there. Both partitions are built and timed with 200 ps assumed at their clock port,
 the measured figure rounded up. Their port budgets count from the mean
 arrival at their own registers, so the assumed latency moves only the
 absolute figures, not the boundary budgets. The arrival table of each later
@@ -605,23 +608,41 @@ Skid to sequencer
 ~~~~~~~~~~~~~~~~~
 
 The top's own group ``u_rx -> u_sequencer`` (267 endpoints, 251 under the
-margin and 552 final cells at 850 MHz) comes from leaf skew on a path that
-is short by design. The skid entries launch behind their own clock gates
-and ``u_sequencer.cv_in_data`` captures ``head_data``, the skid's two-way
-read mux, every cycle: 33.0 ps of clock to output and 8.4 ps of logic at
-FF. At 850 MHz the two sides share the tree only down to its second level,
-so the reconvergence credit is 6.3 ps, and at FF the derated capture clock
-arrives 42.2 ps (median) after the launch clock, 13.1 ps of it nominal. At
-1 GHz the tree split the same pair below a fourth-level buffer, the credit
-was 20.3 ps, and the group's worst was +7.4 ps against -14.3 ps.
+margin and 552 final cells at 850 MHz in release 1.2) came from leaf skew on
+a path that is short by design. The skid entries launch behind their own
+clock gates and ``u_sequencer.cv_in_data`` captures ``head_data``, the
+skid's two-way read mux, every cycle: 33.0 ps of clock to output and 8.4 ps
+of logic at FF. The gates and the capture registers sit side by side at the
+south edge, but the tree builder hung them from branches that part at the
+tree's second or third level, so the derates acted on almost the whole
+insertion of both sides and only 6.3 ps came back as reconvergence credit.
+At FF the derated capture clock arrived 42.2 ps (median) after the launch
+clock, 13.1 ps of it nominal.
 
-The fix belongs in the tree, with the clock gates and their readers on one
-deep branch. One extra clock buffer driving those 264 clock pins was tried
-at the tree stage of the release top: the group's worst rose to +6.5 ps and
-its tree cells fell from 253 to 119, but the whole tree came 32 ps later at
-FF, the stream inputs then took 486 cells in place of 315 and a scan group
-of the sequencer fell to -18.4 ps. It is not built. With the padding removed
-the group keeps only its tree-stage cells.
+The tree stage now hangs the readers' branch from a gate's clock net. Each
+tree buffer that clocks only ``cv_in_data`` registers and lies within 20 um
+of a gate is driven from the gate's clock net, directly where the late
+arrivals at FF differ by 4 ps or less, or through one or two tree buffers
+that bring the arrival back within 4 ps. A move that shifts either gate by
+more than 4 ps is undone, so no register moves against the stream inputs or
+the rest of the tree. Launch and capture then share the tree down to the
+gate's leaf buffer, and the non-common part is the gate, its own small tree
+and the readers' last two levels.
+
+======================================  ===============  ===============
+Revision 2 top, tree stage              850 MHz          1 GHz
+======================================  ===============  ===============
+readers moved under a gate's branch     242 of 256       152 of 256
+tree buffers moved, added               1, 0             2, 3
+group under 10 ps, before               222 (+3.1 ps)    74 (+5.8 ps)
+group under 10 ps, with the move        1 (+4.1 ps)      0 (+17.9 ps)
+group's final cells, before, with       231, 7           90, 0
+======================================  ===============  ===============
+
+The 850 MHz figures are from the main build at ``5e2343b``, the 1 GHz ones
+from the main build at ``18a8f96``; run record "Revision 2: the skid's
+reader under its gates' branch" has the builds and the record run.
+
 Spare cells
 -----------
 
