@@ -70,6 +70,11 @@ group (90 to 297 cells), which depends on where the tree splits the skid
 from its reader (run record "Hold padding in the repairs, and the skid's
 hold into the sequencer").
 
+Both trials were repeated on ``18a8f96``, with the skid's reader moved
+under its gates' branch and with the 1 GHz NORM built without its root
+delay cell; run record "Revision 2: the skid's reader under its gates'
+branch" has them.
+
 The top's tree no longer follows NORM's view as a whole. With the BUFx4,
 NORM's insertion grew 14.8 ps at SS, and the top fed NORM's clock port
 7.2 ps earlier at FF while its own registers moved only 3.0 ps, where the
