@@ -305,10 +305,7 @@ BUFx4 there NORM's port then came up to 23 ps before the tiles' (run
 ``slew-second``). Without a buffer NORM's sinks ran 20 ps ahead of the
 tiles' and the top's hold margin fell to 3.4 ps (run ``slew-third``). The
 buffer is now a BUFx6f, about 14 ps faster into the root, which gives NORM
-182.9 ps from port to sinks against a tile's 181.4 ps. In the 1 GHz grade
-NORM's own tree runs longer than the tile's (183.7 against 173.0 ps at SS
-with the buffer), and the ports spread 22.4 ps in run ``release-2.0``, so
-NORM takes no root delay cell there. Both partitions are built and timed with 200 ps assumed at their clock port,
+182.9 ps from port to sinks against a tile's 181.4 ps. Both partitions are built and timed with 200 ps assumed at their clock port,
 the measured figure rounded up. Their port budgets count from the mean
 arrival at their own registers, so the assumed latency moves only the
 absolute figures, not the boundary budgets. The arrival table of each later
@@ -632,16 +629,16 @@ and the readers' last two levels.
 ======================================  ===============  ===============
 Revision 2 top, tree stage              850 MHz          1 GHz
 ======================================  ===============  ===============
-readers moved under a gate's branch     242 of 256       152 of 256
-tree buffers moved, added               1, 0             2, 3
+readers moved under a gate's branch     242 of 256       241 of 256
+tree buffers moved, added, removed      1, 0, 0          2, 2, 1
 group under 10 ps, before               222 (+3.1 ps)    74 (+5.8 ps)
-group under 10 ps, with the move        1 (+4.1 ps)      0 (+17.9 ps)
-group's final cells, before, with       231, 7           90, 0
+group under 10 ps, with the move        1 (+4.1 ps)      1 (+9.5 ps)
+group's final cells, before, with       231, 7           90, 6
 ======================================  ===============  ===============
 
-The 850 MHz figures are from the main build at ``5e2343b``, the 1 GHz ones
-from the main build at ``18a8f96``; run record "Revision 2: the skid's
-reader under its gates' branch" has the builds and the record run.
+The figures are from the main builds of ``5e2343b``; run record "Revision
+2: the skid's reader under its gates' branch" has the builds and the
+record run.
 
 Spare cells
 -----------
