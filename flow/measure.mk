@@ -212,3 +212,23 @@ hold-compare:
 	  --single ff $(HOLD_COMPARE_DIR)/single_func.txt --single ff_shift $(HOLD_COMPARE_DIR)/single_shift.txt \
 	  --signoff ff $(HOLD_COMPARE_SIGNOFF)/timing/func/FF/sta.tsv --signoff ff_shift $(HOLD_COMPARE_SIGNOFF)/timing/shift/FF/sta.tsv \
 	  --partitions $(MEASURE_INSTANCES) --table $(HOLD_COMPARE_DIR)/endpoints.txt | tee $(HOLD_COMPARE_DIR)/summary.txt
+
+# SPARE TRIAL
+# One metal-only change on the routed top through a spare inverter, routed
+# incrementally; placement must not move. The change is not kept.
+SPARE_TRIAL_REGISTER ?= u_sequencer.cv_in_second*
+SPARE_TRIAL_DIR := $(MEASURE_DIR)/spare_trial
+
+.PHONY: spare-trial
+spare-trial: FLOW_SDC = $(call flow_sdc,sosnar_attn)
+spare-trial: FLOW_THREADS = 4
+spare-trial:
+	@$(call measure_inputs_present,spare-trial,$(B)/sosnar_attn/final/final.odb)
+	@mkdir -p $(SPARE_TRIAL_DIR)
+	@$(call flow_run,sosnar_attn,flow/spare_trial.tcl,$(B)/sosnar_attn/final/final.odb,$(SPARE_TRIAL_DIR)/spare_trial.odb,, \
+	  FLOW_LIBS_SS='$(strip $(FLOW_LIBS_SS_sosnar_attn))' FLOW_LIBS_FF='$(strip $(FLOW_LIBS_FF_sosnar_attn))' \
+	  FLOW_SHIFT_SDC=$(call flow_shift_sdc,sosnar_attn) FLOW_TOOL_TCL=$(PNR_LATE_TCL) \
+	  SPARE_TRIAL_REGISTER='$(SPARE_TRIAL_REGISTER)')
+	@cat $(SPARE_TRIAL_DIR)/trial.txt
+	@grep -q '^router violations 0$$' $(SPARE_TRIAL_DIR)/trial.txt && grep -q '^instances moved 0, added 0$$' $(SPARE_TRIAL_DIR)/trial.txt \
+	  || { echo "spare trial: the change was not metal-only and clean"; exit 1; }
