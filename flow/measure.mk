@@ -153,7 +153,7 @@ measure-hold-renamed: measure-layout
 	@echo "measure-hold-renamed: $$(cat $(MEASURE_RENAMED_DIR)/renamed.txt) (cells, area, share) with the hold cells renamed, as built"
 
 .PHONY: measure
-measure: flat-timing measure-layout measure-hold-renamed
+measure: flat-timing measure-layout measure-hold-renamed spare-trial
 
 # HOLD GROUPS
 # The top's hold slack at the tree stage before the tree's own repair (or
