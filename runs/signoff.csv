@@ -57,33 +57,33 @@ attn_tile-1g,timed_endpoints,24058
 attn_tile-1g,wire_length_um,171078
 sosnar_attn,bench_lanes,16
 sosnar_attn,bench_row_cycles,275
-sosnar_attn,cell_area_um2,2752.85
+sosnar_attn,cell_area_um2,2749.95
 sosnar_attn,core_area_um2,75491.5
 sosnar_attn,die_area_um2,76762.8
 sosnar_attn,excepted_endpoints,746
 sosnar_attn,exceptions,14
-sosnar_attn,hold_slack_ns,0.007031
+sosnar_attn,hold_slack_ns,0.009028
 sosnar_attn,max_delays_ns,20.176
 sosnar_attn,period_ns,1.176
-sosnar_attn,power_mw,101.607
+sosnar_attn,power_mw,101.593
 sosnar_attn,row_fill_cycles,19
-sosnar_attn,setup_slack_ns,0.082854
+sosnar_attn,setup_slack_ns,0.105214
 sosnar_attn,synth_cells,8631
 sosnar_attn,timed_endpoints,19064
-sosnar_attn,wire_length_um,378556
+sosnar_attn,wire_length_um,379502
 sosnar_attn-1g,bench_lanes,16
 sosnar_attn-1g,bench_row_cycles,275
-sosnar_attn-1g,cell_area_um2,2740.54
+sosnar_attn-1g,cell_area_um2,2734
 sosnar_attn-1g,core_area_um2,75491.5
 sosnar_attn-1g,die_area_um2,76762.8
 sosnar_attn-1g,excepted_endpoints,770
 sosnar_attn-1g,exceptions,15
-sosnar_attn-1g,hold_slack_ns,0.007694
+sosnar_attn-1g,hold_slack_ns,0.009238
 sosnar_attn-1g,max_delays_ns,20
 sosnar_attn-1g,period_ns,1
-sosnar_attn-1g,power_mw,112.838
+sosnar_attn-1g,power_mw,112.835
 sosnar_attn-1g,row_fill_cycles,19
-sosnar_attn-1g,setup_slack_ns,0.075899
+sosnar_attn-1g,setup_slack_ns,0.076162
 sosnar_attn-1g,synth_cells,8634
 sosnar_attn-1g,timed_endpoints,19040
-sosnar_attn-1g,wire_length_um,378311
+sosnar_attn-1g,wire_length_um,378510
