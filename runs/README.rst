@@ -110,6 +110,18 @@ rev2-record-1g      all levels    flat        +30     0      +8      --        -
 hold-compare        sosnar_attn   sign-off    --      --     +7      --        --   --           hold-compare.rst
 release-2.0         all levels    release     +36     0      +7      0         0    --           release-2.0.rst
 release-2.0-1g      all levels    release     +30     0      +8      0         0    --           release-2.0.rst
+shared-branch       sosnar_attn   routed      +108    0      +10     --        0    2,750        shared-branch.rst
+shared-branch-1g    sosnar_attn   routed      +42     0      +10     --        0    2,734        shared-branch.rst
+root-none-1g        attn_norm     routed      +25     0      +10     --        0    3,818        shared-branch.rst
+rev2-record-2       attn_tile     sign-off    +40     0      +8      0         0    4,442        rev2-record-2.rst
+rev2-record-2       attn_norm     sign-off    +46     0      +9      0         0    3,753        rev2-record-2.rst
+rev2-record-2       sosnar_attn   sign-off    +105    0      +9      0         0    2,750        rev2-record-2.rst
+rev2-record-2       all levels    flat        +39     0      +8      --        --   --           rev2-record-2.rst
+rev2-record-2-1g    sosnar_attn   sign-off    +68     0      +2      0         0    2,725        rev2-record-2.rst
+rev2-record-3       attn_tile     sign-off    +31     0      +9      0         0    4,448        rev2-record-2.rst
+rev2-record-3       attn_norm     sign-off    +29     0      +9      0         0    3,811        rev2-record-2.rst
+rev2-record-3       sosnar_attn   sign-off    +76     0      +9      0         0    2,734        rev2-record-2.rst
+rev2-record-3       all levels    flat        +30     0      +9      --        --   --           rev2-record-2.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
@@ -131,6 +143,11 @@ repair kept to endpoints under the margin (the router's own figures); the
 ``rev2-*`` routed rows are the flow's own final reports, the trials' of the
 1 GHz grade with no figure but the area kept; the ``hold-compare`` row is
 the top's worst hold at FF on sign-off's parasitics in one corner and mode.
+The ``shared-branch`` rows are the main builds with the skid's reader under
+its gates' branch, ``root-none-1g`` the 1 GHz NORM without its root delay
+cell, and ``rev2-record-2-1g`` that
+build's sign-off, which failed the clock slew check; ``rev2-record-3`` is
+the 1 GHz grade's record after the revert.
 
 Placement slacks are timed with ideal clocks; the top's rest on views of
 the placed partitions. Hold is before any hold repair.

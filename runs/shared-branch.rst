@@ -6,9 +6,9 @@ sequencer" named the cause of the top's group ``u_rx -> u_sequencer`` but
 left it unfixed: leaf skew between tree branches on a path that is short by
 design. Release 2.0's first cut (``097f39a``, run ``release-2.0``) still
 gave the group 231 final cells at 850 MHz and 90 at 1 GHz, and it held the
-top's worst sign-off hold. This record fixes it in the tree stage, and
-brings the 1 GHz grade's partition clock ports back within the plan's
-20 ps.
+top's worst sign-off hold. This record fixes it in the tree stage. It also
+tried to bring the 1 GHz grade's partition clock ports back within the
+plan's 20 ps by taking out NORM's root delay cell, which was reverted.
 
 Cause
 -----
@@ -74,37 +74,35 @@ Builds
 ------
 
 Main build folder, ``make gds-*`` and ``make views`` at
-``FLOW_VIEWS_FROM=final``, 7 threads a grade; partitions byte for byte
-those of ``rev2-record`` except the 1 GHz NORM of ``18a8f96``. Top, tree
-stage log:
+``FLOW_VIEWS_FROM=final``, 7 threads a grade; the partitions were byte for
+byte those of ``rev2-record``. Top, tree stage log of ``c6cb674``:
 
 .. code-block:: text
 
    850 MHz:  shared branch: clkbuf_6_0_0_core_clk (242 readers) under u_rx.g_entry\[1\].u_gate.u_icg
              through 0 buffers, input 146.9 ps, was 146.0 ps
-   1 GHz:    shared branch: clkbuf_6_4__f_core_clk (128 readers) under u_rx.g_entry\[1\].u_gate.u_icg
-             through 1 buffers, input 153.9 ps, was 152.8 ps
-             shared branch: clkbuf_leaf_27_core_clk (24 readers) under u_rx.g_entry\[0\].u_gate.u_icg
-             through 2 buffers, input 174.9 ps, was 174.9 ps
-             shared branch: gate u_rx.g_entry\[0\].u_gate.u_icg at 139.3 ps, was 135.6 ps
+   1 GHz:    shared branch: clkbuf_6_5_0_core_clk (151 readers) under u_rx.g_entry\[1\].u_gate.u_icg
+             through 0 buffers, input 146.8 ps, was 147.8 ps
+             shared branch: clkbuf_5_8_0_core_clk has no load left and is removed
+             shared branch: clkbuf_8_3__f_core_clk (90 readers) under u_rx.g_entry\[1\].u_gate.u_icg
+             through 2 buffers, input 172.9 ps, was 173.1 ps
+             shared branch: gate u_rx.g_entry\[1\].u_gate.u_icg at 147.6 ps, was 145.4 ps
 
-``make hold-groups`` at the tree (before its repair) and at the route
-stage, against ``rev2-record``:
+``make hold-groups`` at the tree (before its repair), against
+``rev2-record``:
 
-=====  =======================  ====================  =================
-Grade  Group at the tree        ``rev2-record``       With the fix
-=====  =======================  ====================  =================
-850    ``u_rx -> u_sequencer``  222 under, +3.1, 231  1 under, +4.1, 7
-850    top, all delay cells     915 / 931 / 990       741 / 759 / 819
-1 GHz  ``u_rx -> u_sequencer``  74 under, +5.8, 90    0 under, +17.9, 0
-1 GHz  top, all delay cells     726 / 739 / 793       650 / 805 / 864
-=====  =======================  ====================  =================
+=====  =========================  ======================  ==================
+Grade  Group at the tree          ``rev2-record``         With the fix
+=====  =========================  ======================  ==================
+850    ``u_rx -> u_sequencer``    222 under, +3.1, 231    1 under, +4.1, 7
+850    top, all delay cells       915 / 931 / 990         741 / 759 / 819
+1 GHz  ``u_rx -> u_sequencer``    74 under, +5.8, 90      1 under, +9.5, 6
+1 GHz  top, all delay cells       726 / 739 / 793         680 / 686 / 738
+=====  =========================  ======================  ==================
 
 Group cells are final cells; the top's row is tree / route / final, spares
-left out. At 1 GHz the figures are those of ``18a8f96``, with NORM's root
-delay cell removed (below). With the cell kept (``5e2343b``) the 1 GHz
-group had 1 endpoint under the margin (+9.5 ps) and 6 final cells, and the
-top 680 / 686 / 738.
+left out. The record runs (run record "Revision 2: second record run")
+reproduced these layouts byte for byte.
 
 NORM's root delay at 1 GHz
 --------------------------
@@ -115,31 +113,43 @@ and the top fed NORM's port 22.4 ps ahead of the latest tile port in flat
 timing (run ``release-2.0``). A trial clone of ``5e2343b`` without the
 cell (6 min 27 s at 4 threads) gave NORM 166.3 to 177.4 ps, and the top's
 own view put the five ports 9.6 ps apart at SS, against 16.8 ps with the
-cell. It is kept in ``18a8f96``:
+cell. We built it in ``18a8f96``:
 
-=======================  ====================  ==================
-1 GHz                    BUFx6f (``5e2343b``)  none (``18a8f96``)
-=======================  ====================  ==================
-NORM insertion, SS       177.2 to 188.1 ps     166.3 to 177.4 ps
-ports, top's view, SS    135.8 to 152.6 ps     134.1 to 143.7 ps
-NORM setup at SS (flow)  +24.0 ps              +25.4 ps
-NORM hold cells, share   2,601, 5.87%          2,601, 5.79%
-NORM SLVT share          9.04%                 6.64%
-top hold cells, share    738, 2.04%            864, 2.37%
-=======================  ====================  ==================
+==========================  ======================  ======================
+1 GHz                       BUFx6f (``5e2343b``)    none (``18a8f96``)
+==========================  ======================  ======================
+NORM insertion, SS          177.2 to 188.1 ps       166.3 to 177.4 ps
+ports, top's view, SS       135.8 to 152.6 ps       134.1 to 143.7 ps
+NORM setup at SS (flow)     +24.0 ps                +25.4 ps
+NORM hold cells, share      2,601, 5.87%            2,601, 5.79%
+NORM SLVT share             9.04%                   6.64%
+top hold cells, share       738, 2.04%              864, 2.48%
+==========================  ======================  ======================
 
-The top's extra cells sit on ``u_sequencer -> g_branch[*].u_station``
-(the query broadcast), which had 32 endpoints under the 2 ps routed margin
-at the route stage and took 145 cells there.
+Its sign-off (run ``rev2-record-2``, 1 GHz) passed at every level and put
+the ports 8.2 ps apart, but ``make clock-slew`` failed on the top:
+
+.. code-block:: text
+
+   clock slew: limit missed: func SS: clkbuf_4_0__f_core_clk/A 129.7 ps over 100 ps
+   clock slew: limit missed: func FF: clkbuf_4_0__f_core_clk/A 118.1 ps over 100 ps
+
+NORM's new view changed the top's synthesis, so the top was placed and its
+tree built anew, and the tree's third-level net ``clknet_3_0_0_core_clk``
+ran 254 um from one BUFx12f to three buffers. The top's hold at FF also
+fell to +2.0 ps in sign-off. We reverted the setting (``b80a035``); the
+1 GHz NORM is release 2.0's first cut's again, and the top's netlist with
+it. Its ports then came 20.0 ps apart in flat timing (run ``rev2-record-3``),
+at the plan's limit.
 
 Trials on NORM's root delay
 ---------------------------
 
-The two trials of run record "Revision 2: NORM root-delay trials" again,
-on ``18a8f96`` (clones with the cell set in the grade's settings, on a
-copy of the main build's 1 GHz build, ``make gds-attn_norm``, ``views``,
-``gds-sosnar_attn``, ``measure-layout`` and both ``hold-groups``, 4
-threads, 6 min 5 s and 5 min 58 s):
+The two trials of run record "Revision 2: NORM root-delay trials" again, on
+``18a8f96``, whose 1 GHz NORM had no root delay cell (clones with the cell
+set in the grade's settings, on a copy of the main build's 1 GHz build,
+``make gds-attn_norm``, ``views``, ``gds-sosnar_attn``, ``measure-layout``
+and both ``hold-groups``, 4 threads, 6 min 5 s and 5 min 58 s):
 
 ========================  =================  =================  =================
 1 GHz                     none               BUFx12f            BUFx4
@@ -150,13 +160,14 @@ readers moved             152 of 256         127 of 256         163 of 256
 skid group, tree          0 under, +17.9     147 under, +0.4    39 under, -5.0
 skid group, final cells   0                  166                62
 top tree / route / final  650 / 805 / 864    750 / 767 / 816    687 / 703 / 745
-top share                 2.37%              2.18%              2.05%
+top share                 2.48%              2.18%              2.05%
 ========================  =================  =================  =================
 
-The top stays near 2% with every cell. The fix does not always catch the
-whole group: with the BUFx12f the readers' leaves arrived 18 to 20 ps from
-any chain of two buffers off a gate's net, and 129 readers stayed on their
-own branch.
+The top stays near 2% with every cell. The column without a cell is
+``18a8f96``, reverted since; with the release's BUFx6f the top holds 2.04%
+(run ``rev2-record-3``). The fix does not always catch the whole group:
+with the BUFx12f the readers' leaves arrived 18 to 20 ps from any chain of
+two buffers off a gate's net, and 129 readers stayed on their own branch.
 
 Not checked
 -----------
