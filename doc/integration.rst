@@ -164,8 +164,8 @@ every instance at SS and FF from the flat run, and the port delays by mode
 and group against the reference register of the hand-off SDC. The port
 groups are those of the plan's port budgets, and NORM's output buses carry
 their own minimums (-40 ps on ``nm_*``, -60 ps on ``cv_out_*``). Flat over
-both levels in run ``rev2-record`` (the release 2.0 layouts), from each
-partition's clock port to its sinks:
+both levels in run ``rev2-record`` (release 2.0's partitions, unchanged
+since), from each partition's clock port to its sinks:
 
 ==============  ==============  ==============  ==============  ==============
 Partition       Insertion, SS   Spread, SS      Insertion, FF   Spread, FF
@@ -183,25 +183,25 @@ partition's SPEF under its instance (``u_tile0`` to ``u_tile3``,
 ``u_norm``), and read the top's SDC of the mode. The SRAMs have a typical
 view only and take a 10% cell derate both ways. ``timing/`` holds the ten
 worst paths of every path group for setup at SS and hold at SS and FF in
-``func`` and ``shift``, and ``summary.txt``. Run ``rev2-record`` gave, and
-run ``release-2.0`` rebuilt:
+``func`` and ``shift``, and ``summary.txt``. Run ``rev2-record-2`` gave, and
+run ``release-2.0-second`` rebuilt:
 
 =======  ============  ============  ==========  ==========
 Mode     Clock         Setup at SS   Hold at SS  Hold at FF
 =======  ============  ============  ==========  ==========
-func     ``core_clk``  +35.8 ps      +28.8 ps    +7.0 ps
-func     ``fab_clk``   +395.2 ps     +32.7 ps    +10.8 ps
-shift    ``core_clk``  +3,388.1 ps   +28.8 ps    +7.0 ps
-shift    ``fab_clk``   +6,495.2 ps   +32.7 ps    +10.8 ps
+func     ``core_clk``  +39.0 ps      +26.0 ps    +8.2 ps
+func     ``fab_clk``   +399.0 ps     +32.7 ps    +10.7 ps
+shift    ``core_clk``  +3,406.4 ps   +26.0 ps    +8.2 ps
+shift    ``fab_clk``   +6,499.0 ps   +32.7 ps    +10.7 ps
 =======  ============  ============  ==========  ==========
 
-The worst setup path in ``func`` runs from a tile's last scan register to
-its chip ``scan_out`` port, and the next ones inside NORM's converter and a
-tile's dot products. The worst hold path at FF runs inside the sequencer,
-between two stages of its line information, at the skid's reader. In the
-top's own final timing the stream data inputs keep +11.9 ps of hold at FF
-or more with their delay cells, and NORM's outputs reach the top's
-registers with +19.6 ps or more.
+The worst setup paths in ``func`` run inside NORM's converter and a tile's
+dot products. The worst hold path at FF runs inside a tile, from its input
+register to the value SRAM; the top's own worst is +9.0 ps at a branch
+station's query register. On global routes at the top's route stage
+(``make hold-groups HOLD_GROUPS_STAGE=route``) the stream data inputs keep
++12.3 ps of hold at FF or more with their delay cells, and NORM's outputs
+reach the top's registers with +24.7 ps or more.
 
 Clock table
 -----------
@@ -245,27 +245,27 @@ same RTL, netlists and scripts (the plan, "Speed grades"). For the chip:
   release, with a goal that holds its core period to 1.0 ns, by
   ``signoff/LEVEL-1g.toml``.
 
-Run ``rev2-record`` gave, and run ``release-2.0`` rebuilt, flat over both
-levels (the same SDCs with the grade's period):
+Run ``rev2-record-3`` gave, and run ``release-2.0-second`` rebuilt, flat
+over both levels (the same SDCs with the grade's period):
 
 =======  ============  ============  ==========  ==========
 Mode     Clock         Setup at SS   Hold at SS  Hold at FF
 =======  ============  ============  ==========  ==========
-func     ``core_clk``  +29.9 ps      +29.5 ps    +7.6 ps
-func     ``fab_clk``   +372.0 ps     +32.6 ps    +9.9 ps
-shift    ``core_clk``  +3,451.6 ps   +29.5 ps    +7.6 ps
+func     ``core_clk``  +30.0 ps      +29.5 ps    +8.9 ps
+func     ``fab_clk``   +369.2 ps     +32.6 ps    +9.5 ps
+shift    ``core_clk``  +3,445.8 ps   +29.5 ps    +8.9 ps
 =======  ============  ============  ==========  ==========
 
-The worst setup path runs from a tile's last scan register to its chip
-``scan_out`` port, the worst hold path from the skid into the sequencer's
-converter register. The partition clock ports arrive at 137.3 to 160.2 ps
-at SS, 22.4 ps apart, 2.4 ps over the plan's 20 ps (19.6 ps at FF): the
-1 GHz tile's own tree is 173.0 ps from its port and NORM's 183.7 ps. The
-worst insertion is 341.4 ps and the skew 35.1 ps (28.7 ps at FF); the
-worst clock tree pin reads 81.1 ps at SS. Static drop is 0.32% (tile),
-0.23% (NORM) and 1.49% (top), with 26.28, 4.34 and 112.84 mW of typical
-power; the SLVT share is 9.81%, 9.04% and 5.65%, the hold-cell share
-1.34%, 5.87% and 2.14%.
+The worst setup path runs from a tile's value SRAM read register into its
+value products, and the worst hold paths from the ``tx_ready`` input into
+the transmit port's register and inside each tile into the value SRAM. The partition clock ports are 20.0 ps apart at
+SS, at the plan's 20 ps (17.6 ps at FF): the 1 GHz tile's own tree is
+173.0 ps from its port and NORM's 183.7 ps, so the top feeds NORM's port
+earlier. The worst insertion is 345.5 ps and the skew 37.0 ps (29.1 ps at
+FF); the worst clock tree pin reads 77.7 ps at SS. Static drop is 0.32%
+(tile), 0.23% (NORM) and 1.49% (top), with 26.28, 4.34 and 112.83 mW of
+typical power; the SLVT share is 9.81%, 9.04% and 5.48%, the hold-cell
+share 1.34%, 5.87% and 2.04%.
 
 Release 1.3: ERR_INFO by ECO
 ----------------------------
@@ -368,6 +368,8 @@ A metal-only change:
 
 - Reads the spares of the level from its final database and picks the
   group nearest the logic to change.
+- Clears ``dont_touch`` on the used spares and on the group's tie net,
+  which the database otherwise refuses to edit, and sets it again after.
 - Cuts each used input from the tie net and wires it to the new logic. The
   flop's ``D`` takes the new function, its clock stays as it is, and
   ``QN`` drives the new loads.
@@ -379,6 +381,16 @@ A metal-only change:
   group's ``HB1xp67`` goes into it.
 - Routes the changed nets again, then fill and the supply connection, and
   leaves every base layer as it was.
+
+``make spare-trial``, part of ``make measure``, makes one such change on
+the routed top and throws it away: ``u_sequencer.cv_in_second`` takes the
+inverse of its ``D`` input through the nearest spare inverter, the two
+changed nets are routed incrementally, and the target fails unless the
+router reports no violation and no instance moved. In the builds of the
+release the inverter stood 13.9 um (850 MHz) and 16.4 um (1 GHz) from the
+register, and the path through it kept +81.2 and +71.6 ps of hold at FF
+on the router's extraction. Fill, the supply connection, sign-off's decks
+and a flop's scan splice were not tried.
 
 Hold cells at the boundaries
 ----------------------------
@@ -399,9 +411,12 @@ it at two places:
   the top's mean clock arrival.
 
 With the route and finish repairs padding no endpoint that meets the
-margin, the top holds 2.63% (850 MHz) and 2.14% (1 GHz) hold cells, and
-stayed at 2.50% and 2.35% when NORM's root delay cell was changed to a
-BUFx12f and a BUFx4 (run record "Revision 2: NORM root-delay trials").
+margin, the top held 2.63% (850 MHz) and 2.14% (1 GHz) hold cells in run
+``rev2-record``, and stayed at 2.50% and 2.35% when NORM's root delay cell
+was changed to a BUFx12f and a BUFx4 (run record "Revision 2: NORM
+root-delay trials"). With the skid's reader under its gates' branch of the
+tree it holds 2.20% and 2.04% (runs ``rev2-record-2`` and
+``rev2-record-3``).
 
 Known limits
 ------------
@@ -409,9 +424,10 @@ Known limits
 - The SRAM models have typical timing only. Every figure that rests on them
   is an estimate and carries a 10% derate at sign-off.
 - The stream inputs' hold is met with the router's minimum input delay
-  taken as 0 ps after the mean clock arrival, with +11.9 ps to spare at FF
-  behind their port delay cells in the top's own final timing. A router that launches earlier than
-  that must add its own hold delay.
+  taken as 0 ps after the mean clock arrival, with +12.3 ps (850 MHz) and
+  +11.9 ps (1 GHz) to spare at FF behind their port delay cells on the
+  top's global routes. A router that launches earlier than that must
+  add its own hold delay.
 - The bench does not reach the wrap of ``ROWS`` or a STATUS event that meets
   a clearing write in the same cycle. Both follow the rules of the interface
   note by reading of the RTL only.

@@ -126,6 +126,12 @@ NORM SLVT share             9.04%                   6.64%
 top hold cells, share       738, 2.04%              864, 2.48%
 ==========================  ======================  ======================
 
+The top's extra cells sat on ``u_sequencer -> g_branch[*].u_station`` (the
+query broadcast), which had 32 endpoints under 10 ps (worst -0.0 ps) at
+the route stage and took 145 cells there. The commit message of
+``18a8f96`` gives the top 2.37%, a figure worked out by hand; the layout
+measure of that build reads 2.48%.
+
 Its sign-off (run ``rev2-record-2``, 1 GHz) passed at every level and put
 the ports 8.2 ps apart, but ``make clock-slew`` failed on the top:
 

@@ -34,23 +34,29 @@ change ([doc/plan.rst](doc/plan.rst), "Hold budgets at the boundaries" and
   of its own, and took delay cells as plain buffers elsewhere
   ([runs/hold-padding.rst](runs/hold-padding.rst),
   [runs/rev2-builds.rst](runs/rev2-builds.rst)).
+- The skid's reader (`u_sequencer.cv_in_data`) hangs from the skid's
+  clock-gate branch of the tree, so the derates no longer act on the whole
+  insertion of a path that is short by design
+  ([runs/shared-branch.rst](runs/shared-branch.rst)).
 - Spares: 289 instances in the tile, 238 in NORM and 204 at the top, in
   groups of 16 cells and a tie, mixed from the ERR_INFO cones, with their
   flops on the clock trees ([doc/integration.rst](doc/integration.rst),
   "Spare cells").
 
-Release 2.0 is commit `097f39a`, judged in run `release-2.0` from one clean
-clone with the lock beside it: `make signoff SIGNOFF_RELEASE=--release` in
-both grades side by side (72 and 73 minutes) gave SIGNOFF PASS at
-`attn_tile`, `attn_norm` and `sosnar_attn` in each (29, 28 and 30 passed,
-record check included), every project script passed, `make handoff` wrote
-45 files and a manifest per grade, and `make clock-table` wrote
-[runs/clock-table.rst](runs/clock-table.rst) and
+Release 2.0 is commit `f00c32c`, judged in run `release-2.0-second` from
+one clean clone with the lock beside it: `make signoff
+SIGNOFF_RELEASE=--release` in both grades side by side gave SIGNOFF PASS
+at `attn_tile`, `attn_norm` and `sosnar_attn` in each (29, 28 and 30
+passed, record check included), every project script passed, `make
+handoff` wrote 45 files and a manifest per grade, and `make clock-table`
+wrote [runs/clock-table.rst](runs/clock-table.rst) and
 [runs/clock-table-1g.rst](runs/clock-table-1g.rst)
 ([runs/release-2.0.rst](runs/release-2.0.rst)). Its final DEFs and flat
-reports are byte for byte those of run `rev2-record` on `6fc12d3`
-([runs/rev2-record.rst](runs/rev2-record.rst)), whose figures it was judged
-against and which the README gives. Nothing stands in
+reports are byte for byte those of runs `rev2-record-2` (850 MHz) and
+`rev2-record-3` (1 GHz) ([runs/rev2-record-2.rst](runs/rev2-record-2.rst)),
+whose figures it was judged against and which the README gives. Release
+2.0's first cut, `097f39a` (run `release-2.0`), left the skid's hold group
+unfixed and is superseded. Nothing stands in
 [signoff/pending](signoff/pending).
 
 Release 1.3 (commit `bccc843`, run `release-1.3`) is built from its own
@@ -64,33 +70,34 @@ release 1.3's patch in `5a7f4c9`.
 
 ## Targets
 
-Figures are those of run `rev2-record` on commit `6fc12d3`. Flat figures
+Figures are those of runs `rev2-record-2` (850 MHz, commit `42b1895`) and
+`rev2-record-3` (1 GHz, commit `2bede61`). Flat figures
 link the top over both partitions' final netlists with each level's
 extracted parasitics. SRAM timing and power rest on typical-only models
 with a 10% derate, so figures through the SRAMs are estimates.
 
 | Target | Limit | 850 MHz grade (1,176 ps) | 1 GHz grade (1,000 ps) | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, flat | >= 0 | +35.8 ps (func), +3,388 ps (shift) | +29.9 ps (func), +3,452 ps (shift) | met |
-| Hold at SS and FF, both modes, flat | >= 0 | +7.0 ps at FF, +28.8 ps at SS | +7.6 ps at FF, +29.5 ps at SS | met |
-| Core-clock insertion delay | <= 600 ps | 344.0 ps at SS | 341.4 ps at SS | met |
-| Core-domain skew | <= 100 ps | 35.3 ps at SS, 32.9 ps at FF | 35.1 ps at SS, 28.7 ps at FF | met |
-| Partition clock ports (plan) | <= 200 ps, within 20 ps | 9.6 ps apart at SS | 22.4 ps apart at SS, 19.6 ps at FF | 850 MHz met; 1 GHz 2.4 ps over the plan's spread |
-| Clock slew (plan) | <= 100 ps at every tree pin | 78.9 ps at SS, 64.8 ps at FF | 81.1 ps at SS, 69.5 ps at FF | met |
-| Hold cells, every delay cell counted | < 8% of cell area | tile 1.43%, NORM 5.97%, top 2.63% | tile 1.34%, NORM 5.87%, top 2.14% | met |
-| Top hold cells (revision 2) | <= 4.0% | 2.63% | 2.14% | met |
-| Flat hold cells (tiles four times) | < release 1.3's 14,011 / 13,038 | 7,163 | 6,722 | met |
-| SLVT share | <= 28% per level | tile 4.32%, NORM 4.49%, top 5.18% | tile 9.81%, NORM 9.04%, top 5.65% | met |
+| Setup at SS with 5% OCV, flat | >= 0 | +39.0 ps (func), +3,406 ps (shift) | +30.0 ps (func), +3,446 ps (shift) | met |
+| Hold at SS and FF, both modes, flat | >= 0 | +8.2 ps at FF, +26.0 ps at SS | +8.9 ps at FF, +29.5 ps at SS | met |
+| Core-clock insertion delay | <= 600 ps | 343.3 ps at SS | 345.5 ps at SS | met |
+| Core-domain skew | <= 100 ps | 33.9 ps at SS, 31.2 ps at FF | 37.0 ps at SS, 29.1 ps at FF | met |
+| Partition clock ports (plan) | <= 200 ps, within 20 ps | 9.4 ps apart at SS | 20.0 ps apart at SS, 17.6 ps at FF | met (1 GHz at the plan's spread) |
+| Clock slew (plan) | <= 100 ps at every tree pin | 76.3 ps at SS, 62.2 ps at FF | 77.7 ps at SS, 64.8 ps at FF | met |
+| Hold cells, every delay cell counted | < 8% of cell area | tile 1.43%, NORM 5.97%, top 2.20% | tile 1.34%, NORM 5.87%, top 2.04% | met |
+| Top hold cells (revision 2) | <= 4.0% | 2.20% | 2.04% | met |
+| Flat hold cells (tiles four times) | < release 1.3's 14,011 / 13,038 | 6,992 | 6,667 | met |
+| SLVT share | <= 28% per level | tile 4.32%, NORM 4.49%, top 4.70% | tile 9.81%, NORM 9.04%, top 5.48% | met |
 | Starting utilization | TILE 52%, NORM 58% | 52.0%, 57.8% | 52.0%, 57.8% (same netlists) | met |
 | Outline (frozen) | tile 11,080, NORM 5,470, top 76,770 um2 | 11,076, 5,466.6, 76,763 um2 | 11,076, 5,466.6, 76,763 um2 | met |
 | Plain channels | <= 12 um | 10.00 to 11.04 um | 10.00 to 11.04 um | met |
 | Keep-out 40 x 40 um | no cells, no M1 to M4 | none | none | met |
 | Static IR drop | <= 3% (1% partition, 2% top) | tile 0.35%, NORM 0.22%, top 1.34% | tile 0.32%, NORM 0.23%, top 1.49% | met |
-| Typical power (sign-off) | -- | 23.74, 3.68, 101.61 mW | 26.28, 4.34, 112.84 mW | -- |
+| Typical power (sign-off) | -- | 23.74, 3.68, 101.59 mW | 26.28, 4.34, 112.83 mW | -- |
 | Final netlists equal to RTL | full proof | every level, no point open, planted gate fails | the same | met |
 | Lanes per tile | 8 to 16 | 16 | 16 | met |
 | Fill per row in sustained traffic | <= 32 cycles | 19 (row_cycles 275) | 19 (row_cycles 275) | met |
-| Placed cells | about 135,000 and 12 SRAMs | 151,161 routed, 7,163 of them hold cells, 1,598 spares | 151,907 routed, 6,722 hold cells, 1,598 spares | 12% over the plan when routed |
+| Placed cells | about 135,000 and 12 SRAMs | 151,176 routed, 6,992 of them hold cells, 1,598 spares | 151,873 routed, 6,667 hold cells, 1,598 spares | 12% over the plan when routed |
 
 Hold cells against release 1.3, per level, counted the same way (every
 delay cell and every cell named by hold repair, spares left out; release
@@ -100,14 +107,14 @@ delay cell and every cell named by hold repair, spares left out; release
 |---|---|---|---|---|
 | attn_tile | 2,000 cells, 2.84% | 896 cells, 1.43% | 2,013 cells, 2.84% | 832 cells, 1.34% |
 | attn_norm | 3,339 cells, 7.05% | 2,589 cells, 5.97% | 3,811 cells, 7.50% | 2,601 cells, 5.87% |
-| sosnar_attn | 4,214 cells, 9.26% | 990 cells, 2.63% | 3,272 cells, 7.28% | 793 cells, 2.14% |
-| flat | 15,553 | 7,163 | 15,135 | 6,722 |
+| sosnar_attn | 4,214 cells, 9.26% | 819 cells, 2.20% | 3,272 cells, 7.28% | 738 cells, 2.04% |
+| flat | 15,553 | 6,992 | 15,135 | 6,667 |
 
 Sign-off's own figures per level (setup at SS, hold at FF): tile +40.0 /
-+8.2 ps, NORM +46.1 / +9.2 ps, top +82.9 / +7.0 ps at 850 MHz; +30.5 /
-+8.8, +28.7 / +9.5 and +75.9 / +7.7 ps at 1 GHz. Routed, a tile is 27,104
-cells, NORM 23,191 and the top 19,554 at 850 MHz (27,139, 23,986 and
-19,365 at 1 GHz), spares and their ties included. At 16 lanes a tile is
++8.2 ps, NORM +46.1 / +9.2 ps, top +105.2 / +9.0 ps at 850 MHz; +30.5 /
++8.8, +28.7 / +9.5 and +76.2 / +9.2 ps at 1 GHz. Routed, a tile is 27,104
+cells, NORM 23,191 and the top 19,569 at 850 MHz (27,139, 23,986 and
+19,331 at 1 GHz), spares and their ties included. At 16 lanes a tile is
 24,528 placed cells (plan 27,000), NORM 18,852 (plan 18,000) and the top's
 own logic 12,887 (plan 9,000, of which 4,257 are long-wire buffers), as
 placed in run `place-first`; 8 lanes would give about 18,450 cells a tile,
@@ -128,8 +135,15 @@ Closed:
   lines and branches at every level, and the mutant draws pass at every
   level.
 - Revision 2 rebuilt to GDS and signed off at every level in both grades
-  by `make signoff` (run `rev2-record`), then judged against the release
-  bars as release 2.0 (run `release-2.0`).
+  by `make signoff` (runs `rev2-record`, then `rev2-record-2` and
+  `rev2-record-3` with the skid's reader moved), then judged against the
+  release bars as release 2.0 (run `release-2.0-second`).
+- The top's skid-to-sequencer hold group fixed where it starts: leaf skew
+  between tree branches, since the tree builder hung the skid's clock gates
+  and their reader from branches that part high in the tree. The tree
+  stage now drives the reader's branch from a gate's clock net at the same
+  arrival, and the group fell from 231 to 7 final cells at 850 MHz and from
+  90 to 6 at 1 GHz ([runs/shared-branch.rst](runs/shared-branch.rst)).
 - Hold budgets at the boundaries (NORM's output buses, the stream inputs'
   delay cells), derived in the plan with their setup cost at SS in both
   grades, and reviewed before the first build, 18 findings with the run
@@ -147,10 +161,15 @@ Closed:
 - NORM's root-delay trials repeated on revision 2: the top's hold cells
   2.14% (BUFx6f), 2.50% (BUFx12f) and 2.35% (BUFx4), and NORM's two groups
   take no cell at the tree or the route stage in any
-  ([runs/rev2-trials.rst](runs/rev2-trials.rst)).
+  ([runs/rev2-trials.rst](runs/rev2-trials.rst)); again with the skid's
+  reader moved, 2.48% (none), 2.18% and 2.05%
+  ([runs/shared-branch.rst](runs/shared-branch.rst)).
 - Spare cells at every level for a metal-only change, sized and mixed from
   the ERR_INFO cones, flops on the clock trees, named `spare_*` and kept by
-  `dont_touch` (plan and integration notes, "Spare cells").
+  `dont_touch` (plan and integration notes, "Spare cells"). `make
+  spare-trial`, part of `make measure`, makes one metal-only change on the
+  routed top through a spare inverter and fails unless it routes with no
+  violation and moves no instance.
 - The finish stage's hold slack against sign-off's parasitics per endpoint
   (`make hold-compare`): near the margin the gap is 3.5 ps or less, and the
   one gap over 10 ps sits on an endpoint with 177 ps of slack
@@ -182,28 +201,26 @@ Closed:
 
 Open and known weaknesses:
 
-- `u_rx -> u_sequencer`, the top's own register-to-register hold group, is
-  explained but not fixed where it starts: leaf skew between tree branches
-  on a path that is short by design (at 850 MHz the skid and its reader
-  share the tree only down to its second level). One extra clock buffer
-  for the skid's clock gates and their reader, tried at the tree stage of
-  release 1.3's top, helped the group but made the whole tree 32 ps later
-  and cost the stream inputs more, so it was not kept. With the padding
-  gone the group keeps 231 cells at 850 MHz and 90 at 1 GHz (552 and 242
-  in release 1.3), and holds the top's worst hold in sign-off (+7.0 and
-  +7.7 ps) ([runs/hold-padding.rst](runs/hold-padding.rst)).
-- In the 1 GHz grade the five partition clock ports arrive 22.4 ps apart at
-  SS, 2.4 ps over the plan's 20 ps (the requirement's insertion and skew
-  limits are met); NORM's tree is 10.7 ps longer than the 1 GHz tile's.
-- Sign-off's hold at FF is now +7.0 to +9.5 ps at each level, where the
-  padding had kept it at +9.7 to +11.5 ps, and flat hold at FF is +7.0 and
-  +7.6 ps (release 1.3 +9.7 and +6.6 ps).
+- The skid's reader is moved only where a tree buffer that clocks readers
+  alone lies within 20 um of a gate and a chain of at most two buffers
+  matches its arrival. In both grades' builds 242 and 241 of 256 readers
+  moved; in a trial with NORM's root delay cell changed to a BUFx12f only
+  127 did, and the group kept 166 cells. Only one gate's net takes them,
+  so the other entry's paths still part higher in the tree.
+- The 1 GHz partition clock ports arrive 20.0 ps apart at SS, at the plan's
+  20 ps with nothing to spare. Taking out NORM's root delay cell put them
+  8.2 ps apart but gave the re-synthesized top a tree net over the clock
+  slew limit (129.7 ps), so it was reverted.
+- Sign-off's hold at FF is +8.2 to +9.5 ps at each level, where the
+  padding had kept it at +9.7 to +11.5 ps, and flat hold at FF is +8.2 and
+  +8.9 ps (release 1.3 +9.7 and +6.6 ps).
 - Counted with every delay cell, release 1.3's 850 MHz top held 9.26% hold
   cells, over the 8% limit; its record read 7.09% because the measure then
   counted names only.
-- No metal-only change was tried on the spares. A used spare flop inverts
-  its chain once more (`SDFHx1` has only `QN`), which the chain files and
-  patterns must follow.
+- The spare trial changes one gate; fill, the supply connection, sign-off's
+  decks on the changed layout and a spare flop's scan splice were not
+  tried. A used spare flop inverts its chain once more (`SDFHx1` has only
+  `QN`), which the chain files and patterns must follow.
 - The tree stage still pads NORM's endpoints that meet the margin; without
   that padding NORM's setup fell 19 ps in a trial on release 1.3, not
   traced.
@@ -256,7 +273,7 @@ figures to `runs/signoff.csv`), and then the scan shift on the final
 netlists, the reset check, `make flat-timing`, `make clock-slew` and `make measure`
 (which includes `make measure-hold-renamed`). From clean clones, both
 grades side by side on 4 flow threads and 7 sign-off cores each, it took
-72 and 73 minutes (run `rev2-record`). It also proves the
+63 and 64 minutes (run `rev2-record-2`). It also proves the
 final netlists equal to the RTL (`make equiv-final`, with a planted gate that
 must fail) and reads the clock slew (`make clock-slew`).
 `make signoff SIGNOFF_RELEASE=--release` judges every level against the
