@@ -138,6 +138,20 @@ is +9.0 ps at ``g_branch[0].u_station.bc_data[85]`` (850 MHz) and
 +9.2 ps at the scan input of ``u_tx.g_entry[1].stored[92]`` (1 GHz); the
 skid group no longer holds it.
 
+Partition views
+---------------
+
+The sign-off command's notes now warn that a block's timing view written
+with several corners loaded gets the slow clock-to-output at the fast
+corner and hides hold at the top. The flow writes each partition view in a
+session of its own corner (``flow/flow.mk``, "Partition views"), from an
+SDC without drivers. We read the views of these builds by hand: NORM's
+``nm_valid`` clock-to-output arc starts its table at 304.1, 217.2 and
+167.0 ps in the SS, TT and FF views (850 MHz), and the first clock arcs of
+NORM and the tile read 164.8 / 119.2 / 93.3 ps and 161.9 / 117.8 /
+92.6 ps, so each view carries its own corner's delays. This reading is not
+a project check.
+
 Not checked
 -----------
 
