@@ -210,13 +210,14 @@ The arrival of ``core_clk`` at the five partition clock ports and the
 twelve SRAM clock pins, at SS and FF in ``func``, is kept with the runs as
 a generated table (``make clock-table``). Each port is set against 200 ps
 or less, with the five within 20 ps, and each SRAM clock pin against the
-440 ps of port latency and insertion. In run ``rev2-record`` at SS:
+440 ps of port latency and insertion. In run ``release-2.0-second`` at
+SS:
 
-- the partition ports arrive at 131.8 to 144.0 ps, 9.6 ps apart;
-- the SRAM clock pins arrive at 311.4 to 322.9 ps, 172.4 to 180.3 ps after
+- the partition ports arrive at 135.7 to 145.1 ps, 9.4 ps apart;
+- the SRAM clock pins arrive at 312.2 to 323.9 ps, 172.4 to 180.4 ps after
   their tile's port;
-- the worst insertion over every core-domain sink is 344.0 ps (limit
-  600 ps) and the skew 35.3 ps (limit 100 ps).
+- the worst insertion over every core-domain sink is 343.3 ps (limit
+  600 ps) and the skew 33.9 ps (limit 100 ps).
 
 The 1 GHz grade
 ---------------

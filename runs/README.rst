@@ -122,6 +122,8 @@ rev2-record-3       attn_tile     sign-off    +31     0      +9      0         0
 rev2-record-3       attn_norm     sign-off    +29     0      +9      0         0    3,811        rev2-record-2.rst
 rev2-record-3       sosnar_attn   sign-off    +76     0      +9      0         0    2,734        rev2-record-2.rst
 rev2-record-3       all levels    flat        +30     0      +9      --        --   --           rev2-record-2.rst
+release-2.0-second  all levels    release     +39     0      +8      0         0    --           release-2.0.rst
+release-2.0-2nd-1g  all levels    release     +30     0      +9      0         0    --           release-2.0.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
@@ -147,7 +149,8 @@ The ``shared-branch`` rows are the main builds with the skid's reader under
 its gates' branch, ``root-none-1g`` the 1 GHz NORM without its root delay
 cell, and ``rev2-record-2-1g`` that
 build's sign-off, which failed the clock slew check; ``rev2-record-3`` is
-the 1 GHz grade's record after the revert.
+the 1 GHz grade's record after the revert. ``release-2.0-2nd-1g`` is the
+1 GHz grade of run ``release-2.0-second``.
 
 Placement slacks are timed with ideal clocks; the top's rest on views of
 the placed partitions. Hold is before any hold repair.

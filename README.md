@@ -43,15 +43,20 @@ change ([doc/plan.rst](doc/plan.rst), "Hold budgets at the boundaries" and
   flops on the clock trees ([doc/integration.rst](doc/integration.rst),
   "Spare cells").
 
-Release 2.0 is to be cut at commit `f00c32c`, whose sign-off record
-(`runs/signoff.csv`) holds runs `rev2-record-2` (850 MHz) and
-`rev2-record-3` (1 GHz) ([runs/rev2-record-2.rst](runs/rev2-record-2.rst)):
-SIGNOFF PASS at `attn_tile`, `attn_norm` and `sosnar_attn` in both grades,
-every project script passing. Its release run, `make signoff
-SIGNOFF_RELEASE=--release`, `make handoff` and `make clock-table` in both
-grades from one clean clone (run `release-2.0-second`), has not ended at
-this commit. Release 2.0's first cut, `097f39a` (run `release-2.0`), left
-the skid's hold group unfixed and is superseded. Nothing stands in
+Release 2.0 is commit `f00c32c`, judged in run `release-2.0-second` from
+one clean clone with the lock beside it: `make signoff
+SIGNOFF_RELEASE=--release` in both grades side by side (64 minutes each)
+gave SIGNOFF PASS at `attn_tile`, `attn_norm` and `sosnar_attn` in each
+(29, 28 and 30 passed, record check included), every project script
+passed, `make handoff` wrote 45 files and a manifest per grade, and `make
+clock-table` wrote [runs/clock-table.rst](runs/clock-table.rst) and
+[runs/clock-table-1g.rst](runs/clock-table-1g.rst)
+([runs/release-2.0.rst](runs/release-2.0.rst)). Its final DEFs and flat
+reports are byte for byte those of runs `rev2-record-2` (850 MHz) and
+`rev2-record-3` (1 GHz) ([runs/rev2-record-2.rst](runs/rev2-record-2.rst)),
+whose figures it was judged against and which the README gives. Release
+2.0's first cut, `097f39a` (run `release-2.0`), left the skid's hold group
+unfixed and is superseded. Nothing stands in
 [signoff/pending](signoff/pending).
 
 Release 1.3 (commit `bccc843`, run `release-1.3`) is built from its own
@@ -256,9 +261,9 @@ floorplan check, the four-state reset check, the scan shift simulation of the ti
 for the 1 GHz grade the synthesis of every level and the grade's early
 sign-off. CI calls it from `.ci/run`. The ECO's CI steps (the ECO top's
 bench, coverage and mutants and its reset check) left with the fold. A dry
-run of `.ci/run` on a clean clone of `a74aea1` with the lock beside it, an
-empty HOME and nothing else running passed 18 steps, 0 failed, in 15 min
-7 s (`ci-partitions` 294 s, `ci-top` 340 s;
+run of `.ci/run` on a clean clone of `5acffe5` with the lock beside it, an
+empty HOME and nothing else running passed 18 steps, 0 failed, in 14 min
+24 s (`ci-partitions` 289 s, `ci-top` 327 s;
 [runs/release-2.0.rst](runs/release-2.0.rst)).
 
 `make signoff` rebuilds every level to GDS, the top over views of the routed
