@@ -232,3 +232,65 @@ spare-trial:
 	@cat $(SPARE_TRIAL_DIR)/trial.txt
 	@grep -q '^router violations 0$$' $(SPARE_TRIAL_DIR)/trial.txt && grep -q '^instances moved 0, added 0$$' $(SPARE_TRIAL_DIR)/trial.txt \
 	  || { echo "spare trial: the change was not metal-only and clean"; exit 1; }
+
+# METAL-ONLY ECO TRIAL
+# The procedure of the integration notes ("Spare cells") carried out on the
+# routed 850 MHz top and kept as a layout of its own: a spare inverter and
+# the spare flop of its group wired in, the flop spliced into a scan chain
+# (with the group's delay cell where the new hop's hold needs it), routed
+# incrementally, filled and connected to the supplies. Its GDS is merged as
+# the top's, the scan shift runs through the grown chain on its netlist, and
+# sign-off judges its layout, decks and timing against the routed top as
+# the start of a metal-only change (signoff/sosnar_attn-spare.toml, whose
+# paths are the 850 MHz build's).
+SPARE_ECO_REGISTER ?= u_sequencer.cv_in_second*
+SPARE_ECO_HOLD_MARGIN ?= 10
+SPARE_ECO_DIR ?= $(MEASURE_DIR)/spare_eco
+SPARE_ECO_CHECKS := placement,grid,routing,drc,lvs,parasitics,slack,electrical,clocks,structure,frozen
+SPARE_ECO_CORES ?= 14
+
+.PHONY: spare-eco spare-eco-layout spare-eco-scan spare-eco-signoff
+spare-eco: spare-eco-layout
+	@failed=0; $(MAKE) --no-print-directory -k spare-eco-scan spare-eco-signoff || failed=1; exit $$failed
+
+spare-eco-layout: FLOW_SDC = $(call flow_sdc,sosnar_attn)
+spare-eco-layout: FLOW_THREADS = 4
+spare-eco-layout:
+	@if [ -n "$(GRADE)" ]; then echo "spare-eco: the trial's sign-off configuration is the 850 MHz build's; run it without GRADE"; exit 1; fi
+	@$(call measure_inputs_present,spare-eco,$(B)/sosnar_attn/final/final.odb $(B)/sosnar_attn/final/final.def $(TOP_CHAINS) \
+	  $(FLOW_BLOCK_GDS_sosnar_attn))
+	@mkdir -p $(SPARE_ECO_DIR)
+	@$(call flow_run,sosnar_attn,flow/spare_eco.tcl,$(B)/sosnar_attn/final/final.odb,$(SPARE_ECO_DIR)/spare_eco.odb,, \
+	  FLOW_LIBS_SS='$(strip $(FLOW_LIBS_SS_sosnar_attn))' FLOW_LIBS_FF='$(strip $(FLOW_LIBS_FF_sosnar_attn))' \
+	  FLOW_SHIFT_SDC=$(call flow_shift_sdc,sosnar_attn) FLOW_TOOL_TCL=$(PNR_LATE_TCL) \
+	  SPARE_ECO_REGISTER='$(SPARE_ECO_REGISTER)' SPARE_ECO_CHAINS=$(TOP_CHAINS) SPARE_ECO_HOLD_MARGIN=$(SPARE_ECO_HOLD_MARGIN))
+	@$(MAKE) --no-print-directory spare-eco-check
+	@$(FLOW_PYTHON) flow/gds.py --def $(SPARE_ECO_DIR)/spare_eco.def --tech $(FLOW_LAYER_TECH) \
+	  $(foreach lef,$(FLOW_LEFS_sosnar_attn),--lef $(lef)) $(foreach gds,$(FLOW_CELL_GDS) $(FLOW_BLOCK_GDS_sosnar_attn),--gds $(gds)) \
+	  --allow-empty 'fakeram.*' --out $(SPARE_ECO_DIR)/spare_eco.gds > $(SPARE_ECO_DIR)/gds.log 2>&1 \
+	  || { tail -n 20 $(SPARE_ECO_DIR)/gds.log; exit 1; }
+
+# The change's own report: no router violation or wiring fault, no
+# instance moved or added, and every new path met in both modes at both
+# corners. SPARE_ECO_REPORT names another report to judge.
+SPARE_ECO_REPORT ?= $(SPARE_ECO_DIR)/eco.txt
+.PHONY: spare-eco-check
+spare-eco-check:
+	@cat $(SPARE_ECO_REPORT)
+	@grep -q '^router violations 0$$' $(SPARE_ECO_REPORT) && grep -q '^wiring faults 0$$' $(SPARE_ECO_REPORT) \
+	  && grep -q '^instances moved 0, added 0$$' $(SPARE_ECO_REPORT) && [ $$(grep -c '^slack ' $(SPARE_ECO_REPORT)) -eq 8 ] \
+	  && ! grep -q '^slack .* -[0-9.]* ps$$' $(SPARE_ECO_REPORT) \
+	  || { echo "spare-eco: the change was not metal-only, clean and met"; exit 1; }
+
+# Scan shift through every chain of the changed top over the partitions'
+# final netlists; the grown chain is one bit longer and inverts once more.
+spare-eco-scan: $(B)/scan_shift/cells.v
+	python3 tests/scan_shift.py --top sosnar_attn --netlist $(SPARE_ECO_DIR)/spare_eco.v \
+	  --netlist $(B)/attn_tile/final/final.v --netlist $(B)/attn_norm/final/final.v \
+	  $(subst --chains $(TOP_CHAINS),--chains $(SPARE_ECO_DIR)/chains.txt,$(SCAN_CHAINS_sosnar_attn)) \
+	  --cells $< $(foreach model,$(SCAN_MODELS),--model $(model)) --out $(SPARE_ECO_DIR)/scan_shift
+	$(call simulate_four_state,$(SPARE_ECO_DIR)/scan_shift/files.f,scan_shift_tb,$(SPARE_ECO_DIR)/scan_shift/run.log)
+	grep "SCAN SHIFT PASS" $(SPARE_ECO_DIR)/scan_shift/run.log
+
+spare-eco-signoff:
+	signoff run signoff/sosnar_attn-spare.toml -j $(SPARE_ECO_CORES) --only $(SPARE_ECO_CHECKS) --out $(SPARE_ECO_DIR)/signoff
