@@ -294,3 +294,17 @@ spare-eco-scan: $(B)/scan_shift/cells.v
 
 spare-eco-signoff:
 	signoff run signoff/sosnar_attn-spare.toml -j $(SPARE_ECO_CORES) --only $(SPARE_ECO_CHECKS) --out $(SPARE_ECO_DIR)/signoff
+
+# The trial's spare group and its changed nets, drawn from the kept layout
+# as an SVG: the group's cells, the changed register and the chain flop
+# after the spare filled, the new nets and the rerouted data, scan and
+# scan-enable nets by layer.
+SPARE_ECO_PICTURE_CELLS ?= spare_5_* u_sequencer.cv_in_second?_SDFF_PP0_ u_partial.acc_valid?_SDFF_PP0_
+SPARE_ECO_PICTURE_PIN_NETS ?= spare_5_SDFHx1_0/SI spare_5_SDFHx1_0/SE spare_5_INVx1_1/A
+.PHONY: spare-eco-picture
+spare-eco-picture:
+	@$(call measure_inputs_present,spare-eco-picture,$(SPARE_ECO_DIR)/spare_eco.def)
+	$(FLOW_PYTHON) flow/spare_eco_picture.py --def $(SPARE_ECO_DIR)/spare_eco.def \
+	  $(foreach lef,$(filter %_1x_220121a.lef,$(FLOW_LEFS_sosnar_attn)),--lef $(lef)) \
+	  $(foreach cell,$(SPARE_ECO_PICTURE_CELLS),--cell '$(cell)') --net 'spare_eco_*' \
+	  $(foreach pin,$(SPARE_ECO_PICTURE_PIN_NETS),--pin-net $(pin)) --out $(SPARE_ECO_DIR)/spare_eco.svg
