@@ -390,8 +390,23 @@ changed nets are routed incrementally, and the target fails unless the
 router reports no violation and no instance moved. In the builds of the
 release the inverter stood 13.9 um (850 MHz) and 16.4 um (1 GHz) from the
 register, and the path through it kept +81.2 and +71.6 ps of hold at FF
-on the router's extraction. Fill, the supply connection, sign-off's decks
-and a flop's scan splice were not tried.
+on the router's extraction.
+
+``make spare-eco`` carries out the whole procedure on the routed 850 MHz
+top and keeps the result (run record "Revision 2: a metal-only change on
+the spares, kept and judged", run ``spare-eco-first``): the same inverter,
+and the group's flop as a new register on the inverted net, spliced into
+chain 21 ahead of ``u_partial.acc_valid`` on the same clock leaf. Six nets
+were routed again with no router violation, no instance moved or added,
+the new scan hop kept +12.0 ps of hold at FF in sign-off without the
+delay cell, and the scan shift passed through the grown chain (and failed
+with the old chain file). Sign-off judged the changed layout against the
+routed top as the start of a metal-only change: frozen ports, pins,
+outline, placement, base layers and clock tree with 0 changes, and its
+placement, grid, routing, DRC, LVS, parasitics, slack, electrical, clock
+and structure checks passed. With a 15 ps margin the group's ``HB1xp67``
+went into the hop (+29.9 ps on the router's extraction). The partitions'
+spares, the fabric-clock groups and the 1 GHz grade were not tried.
 
 Hold cells at the boundaries
 ----------------------------

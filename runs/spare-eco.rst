@@ -1,0 +1,170 @@
+Revision 2: a metal-only change on the spares, kept and judged
+===============================================================
+
+``make spare-trial`` wires one spare inverter in on the routed top and
+throws the change away, so fill, the supply connection, sign-off's decks on
+a changed layout and a spare flop's scan splice were not tried (run record
+"Release 2.0", "Not checked"). ``make spare-eco`` carries out the whole
+procedure of the integration notes ("Spare cells") on the routed 850 MHz
+top and keeps the result for sign-off. This record is its first run.
+
+The change
+----------
+
+``flow/spare_eco.tcl`` starts from the routed top's database:
+
+- ``u_sequencer.cv_in_second`` takes the inverse of its ``D`` input through
+  the nearest spare inverter (the change of ``make spare-trial``);
+- the spare flop of that inverter's group becomes a new register on the
+  inverted net. Its clock pin stays on the tree leaf it was built on;
+  ``SE`` joins the ``scan_en`` net of the nearest chain flop past a chain's
+  head on the same leaf, ``SI`` takes that flop's scan input, and the flop
+  takes its scan input from the spare's ``QN``;
+- where the new hop's hold at FF, on estimated wires, is under
+  ``SPARE_ECO_HOLD_MARGIN`` (10 ps), the group's ``HB1xp67`` goes into
+  the hop;
+- the wires of every net whose pins changed are taken away and routed
+  again incrementally, the supplies are connected and checked, and the
+  change's report, the grown chain file, the netlist, DEF and a merged GDS
+  are written to ``build/measure/spare_eco``.
+
+``make spare-eco-check`` fails the report unless the router reports no
+violation and no wiring fault, no instance moved or was added, and all
+eight new paths (both ``D`` pins in ``func`` at SS and FF, both new scan
+hops in ``shift`` at SS and FF) have slack of zero or more. The scan shift
+then runs through every chain of the changed top over the partitions'
+final netlists, with the grown chain file, and sign-off runs on the
+changed layout with ``signoff/sosnar_attn-spare.toml``: the top's limits,
+with ``[frozen]`` started from the routed top's DEF and keeping ports,
+pins, pin order, outline, placement, base layers and clock tree, and
+``--only`` placement, grid, routing, drc, lvs, parasitics, slack,
+electrical, clocks, structure and frozen.
+
+Run ``spare-eco-first``
+-----------------------
+
+``make spare-eco`` on ``3e7376a`` in the main build, whose every final
+DEF is byte for byte that of run ``release-2.0-second`` (850 MHz), with 4
+layout threads and 14 sign-off cores: 11 min 14 s, ending 0. A first run
+of the same command before the commit, whose script differed only in the
+wording of one report line, wrote the same DEF, GDS, netlist and chain
+file byte for byte.
+
+The change's report (``eco.txt``):
+
+.. code-block:: text
+
+   register u_sequencer.cv_in_second$_SDFF_PP0_ inverter spare_5_INVx1_1 13.9 um
+   flop spare_5_SDFHx1_0 leaf clknet_leaf_79_core_clk successor u_partial.acc_valid$_SDFF_PP0_ chain 21 bit 943 2.1 um
+   delay cell not used
+   tie net spare_5_tie_low inputs left 36
+   router violations 0
+   wiring faults 0
+   instances moved 0, added 0
+   slack ss max spare_5_SDFHx1_0/D 717.9 ps
+   slack ff min spare_5_SDFHx1_0/D 83.8 ps
+   slack ss max u_sequencer.cv_in_second$_SDFF_PP0_/D 740.6 ps
+   slack ff min u_sequencer.cv_in_second$_SDFF_PP0_/D 84.3 ps
+   slack ss_shift max spare_5_SDFHx1_0/SI 9766.1 ps
+   slack ff_shift min spare_5_SDFHx1_0/SI 24.6 ps
+   slack ss_shift max u_partial.acc_valid$_SDFF_PP0_/SI 9881.0 ps
+   slack ff_shift min u_partial.acc_valid$_SDFF_PP0_/SI 12.3 ps
+
+The new hop's hold on estimated wires was 11.7 ps, over the 10 ps margin,
+so the delay cell was not used.
+
+Scan shift through the changed top:
+
+.. code-block:: text
+
+   scan_shift: 24 chains, longest 1504 flops
+   SCAN SHIFT PASS: 24 chains, 6556 bits compared
+
+Chain 21 is one bit longer, so one bit fewer is compared than in the
+release (6,557). With the release's chain file on the changed netlist the
+bench fails, as it must: ``213 of 6557 scan bits wrong``.
+
+Sign-off on the changed layout:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 49 s
+   PASS  placement    4 of 4 items passed, 60 s
+   PASS  parasitics   3 of 3 items passed, 92 s
+   PASS  electrical   13 of 13 items passed, 92 s
+   PASS  slack        36 of 36 items passed, 93 s
+   PASS  frozen       7 of 7 items passed, 104 s
+   PASS  grid         7 of 7 items passed, 126 s
+   PASS  clocks       16 of 16 items passed, 185 s
+   PASS  routing      6 of 6 items passed, 264 s
+   PASS  lvs          7 of 7 items passed, 360 s
+   PASS  drc          3 of 3 items passed, 630 s
+   SIGNOFF PARTIAL sosnar_attn-spare (not signed off): 11 passed; not run: lock, design, bench,
+   coverage, mutants, gatesim, size, equiv, rtl, crossings, macros, antenna, power, ir, corners,
+   sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+
+The frozen check read 0 changes on each of its seven items, with
+``cells_added``, ``cells_removed``, ``cells_resized`` and ``cells_moved``
+at 0 and ``nets_rerouted`` at 6 (the two new nets, the register's old data
+net, the scan net and the ``scan_en`` net that the spare joined, and the
+group's tie net). The top's worst setup and hold stay those of the release
+(+105.2 ps at SS, +9.0 ps at FF). Sign-off's own slack at the new paths
+(``timing/MODE/CORNER/sta.tsv`` of the run):
+
+=====================================  ============  ===========  ==========
+Endpoint                               Setup, SS     Hold, FF     Flow, FF
+=====================================  ============  ===========  ==========
+``spare_5_SDFHx1_0/D`` (func)          +727.8 ps     +77.9 ps     +83.8 ps
+``u_sequencer.cv_in_second/D`` (func)  +746.4 ps     +82.2 ps     +84.3 ps
+``spare_5_SDFHx1_0/SI`` (shift)        +9,769.7 ps   +21.4 ps     +24.6 ps
+``u_partial.acc_valid/SI`` (shift)     +9,881.9 ps   +12.0 ps     +12.3 ps
+=====================================  ============  ===========  ==========
+
+The last column is the change's own report on the router's extraction.
+
+.. image:: pictures/sosnar_attn-spare-eco.svg
+
+The picture (``make spare-eco-picture``, generated from the change's DEF)
+frames spare group 5, the changed register and the chain flop after the
+spare, filled, with every other placed cell as an outline, and draws the
+two new nets and the rerouted data, scan and ``scan_en`` nets by layer.
+
+The delay cell
+--------------
+
+The same target with ``SPARE_ECO_HOLD_MARGIN=15`` and
+``SPARE_ECO_DIR=build/measure/spare_eco_delay`` put the group's
+``HB1xp67`` into the hop (estimated hold 11.7 ps, then 27.9 ps): 0 router
+violations, 0 wiring faults, no instance moved or added, and the hop's
+hold at FF +29.9 ps on the router's extraction (the spare's own ``SI``
++24.2 ps). Sign-off and the scan shift were not run on that layout.
+
+The check seen to fail
+----------------------
+
+``make spare-eco-check SPARE_ECO_REPORT=FILE`` failed on three copies of
+the report: one with the hop's hold set to -0.4 ps, one with an instance
+moved, and one with a slack line taken out.
+
+Not checked
+-----------
+
+- The 1 GHz grade: the trial's sign-off configuration names the 850 MHz
+  build's files, and the target refuses ``GRADE``.
+- The partitions' spares and the top's three groups on ``fab_clk``: only
+  group 5 of the top's spine was used.
+- The equivalence checks, the bench, gate-level simulation, power and the
+  drop were not run on the changed layout: the change alters the function
+  on purpose, and the base layers and the supply are unchanged (frozen,
+  grid).
+- Sign-off's DRC ran on 159 of the die's 792 windows, as in every top run;
+  by the extent of their markers, window 20 (x 145.4 to 156.3 um, y 79.1
+  to 90.2 um) holds the spare group, window 86 the wires west of it, and
+  window 16 (y 58.9 to 70.3 um) the changed register; the stretch of the
+  data net between them was not in the sample. Compared window by window with the
+  release's top run, the change added two markers of ``V5.M6.AUX.2``, one
+  of the rules that stock blocks break too and that sign-off does not judge
+  (125,078 markers in the release, 125,080 here), at (153.41, 81.98) and
+  (139.63, 81.98) um, on the rerouted wires' M6 row. They were not traced
+  further.
+- The changed layout is a trial and is not released.
