@@ -235,14 +235,14 @@ spare-trial:
 
 # METAL-ONLY ECO TRIAL
 # The procedure of the integration notes ("Spare cells") carried out on the
-# routed 850 MHz top and kept as a layout of its own: a spare inverter and
+# routed top and kept as a layout of its own: a spare inverter and
 # the spare flop of its group wired in, the flop spliced into a scan chain
 # (with the group's delay cell where the new hop's hold needs it), routed
 # incrementally, filled and connected to the supplies. Its GDS is merged as
 # the top's, the scan shift runs through the grown chain on its netlist, and
 # sign-off judges its layout, decks and timing against the routed top as
-# the start of a metal-only change (signoff/sosnar_attn-spare.toml, whose
-# paths are the 850 MHz build's).
+# the start of a metal-only change (signoff/sosnar_attn-spare.toml, and
+# sosnar_attn-spare-1g.toml for GRADE=1g).
 SPARE_ECO_REGISTER ?= u_sequencer.cv_in_second*
 SPARE_ECO_HOLD_MARGIN ?= 10
 SPARE_ECO_DIR ?= $(MEASURE_DIR)/spare_eco
@@ -256,7 +256,6 @@ spare-eco: spare-eco-layout
 spare-eco-layout: FLOW_SDC = $(call flow_sdc,sosnar_attn)
 spare-eco-layout: FLOW_THREADS = 4
 spare-eco-layout:
-	@if [ -n "$(GRADE)" ]; then echo "spare-eco: the trial's sign-off configuration is the 850 MHz build's; run it without GRADE"; exit 1; fi
 	@$(call measure_inputs_present,spare-eco,$(B)/sosnar_attn/final/final.odb $(B)/sosnar_attn/final/final.def $(TOP_CHAINS) \
 	  $(FLOW_BLOCK_GDS_sosnar_attn))
 	@mkdir -p $(SPARE_ECO_DIR)
@@ -293,18 +292,21 @@ spare-eco-scan: $(B)/scan_shift/cells.v
 	grep "SCAN SHIFT PASS" $(SPARE_ECO_DIR)/scan_shift/run.log
 
 spare-eco-signoff:
-	signoff run signoff/sosnar_attn-spare.toml -j $(SPARE_ECO_CORES) --only $(SPARE_ECO_CHECKS) --out $(SPARE_ECO_DIR)/signoff
+	signoff run $(call signoff_config,sosnar_attn-spare) -j $(SPARE_ECO_CORES) --only $(SPARE_ECO_CHECKS) --out $(SPARE_ECO_DIR)/signoff
 
 # The trial's spare group and its changed nets, drawn from the kept layout
 # as an SVG: the group's cells, the changed register and the chain flop
-# after the spare filled, the new nets and the rerouted data, scan and
-# scan-enable nets by layer.
-SPARE_ECO_PICTURE_CELLS ?= spare_5_* u_sequencer.cv_in_second?_SDFF_PP0_ u_partial.acc_valid?_SDFF_PP0_
-SPARE_ECO_PICTURE_PIN_NETS ?= spare_5_SDFHx1_0/SI spare_5_SDFHx1_0/SE spare_5_INVx1_1/A
+# after the spare filled, the new nets and the rerouted data (the used
+# inverter's input), scan and scan-enable nets by layer. The cells and
+# pins are read from the change's report.
+spare_eco_field = $$(awk '/^$(1) /{print $$$(2)}' $(SPARE_ECO_DIR)/eco.txt | sed 's/\[/[[]/g')
 .PHONY: spare-eco-picture
 spare-eco-picture:
-	@$(call measure_inputs_present,spare-eco-picture,$(SPARE_ECO_DIR)/spare_eco.def)
+	@$(call measure_inputs_present,spare-eco-picture,$(SPARE_ECO_DIR)/spare_eco.def $(SPARE_ECO_DIR)/eco.txt)
+	group=$$(awk '/^register /{print $$4}' $(SPARE_ECO_DIR)/eco.txt | sed 's/_[^_]*_[0-9]*$$//'); \
+	flop=$$(awk '/^flop /{print $$2}' $(SPARE_ECO_DIR)/eco.txt); \
 	$(FLOW_PYTHON) flow/spare_eco_picture.py --def $(SPARE_ECO_DIR)/spare_eco.def \
 	  $(foreach lef,$(filter %_1x_220121a.lef,$(FLOW_LEFS_sosnar_attn)),--lef $(lef)) \
-	  $(foreach cell,$(SPARE_ECO_PICTURE_CELLS),--cell '$(cell)') --net 'spare_eco_*' \
-	  $(foreach pin,$(SPARE_ECO_PICTURE_PIN_NETS),--pin-net $(pin)) --out $(SPARE_ECO_DIR)/spare_eco.svg
+	  --cell "$${group}_*" --cell "$(call spare_eco_field,register,2)" --cell "$(call spare_eco_field,flop,6)" \
+	  --net 'spare_eco_*' --pin-net "$$flop/SI" --pin-net "$$flop/SE" --pin-net "$(call spare_eco_field,register,4)/A" \
+	  --out $(SPARE_ECO_DIR)/spare_eco.svg

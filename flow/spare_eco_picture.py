@@ -63,7 +63,9 @@ def read_def(path, net_patterns, pin_nets):
             continue
         name = unescape(head.group(1))
         pins = {(unescape(inst), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", entry.split("+")[0])}
-        wanted = any(fnmatch.fnmatchcase(name, pattern) for pattern in net_patterns) or bool(pins & pin_nets)
+        wanted = any(fnmatch.fnmatchcase(name, pattern) for pattern in net_patterns) or any(
+            fnmatch.fnmatchcase(inst, inst_pattern) and pin == pin_name
+            for inst, pin in pins for inst_pattern, pin_name in pin_nets)
         if wanted:
             nets[name] = routing(entry, dbu)
     return components, nets
@@ -100,7 +102,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--cell", action="append", required=True, help="pattern of a cell to frame and fill")
     parser.add_argument("--net", action="append", default=[], help="pattern of a net to draw")
-    parser.add_argument("--pin-net", action="append", default=[], help="INSTANCE/PIN whose net is drawn")
+    parser.add_argument("--pin-net", action="append", default=[], help="INSTANCE/PIN whose net is drawn; INSTANCE may be a pattern")
     parser.add_argument("--margin", type=float, default=3.0)
     parser.add_argument("--scale", type=float, default=40.0, help="pixels per um")
     parser.add_argument("--out", required=True)
