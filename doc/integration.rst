@@ -392,21 +392,24 @@ release the inverter stood 13.9 um (850 MHz) and 16.4 um (1 GHz) from the
 register, and the path through it kept +81.2 and +71.6 ps of hold at FF
 on the router's extraction.
 
-``make spare-eco`` carries out the whole procedure on the routed 850 MHz
-top and keeps the result (run record "Revision 2: a metal-only change on
-the spares, kept and judged", run ``spare-eco-first``): the same inverter,
-and the group's flop as a new register on the inverted net, spliced into
-chain 21 ahead of ``u_partial.acc_valid`` on the same clock leaf. Six nets
-were routed again with no router violation, no instance moved or added,
-the new scan hop kept +12.0 ps of hold at FF in sign-off without the
-delay cell, and the scan shift passed through the grown chain (and failed
-with the old chain file). Sign-off judged the changed layout against the
-routed top as the start of a metal-only change: frozen ports, pins,
-outline, placement, base layers and clock tree with 0 changes, and its
-placement, grid, routing, DRC, LVS, parasitics, slack, electrical, clock
-and structure checks passed. With a 15 ps margin the group's ``HB1xp67``
-went into the hop (+29.9 ps on the router's extraction). The partitions'
-spares, the fabric-clock groups and the 1 GHz grade were not tried.
+``make spare-eco`` carries out the whole procedure on the routed top and
+keeps the result (run record "Revision 2: a metal-only change on the
+spares, kept and judged", runs ``spare-eco-first`` and ``spare-eco-1g``):
+the same inverter, and the group's flop as a new register on the inverted
+net, spliced into chain 21 ahead of the nearest chain flop on the same
+clock leaf (``u_partial.acc_valid`` at 850 MHz,
+``u_sequencer.word_data[112]`` at 1 GHz). In each grade six nets were
+routed again with no router violation and no instance moved or added, the
+new scan hop kept +12.0 ps (850 MHz) and +17.1 ps (1 GHz) of hold at FF
+in sign-off without the delay cell, and the scan shift passed through the
+grown chain (and failed with the old chain file). Sign-off judged each
+changed layout against its routed top as the start of a metal-only
+change: frozen ports, pins, outline, placement, base layers and clock tree
+with 0 changes, and its placement, grid, routing, DRC, LVS, parasitics,
+slack, electrical, clock and structure checks passed. With a 15 ps margin
+the group's ``HB1xp67`` went into the hop (850 MHz, +29.9 ps on the
+router's extraction). The partitions' spares and the fabric-clock groups
+were not tried.
 
 Hold cells at the boundaries
 ----------------------------

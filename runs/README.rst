@@ -125,6 +125,7 @@ rev2-record-3       all levels    flat        +30     0      +9      --        -
 release-2.0-second  all levels    release     +39     0      +8      0         0    --           release-2.0.rst
 release-2.0-2nd-1g  all levels    release     +30     0      +9      0         0    --           release-2.0.rst
 spare-eco-first     sosnar_attn   sign-off    +105    0      +9      0         0    2,750        spare-eco.rst
+spare-eco-1g        sosnar_attn   sign-off    +76     0      +9      0         0    2,734        spare-eco.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
@@ -151,9 +152,10 @@ its gates' branch, ``root-none-1g`` the 1 GHz NORM without its root delay
 cell, and ``rev2-record-2-1g`` that
 build's sign-off, which failed the clock slew check; ``rev2-record-3`` is
 the 1 GHz grade's record after the revert. ``release-2.0-2nd-1g`` is the
-1 GHz grade of run ``release-2.0-second``. The ``spare-eco-first`` row is
-sign-off's layout, deck and timing checks on the 850 MHz top after a
-metal-only change on its spares (``--only``, so not a full sign-off).
+1 GHz grade of run ``release-2.0-second``. The ``spare-eco-first`` and
+``spare-eco-1g`` rows are sign-off's layout, deck and timing checks on
+the top after a metal-only change on its spares (``--only``, so not a full
+sign-off).
 
 Placement slacks are timed with ideal clocks; the top's rest on views of
 the placed partitions. Hold is before any hold repair.

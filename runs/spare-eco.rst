@@ -5,8 +5,9 @@ Revision 2: a metal-only change on the spares, kept and judged
 throws the change away, so fill, the supply connection, sign-off's decks on
 a changed layout and a spare flop's scan splice were not tried (run record
 "Release 2.0", "Not checked"). ``make spare-eco`` carries out the whole
-procedure of the integration notes ("Spare cells") on the routed 850 MHz
-top and keeps the result for sign-off. This record is its first run.
+procedure of the integration notes ("Spare cells") on the routed top and
+keeps the result for sign-off. This record gives its first runs, at
+850 MHz (``spare-eco-first``) and at 1 GHz (``spare-eco-1g``).
 
 The change
 ----------
@@ -26,7 +27,8 @@ The change
 - the wires of every net whose pins changed are taken away and routed
   again incrementally, the supplies are connected and checked, and the
   change's report, the grown chain file, the netlist, DEF and a merged GDS
-  are written to ``build/measure/spare_eco``.
+  are written to ``build/measure/spare_eco`` (``build/1g/...`` for the
+  1 GHz grade).
 
 ``make spare-eco-check`` fails the report unless the router reports no
 violation and no wiring fault, no instance moved or was added, and all
@@ -34,7 +36,9 @@ eight new paths (both ``D`` pins in ``func`` at SS and FF, both new scan
 hops in ``shift`` at SS and FF) have slack of zero or more. The scan shift
 then runs through every chain of the changed top over the partitions'
 final netlists, with the grown chain file, and sign-off runs on the
-changed layout with ``signoff/sosnar_attn-spare.toml``: the top's limits,
+changed layout with ``signoff/sosnar_attn-spare.toml`` (``-1g`` for the
+1 GHz grade, with that grade's design, modes, period goal and scan-input
+crossing): the top's limits,
 with ``[frozen]`` started from the routed top's DEF and keeping ports,
 pins, pin order, outline, placement, base layers and clock tree, and
 ``--only`` placement, grid, routing, drc, lvs, parasitics, slack,
@@ -129,10 +133,54 @@ frames spare group 5, the changed register and the chain flop after the
 spare, filled, with every other placed cell as an outline, and draws the
 two new nets and the rerouted data, scan and ``scan_en`` nets by layer.
 
+Run ``spare-eco-1g``
+--------------------
+
+``make spare-eco GRADE=1g`` on ``a0e20d9`` in the main build, whose every
+1 GHz final DEF is byte for byte that of run ``release-2.0-second``, with
+4 layout threads and 14 sign-off cores: 9 min 47 s, ending 0. The layout
+script is that of ``3e7376a``.
+
+.. code-block:: text
+
+   register u_sequencer.cv_in_second$_SDFF_PP0_ inverter spare_5_INVx1_0 16.4 um
+   flop spare_5_SDFHx1_0 leaf clknet_leaf_54_core_clk successor u_sequencer.word_data[112]$_DFF_P_ chain 21 bit 897 11.3 um
+   delay cell not used
+   tie net spare_5_tie_low inputs left 36
+   router violations 0
+   wiring faults 0
+   instances moved 0, added 0
+   slack ss max spare_5_SDFHx1_0/D 646.8 ps
+   slack ff min spare_5_SDFHx1_0/D 75.9 ps
+   slack ss max u_sequencer.cv_in_second$_SDFF_PP0_/D 647.4 ps
+   slack ff min u_sequencer.cv_in_second$_SDFF_PP0_/D 75.1 ps
+   slack ss_shift max spare_5_SDFHx1_0/SI 9830.7 ps
+   slack ff_shift min spare_5_SDFHx1_0/SI 23.4 ps
+   slack ss_shift max u_sequencer.word_data[112]$_DFF_P_/SI 9866.8 ps
+   slack ff_shift min u_sequencer.word_data[112]$_DFF_P_/SI 17.6 ps
+
+The scan shift passed (``SCAN SHIFT PASS: 24 chains, 6556 bits
+compared``). Sign-off passed the same eleven checks (``SIGNOFF PARTIAL
+sosnar_attn-spare-1g (not signed off): 11 passed``; drc 549 s), the frozen
+check with 0 changes on each item and ``nets_rerouted`` 6. The top's worst
+setup at SS read +75.8 ps against the release's +76.2 ps (which path moved
+was not read), and its worst hold at FF +9.2 ps, as in the release.
+
+=====================================  ============  ===========  ==========
+Endpoint, 1 GHz                        Setup, SS     Hold, FF     Flow, FF
+=====================================  ============  ===========  ==========
+``spare_5_SDFHx1_0/D`` (func)          +653.1 ps     +73.7 ps     +75.9 ps
+``u_sequencer.cv_in_second/D`` (func)  +653.4 ps     +73.1 ps     +75.1 ps
+``spare_5_SDFHx1_0/SI`` (shift)        +9,834.5 ps   +22.1 ps     +23.4 ps
+``u_sequencer.word_data[112]/SI``      +9,868.1 ps   +17.1 ps     +17.6 ps
+=====================================  ============  ===========  ==========
+
+.. image:: pictures/sosnar_attn-1g-spare-eco.svg
+
 The delay cell
 --------------
 
-The same target with ``SPARE_ECO_HOLD_MARGIN=15`` and
+At 850 MHz, the same target with ``SPARE_ECO_HOLD_MARGIN=15`` and
 ``SPARE_ECO_DIR=build/measure/spare_eco_delay`` put the group's
 ``HB1xp67`` into the hop (estimated hold 11.7 ps, then 27.9 ps): 0 router
 violations, 0 wiring faults, no instance moved or added, and the hop's
@@ -149,10 +197,10 @@ moved, and one with a slack line taken out.
 Not checked
 -----------
 
-- The 1 GHz grade: the trial's sign-off configuration names the 850 MHz
-  build's files, and the target refuses ``GRADE``.
 - The partitions' spares and the top's three groups on ``fab_clk``: only
-  group 5 of the top's spine was used.
+  group 5 of the top's spine was used, in both grades.
+- The delay cell was tried at 850 MHz only, and neither sign-off nor the
+  scan shift ran on that layout.
 - The equivalence checks, the bench, gate-level simulation, power and the
   drop were not run on the changed layout: the change alters the function
   on purpose, and the base layers and the supply are unchanged (frozen,
@@ -166,5 +214,7 @@ Not checked
   of the rules that stock blocks break too and that sign-off does not judge
   (125,078 markers in the release, 125,080 here), at (153.41, 81.98) and
   (139.63, 81.98) um, on the rerouted wires' M6 row. They were not traced
-  further.
+  further. At 1 GHz the sample held the same windows as the release's run,
+  and the change added no marker and took away four of those rules'
+  (two ``V5.M6.AUX.2``, two ``M4.S.5``) near the changed register.
 - The changed layout is a trial and is not released.

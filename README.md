@@ -170,15 +170,16 @@ Closed:
   spare-trial`, part of `make measure`, makes one metal-only change on the
   routed top through a spare inverter and fails unless it routes with no
   violation and moves no instance.
-- A metal-only change carried out whole on the 850 MHz top and kept (`make
-  spare-eco`, run `spare-eco-first` on `3e7376a`): a spare inverter and
-  its group's flop as a new register, spliced into a scan chain, six nets
-  routed again, nothing moved or added. The scan shift passed through the
-  grown chain, and sign-off's frozen check (base layers, placement, clock
-  tree) and its placement, grid, routing, DRC, LVS, timing, clock and
-  structure checks passed on the changed layout; the new scan hop kept
-  +12.0 ps of hold at FF, and the group's delay cell went into it when the
-  margin was raised to 15 ps ([runs/spare-eco.rst](runs/spare-eco.rst)).
+- A metal-only change carried out whole on the top and kept, in both
+  grades (`make spare-eco`, runs `spare-eco-first` on `3e7376a` and
+  `spare-eco-1g` on `a0e20d9`): a spare inverter and its group's flop as a
+  new register, spliced into a scan chain, six nets routed again, nothing
+  moved or added. The scan shift passed through the grown chain, and
+  sign-off's frozen check (base layers, placement, clock tree) and its
+  placement, grid, routing, DRC, LVS, timing, clock and structure checks
+  passed on each changed layout; the new scan hop kept +12.0 / +17.1 ps of
+  hold at FF, and the group's delay cell went into it when the margin was
+  raised to 15 ps ([runs/spare-eco.rst](runs/spare-eco.rst)).
 - The finish stage's hold slack against sign-off's parasitics per endpoint
   (`make hold-compare`): near the margin the gap is 3.5 ps or less, and the
   one gap over 10 ps sits on an endpoint with 177 ps of slack
@@ -226,15 +227,15 @@ Open and known weaknesses:
 - Counted with every delay cell, release 1.3's 850 MHz top held 9.26% hold
   cells, over the 8% limit; its record read 7.09% because the measure then
   counted names only.
-- The metal-only change was carried out on the 850 MHz top only, with one
-  spine group; the partitions' spares, the top's fabric-clock groups and
-  the 1 GHz grade were not tried, and sign-off ran on that layout with
-  `--only` (its equivalence checks, bench, power and drop not run, since the
-  change alters the function on purpose). Sign-off's DRC sample left out
-  part of the rerouted data net, and the change added two markers of a rule
-  that sign-off does not judge (`V5.M6.AUX.2`), not traced. A used spare
-  flop inverts its chain once more (`SDFHx1` has only `QN`), which the
-  chain files and patterns must follow.
+- The metal-only change was tried at the top only, with one spine group;
+  the partitions' spares and the top's fabric-clock groups were not tried,
+  and sign-off ran on the changed layouts with `--only` (its equivalence
+  checks, bench, power and drop not run, since the change alters the
+  function on purpose). At 850 MHz sign-off's DRC sample left out part of
+  the rerouted data net, and the change added two markers of a rule that
+  sign-off does not judge (`V5.M6.AUX.2`), not traced. A used spare flop
+  inverts its chain once more (`SDFHx1` has only `QN`), which the chain
+  files and patterns must follow.
 - The tree stage still pads NORM's endpoints that meet the margin; without
   that padding NORM's setup fell 19 ps in a trial on release 1.3, not
   traced.
@@ -294,10 +295,11 @@ must fail) and reads the clock slew (`make clock-slew`).
 release bars and compares with the committed record instead of writing it.
 
 `make spare-eco` makes a metal-only change on the spares of the routed
-850 MHz top, keeps it in `build/measure/spare_eco`, runs the scan shift
-through the grown chain and sign-off's layout, deck and timing checks on
-it (`signoff/sosnar_attn-spare.toml`), in about 11 minutes on 14 cores;
-`make spare-eco-picture` draws it. It is not part of `make signoff`.
+top, keeps it in `build/measure/spare_eco`, runs the scan shift through
+the grown chain and sign-off's layout, deck and timing checks on it
+(`signoff/sosnar_attn-spare.toml`, `-1g` for the grade), in about 10 to
+11 minutes on 14 cores; `make spare-eco-picture` draws it. It is not part
+of `make signoff`.
 
 `make hold-groups` groups the top's hold endpoints at the tree stage
 (`HOLD_GROUPS_STAGE=route` at the route stage), and `make hold-compare`
