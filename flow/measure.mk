@@ -234,38 +234,46 @@ spare-trial:
 	  || { echo "spare trial: the change was not metal-only and clean"; exit 1; }
 
 # METAL-ONLY ECO TRIAL
-# The procedure of the integration notes ("Spare cells") carried out on the
-# routed top and kept as a layout of its own: a spare inverter and
-# the spare flop of its group wired in, the flop spliced into a scan chain
-# (with the group's delay cell where the new hop's hold needs it), routed
-# incrementally, filled and connected to the supplies. Its GDS is merged as
-# the top's, the scan shift runs through the grown chain on its netlist, and
-# sign-off judges its layout, decks and timing against the routed top as
-# the start of a metal-only change (signoff/sosnar_attn-spare.toml, and
-# sosnar_attn-spare-1g.toml for GRADE=1g).
-SPARE_ECO_REGISTER ?= u_sequencer.cv_in_second*
+# The procedure of the integration notes ("Spare cells") carried out on a
+# routed level (SPARE_ECO_LEVEL, the top unless set) and kept as a layout
+# of its own: a spare inverter and the spare flop of its group wired in,
+# the flop spliced into a scan chain (with the group's delay cell where the
+# new hop's hold needs it), routed incrementally, filled and connected to
+# the supplies. Its GDS is merged as the level's, the scan shift runs
+# through the grown chain on its netlist, and sign-off judges its layout,
+# decks and timing against the routed level as the start of a metal-only
+# change (signoff/LEVEL-spare.toml, and LEVEL-spare-1g.toml for GRADE=1g).
+SPARE_ECO_LEVEL ?= sosnar_attn
+SPARE_ECO_REGISTER_sosnar_attn := u_sequencer.cv_in_second*
+SPARE_ECO_REGISTER_attn_tile := u_score.weight_valid*
+SPARE_ECO_REGISTER ?= $(SPARE_ECO_REGISTER_$(SPARE_ECO_LEVEL))
 SPARE_ECO_HOLD_MARGIN ?= 10
-SPARE_ECO_DIR ?= $(MEASURE_DIR)/spare_eco
+SPARE_ECO_DIR ?= $(MEASURE_DIR)/spare_eco$(if $(filter-out sosnar_attn,$(SPARE_ECO_LEVEL)),-$(SPARE_ECO_LEVEL))
 SPARE_ECO_CHECKS := placement,grid,routing,drc,lvs,parasitics,slack,electrical,clocks,structure,frozen
 SPARE_ECO_CORES ?= 14
+SPARE_ECO_CHAINS := $(B)/$(SPARE_ECO_LEVEL)/stitch/chains.txt
+SPARE_ECO_FINAL := $(B)/$(SPARE_ECO_LEVEL)/final/final
+# The scan shift of the top runs over the partitions' final netlists.
+SPARE_ECO_SCAN_NETLISTS_sosnar_attn := $(B)/attn_tile/final/final.v $(B)/attn_norm/final/final.v
 
 .PHONY: spare-eco spare-eco-layout spare-eco-scan spare-eco-signoff
 spare-eco: spare-eco-layout
 	@failed=0; $(MAKE) --no-print-directory -k spare-eco-scan spare-eco-signoff || failed=1; exit $$failed
 
-spare-eco-layout: FLOW_SDC = $(call flow_sdc,sosnar_attn)
+spare-eco-layout: FLOW_SDC = $(call flow_sdc,$(SPARE_ECO_LEVEL))
 spare-eco-layout: FLOW_THREADS = 4
 spare-eco-layout:
-	@$(call measure_inputs_present,spare-eco,$(B)/sosnar_attn/final/final.odb $(B)/sosnar_attn/final/final.def $(TOP_CHAINS) \
-	  $(FLOW_BLOCK_GDS_sosnar_attn))
+	@$(call measure_inputs_present,spare-eco,$(SPARE_ECO_FINAL).odb $(SPARE_ECO_FINAL).def $(SPARE_ECO_CHAINS) \
+	  $(FLOW_BLOCK_GDS_$(SPARE_ECO_LEVEL)))
 	@mkdir -p $(SPARE_ECO_DIR)
-	@$(call flow_run,sosnar_attn,flow/spare_eco.tcl,$(B)/sosnar_attn/final/final.odb,$(SPARE_ECO_DIR)/spare_eco.odb,, \
-	  FLOW_LIBS_SS='$(strip $(FLOW_LIBS_SS_sosnar_attn))' FLOW_LIBS_FF='$(strip $(FLOW_LIBS_FF_sosnar_attn))' \
-	  FLOW_SHIFT_SDC=$(call flow_shift_sdc,sosnar_attn) FLOW_TOOL_TCL=$(PNR_LATE_TCL) \
-	  SPARE_ECO_REGISTER='$(SPARE_ECO_REGISTER)' SPARE_ECO_CHAINS=$(TOP_CHAINS) SPARE_ECO_HOLD_MARGIN=$(SPARE_ECO_HOLD_MARGIN))
+	@$(call flow_run,$(SPARE_ECO_LEVEL),flow/spare_eco.tcl,$(SPARE_ECO_FINAL).odb,$(SPARE_ECO_DIR)/spare_eco.odb,, \
+	  FLOW_LIBS_SS='$(strip $(FLOW_LIBS_SS_$(SPARE_ECO_LEVEL)))' FLOW_LIBS_FF='$(strip $(FLOW_LIBS_FF_$(SPARE_ECO_LEVEL)))' \
+	  FLOW_SHIFT_SDC=$(call flow_shift_sdc,$(SPARE_ECO_LEVEL)) FLOW_TOOL_TCL=$(PNR_LATE_TCL) \
+	  SPARE_ECO_REGISTER='$(SPARE_ECO_REGISTER)' SPARE_ECO_CHAINS=$(SPARE_ECO_CHAINS) SPARE_ECO_HOLD_MARGIN=$(SPARE_ECO_HOLD_MARGIN))
 	@$(MAKE) --no-print-directory spare-eco-check
 	@$(FLOW_PYTHON) flow/gds.py --def $(SPARE_ECO_DIR)/spare_eco.def --tech $(FLOW_LAYER_TECH) \
-	  $(foreach lef,$(FLOW_LEFS_sosnar_attn),--lef $(lef)) $(foreach gds,$(FLOW_CELL_GDS) $(FLOW_BLOCK_GDS_sosnar_attn),--gds $(gds)) \
+	  $(foreach lef,$(FLOW_LEFS_$(SPARE_ECO_LEVEL)),--lef $(lef)) \
+	  $(foreach gds,$(FLOW_CELL_GDS) $(FLOW_BLOCK_GDS_$(SPARE_ECO_LEVEL)),--gds $(gds)) \
 	  --allow-empty 'fakeram.*' --out $(SPARE_ECO_DIR)/spare_eco.gds > $(SPARE_ECO_DIR)/gds.log 2>&1 \
 	  || { tail -n 20 $(SPARE_ECO_DIR)/gds.log; exit 1; }
 
@@ -281,18 +289,19 @@ spare-eco-check:
 	  && ! grep -q '^slack .* -[0-9.]* ps$$' $(SPARE_ECO_REPORT) \
 	  || { echo "spare-eco: the change was not metal-only, clean and met"; exit 1; }
 
-# Scan shift through every chain of the changed top over the partitions'
-# final netlists; the grown chain is one bit longer and inverts once more.
+# Scan shift through every chain of the changed level; the grown chain is
+# one bit longer and inverts once more.
 spare-eco-scan: $(B)/scan_shift/cells.v
-	python3 tests/scan_shift.py --top sosnar_attn --netlist $(SPARE_ECO_DIR)/spare_eco.v \
-	  --netlist $(B)/attn_tile/final/final.v --netlist $(B)/attn_norm/final/final.v \
-	  $(subst --chains $(TOP_CHAINS),--chains $(SPARE_ECO_DIR)/chains.txt,$(SCAN_CHAINS_sosnar_attn)) \
+	python3 tests/scan_shift.py --top $(SPARE_ECO_LEVEL) --netlist $(SPARE_ECO_DIR)/spare_eco.v \
+	  $(foreach netlist,$(SPARE_ECO_SCAN_NETLISTS_$(SPARE_ECO_LEVEL)),--netlist $(netlist)) \
+	  $(subst --chains $(SPARE_ECO_CHAINS),--chains $(SPARE_ECO_DIR)/chains.txt,$(SCAN_CHAINS_$(SPARE_ECO_LEVEL))) \
 	  --cells $< $(foreach model,$(SCAN_MODELS),--model $(model)) --out $(SPARE_ECO_DIR)/scan_shift
 	$(call simulate_four_state,$(SPARE_ECO_DIR)/scan_shift/files.f,scan_shift_tb,$(SPARE_ECO_DIR)/scan_shift/run.log)
 	grep "SCAN SHIFT PASS" $(SPARE_ECO_DIR)/scan_shift/run.log
 
 spare-eco-signoff:
-	signoff run $(call signoff_config,sosnar_attn-spare) -j $(SPARE_ECO_CORES) --only $(SPARE_ECO_CHECKS) --out $(SPARE_ECO_DIR)/signoff
+	signoff run $(call signoff_config,$(SPARE_ECO_LEVEL)-spare) -j $(SPARE_ECO_CORES) --only $(SPARE_ECO_CHECKS) \
+	  --out $(SPARE_ECO_DIR)/signoff
 
 # The trial's spare group and its changed nets, drawn from the kept layout
 # as an SVG: the group's cells, the changed register and the chain flop
@@ -306,7 +315,7 @@ spare-eco-picture:
 	group=$$(awk '/^register /{print $$4}' $(SPARE_ECO_DIR)/eco.txt | sed 's/_[^_]*_[0-9]*$$//'); \
 	flop=$$(awk '/^flop /{print $$2}' $(SPARE_ECO_DIR)/eco.txt); \
 	$(FLOW_PYTHON) flow/spare_eco_picture.py --def $(SPARE_ECO_DIR)/spare_eco.def \
-	  $(foreach lef,$(filter %_1x_220121a.lef,$(FLOW_LEFS_sosnar_attn)),--lef $(lef)) \
+	  $(foreach lef,$(filter %_1x_220121a.lef,$(FLOW_LEFS_$(SPARE_ECO_LEVEL))),--lef $(lef)) \
 	  --cell "$${group}_*" --cell "$(call spare_eco_field,register,2)" --cell "$(call spare_eco_field,flop,6)" \
 	  --net 'spare_eco_*' --pin-net "$$flop/SI" --pin-net "$$flop/SE" --pin-net "$(call spare_eco_field,register,4)/A" \
 	  --out $(SPARE_ECO_DIR)/spare_eco.svg
