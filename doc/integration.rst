@@ -408,8 +408,13 @@ change: frozen ports, pins, outline, placement, base layers and clock tree
 with 0 changes, and its placement, grid, routing, DRC, LVS, parasitics,
 slack, electrical, clock and structure checks passed. With a 15 ps margin
 the group's ``HB1xp67`` went into the hop (850 MHz, +29.9 ps on the
-router's extraction). The partitions' spares and the fabric-clock groups
-were not tried.
+router's extraction). ``make spare-eco SPARE_ECO_LEVEL=attn_tile`` made
+the same change on the tile's spares (run ``spare-eco-tile``, 850 MHz):
+``u_score.weight_valid`` through a spare inverter, the group's flop spliced
+into chain 0, six nets routed again, nothing moved or added, the new hop
++11.0 ps of hold at FF in sign-off, the scan shift and the same sign-off
+checks passed. NORM's spares, the tile's at 1 GHz, the fabric-clock groups
+and a top run over a changed tile were not tried.
 
 Hold cells at the boundaries
 ----------------------------

@@ -126,6 +126,7 @@ release-2.0-second  all levels    release     +39     0      +8      0         0
 release-2.0-2nd-1g  all levels    release     +30     0      +9      0         0    --           release-2.0.rst
 spare-eco-first     sosnar_attn   sign-off    +105    0      +9      0         0    2,750        spare-eco.rst
 spare-eco-1g        sosnar_attn   sign-off    +76     0      +9      0         0    2,734        spare-eco.rst
+spare-eco-tile      attn_tile     sign-off    +40     0      +8      0         0    4,442        spare-eco.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
@@ -153,8 +154,9 @@ cell, and ``rev2-record-2-1g`` that
 build's sign-off, which failed the clock slew check; ``rev2-record-3`` is
 the 1 GHz grade's record after the revert. ``release-2.0-2nd-1g`` is the
 1 GHz grade of run ``release-2.0-second``. The ``spare-eco-first`` and
-``spare-eco-1g`` rows are sign-off's layout, deck and timing checks on
-the top after a metal-only change on its spares (``--only``, so not a full
+``spare-eco-1g`` rows (and ``spare-eco-tile``, of the tile) are sign-off's
+layout, deck and timing checks on the level after a metal-only change on
+its spares (``--only``, so not a full
 sign-off).
 
 Placement slacks are timed with ideal clocks; the top's rest on views of

@@ -6,8 +6,9 @@ throws the change away, so fill, the supply connection, sign-off's decks on
 a changed layout and a spare flop's scan splice were not tried (run record
 "Release 2.0", "Not checked"). ``make spare-eco`` carries out the whole
 procedure of the integration notes ("Spare cells") on the routed top and
-keeps the result for sign-off. This record gives its first runs, at
-850 MHz (``spare-eco-first``) and at 1 GHz (``spare-eco-1g``).
+keeps the result for sign-off. This record gives its first runs on the
+top at 850 MHz (``spare-eco-first``) and at 1 GHz (``spare-eco-1g``), and
+on the tile at 850 MHz (``spare-eco-tile``).
 
 The change
 ----------
@@ -177,6 +178,60 @@ Endpoint, 1 GHz                        Setup, SS     Hold, FF     Flow, FF
 
 .. image:: pictures/sosnar_attn-1g-spare-eco.svg
 
+Run ``spare-eco-tile``
+----------------------
+
+``make spare-eco SPARE_ECO_LEVEL=attn_tile`` on ``ba1788f`` in the main
+build, whose tile DEF is byte for byte that of run ``release-2.0-second``
+(850 MHz), with 4 layout threads and 14 sign-off cores: 3 min 29 s, ending
+0. The register is ``u_score.weight_valid``; the change is the same
+procedure, on the tile's spares, which every tile instance carries.
+``ba1788f`` made the target take the level; the top's layout from it is
+byte for byte that of run ``spare-eco-first``.
+
+.. code-block:: text
+
+   register u_score.weight_valid$_SDFF_PP0_ inverter spare_2_INVx1_1 6.7 um
+   flop spare_2_SDFHx1_0 leaf clknet_leaf_105_core_clk successor u_queue.weight_entry[2][6]$_DFFE_PP_ chain 0 bit 282 0.3 um
+   delay cell not used
+   tie net spare_2_tie_low inputs left 36
+   router violations 0
+   wiring faults 0
+   instances moved 0, added 0
+   slack ss max spare_2_SDFHx1_0/D 725.3 ps
+   slack ff min spare_2_SDFHx1_0/D 82.6 ps
+   slack ss max u_score.weight_valid$_SDFF_PP0_/D 711.8 ps
+   slack ff min u_score.weight_valid$_SDFF_PP0_/D 87.1 ps
+   slack ss_shift max spare_2_SDFHx1_0/SI 9869.0 ps
+   slack ff_shift min spare_2_SDFHx1_0/SI 15.7 ps
+   slack ss_shift max u_queue.weight_entry[2][6]$_DFFE_PP_/SI 9880.3 ps
+   slack ff_shift min u_queue.weight_entry[2][6]$_DFFE_PP_/SI 11.5 ps
+
+The scan shift through the tile's four chains passed (``SCAN SHIFT PASS:
+4 chains, 660 bits compared``, one fewer than the release's 661). Sign-off
+passed the same eleven checks (``SIGNOFF PARTIAL attn_tile-spare (not
+signed off): 11 passed``), the frozen check with 0 changes on each item
+and ``nets_rerouted`` 6, and the tile's worst setup and hold are the
+release's (+40.0 ps at SS, +8.2 ps at FF).
+
+=========================================  ============  ===========  ==========
+Endpoint, tile                             Setup, SS     Hold, FF     Flow, FF
+=========================================  ============  ===========  ==========
+``spare_2_SDFHx1_0/D`` (func)              +731.5 ps     +81.0 ps     +82.6 ps
+``u_score.weight_valid/D`` (func)          +718.3 ps     +85.5 ps     +87.1 ps
+``spare_2_SDFHx1_0/SI`` (shift)            +9,870.1 ps   +15.4 ps     +15.7 ps
+``u_queue.weight_entry[2][6]/SI`` (shift)  +9,881.9 ps   +11.0 ps     +11.5 ps
+=========================================  ============  ===========  ==========
+
+Sign-off's DRC read the
+same 36 of the tile's 121 windows as in the release's run; compared marker
+by marker, the change added one ``V5.M6.AUX.2`` at (77.66, 6.78) um and
+took away two ``M4.W.5`` at (79.73, 3.17) um, both rules that stock blocks
+break too and that sign-off does not judge, whose count its note gives as
+15,818 against the release's 15,817 (the two counts were not reconciled).
+
+.. image:: pictures/attn_tile-spare-eco.svg
+
 The delay cell
 --------------
 
@@ -197,8 +252,10 @@ moved, and one with a slack line taken out.
 Not checked
 -----------
 
-- The partitions' spares and the top's three groups on ``fab_clk``: only
-  group 5 of the top's spine was used, in both grades.
+- NORM's spares, the tile's at 1 GHz and the top's three groups on
+  ``fab_clk``: one group was used at the top (group 5 of the spine, both
+  grades) and one in the tile (group 2, 850 MHz). A tile change reaches all
+  four instances; the top was not run again over the changed tile.
 - The delay cell was tried at 850 MHz only, and neither sign-off nor the
   scan shift ran on that layout.
 - The equivalence checks, the bench, gate-level simulation, power and the
