@@ -246,6 +246,7 @@ spare-trial:
 SPARE_ECO_LEVEL ?= sosnar_attn
 SPARE_ECO_REGISTER_sosnar_attn := u_sequencer.cv_in_second*
 SPARE_ECO_REGISTER_attn_tile := u_score.weight_valid*
+SPARE_ECO_REGISTER_attn_norm := u_merge.sum_valid*
 SPARE_ECO_REGISTER ?= $(SPARE_ECO_REGISTER_$(SPARE_ECO_LEVEL))
 SPARE_ECO_HOLD_MARGIN ?= 10
 SPARE_ECO_DIR ?= $(MEASURE_DIR)/spare_eco$(if $(filter-out sosnar_attn,$(SPARE_ECO_LEVEL)),-$(SPARE_ECO_LEVEL))
