@@ -413,8 +413,12 @@ the same change on the tile's spares (run ``spare-eco-tile``, 850 MHz):
 ``u_score.weight_valid`` through a spare inverter, the group's flop spliced
 into chain 0, six nets routed again, nothing moved or added, the new hop
 +11.0 ps of hold at FF in sign-off, the scan shift and the same sign-off
-checks passed. NORM's spares, the tile's at 1 GHz, the fabric-clock groups
-and a top run over a changed tile were not tried.
+checks passed. The same on NORM's spares (``u_merge.sum_valid``) and on
+both partitions at 1 GHz (runs ``spare-eco-norm``, ``spare-eco-tile-1g``,
+``spare-eco-norm-1g``) passed alike, with the new hop's hold at FF between
++10.9 and +13.9 ps in sign-off. The top's fabric-clock groups, more than
+one group in a level, and a top run over a changed partition were not
+tried.
 
 Hold cells at the boundaries
 ----------------------------

@@ -7,8 +7,10 @@ a changed layout and a spare flop's scan splice were not tried (run record
 "Release 2.0", "Not checked"). ``make spare-eco`` carries out the whole
 procedure of the integration notes ("Spare cells") on the routed top and
 keeps the result for sign-off. This record gives its first runs on the
-top at 850 MHz (``spare-eco-first``) and at 1 GHz (``spare-eco-1g``), and
-on the tile at 850 MHz (``spare-eco-tile``).
+top at 850 MHz (``spare-eco-first``) and at 1 GHz (``spare-eco-1g``), on
+the tile at 850 MHz (``spare-eco-tile``), and on NORM and the 1 GHz
+partitions (``spare-eco-norm``, ``spare-eco-tile-1g``,
+``spare-eco-norm-1g``).
 
 The change
 ----------
@@ -232,6 +234,44 @@ break too and that sign-off does not judge, whose count its note gives as
 
 .. image:: pictures/attn_tile-spare-eco.svg
 
+Runs on NORM and the 1 GHz partitions
+-------------------------------------
+
+``make spare-eco`` with ``SPARE_ECO_LEVEL=attn_norm``, then
+``SPARE_ECO_LEVEL=attn_tile GRADE=1g`` and ``SPARE_ECO_LEVEL=attn_norm
+GRADE=1g``, one after the other on ``ab02d9e`` in the main build (each
+final DEF byte for byte that of run ``release-2.0-second``), 4 layout
+threads and 14 sign-off cores: 6 min 15 s, 3 min 46 s and 6 min 0 s, each
+ending 0. ``ab02d9e`` adds the three configurations (each the level's own
+with the changed layout and ``[frozen]``) and NORM's register,
+``u_merge.sum_valid``. In every run the router reported no violation and
+no wiring fault, no instance moved or was added, the delay cell was not
+needed, the scan shift passed through the grown chain (NORM: ``4 chains,
+741 bits compared``; tile: ``660``), and sign-off passed the same eleven
+checks, frozen with 0 changes on each item and ``nets_rerouted`` 6.
+
+=================  ===================  ======================  ===========  ===========  ==========
+Run                Spare, distance      Chain flop after it     Hop hold FF  Level setup  Level hold
+=================  ===================  ======================  ===========  ===========  ==========
+spare-eco-norm     ``spare_8``, 9.5 um  ``acc_beat_q[0]``       +11.8 ps     +46.1 ps     +9.2 ps
+spare-eco-tile-1g  ``spare_2``, 8.6 um  ``weight_entry[2][6]``  +10.9 ps     +30.5 ps     +8.8 ps
+spare-eco-norm-1g  ``spare_8``, 9.8 um  ``acc_beat_q[1]``       +13.9 ps     +28.5 ps     +9.5 ps
+=================  ===================  ======================  ===========  ===========  ==========
+
+The distance is from the register to the used inverter; the hop's hold is
+sign-off's at FF into the chain flop after the spare (the hop into the
+spare's own ``SI`` read +19.2, +15.7 and +17.7 ps), and the new register's
+``D`` kept +36.3, +91.0 and +34.0 ps of hold at FF. Each level's worst
+setup at SS and hold at FF are the release's but for the 1 GHz NORM,
+whose setup read +28.5 ps against +28.7 ps (which path moved was not read)
+and hold +9.5 ps as before. Against the release's runs, marker by marker in
+the same windows: NORM at 850 MHz none added or removed; the 1 GHz tile
+four ``M4.W.5`` and ``M4.S.5`` markers removed; the 1 GHz NORM seven
+added (five ``V5.M6.AUX.2``, two ``M4.S.5``) and four ``M4.S.5`` removed,
+all of rules that stock blocks break too and that sign-off does not judge.
+Pictures: ``runs/pictures/attn_norm-spare-eco.svg``,
+``attn_tile-1g-spare-eco.svg`` and ``attn_norm-1g-spare-eco.svg``.
+
 The delay cell
 --------------
 
@@ -252,10 +292,10 @@ moved, and one with a slack line taken out.
 Not checked
 -----------
 
-- NORM's spares, the tile's at 1 GHz and the top's three groups on
-  ``fab_clk``: one group was used at the top (group 5 of the spine, both
-  grades) and one in the tile (group 2, 850 MHz). A tile change reaches all
-  four instances; the top was not run again over the changed tile.
+- The top's three groups on ``fab_clk``, and more than one group a level:
+  one group was used in each level and grade (the top's group 5 of the
+  spine, the tile's group 2, NORM's group 8). A tile change reaches all
+  four instances; the top was not run again over a changed partition.
 - The delay cell was tried at 850 MHz only, and neither sign-off nor the
   scan shift ran on that layout.
 - The equivalence checks, the bench, gate-level simulation, power and the

@@ -170,18 +170,18 @@ Closed:
   spare-trial`, part of `make measure`, makes one metal-only change on the
   routed top through a spare inverter and fails unless it routes with no
   violation and moves no instance.
-- A metal-only change carried out whole and kept, on the top in both
-  grades and on the tile at 850 MHz (`make spare-eco`, runs
-  `spare-eco-first` on `3e7376a`, `spare-eco-1g` on `a0e20d9`,
-  `spare-eco-tile` on `ba1788f`): a spare inverter and its group's flop as
-  a new register, spliced into a scan chain, six nets routed again,
-  nothing moved or added. The scan shift passed through the grown chain,
-  and sign-off's frozen check (base layers, placement, clock tree) and its
-  placement, grid, routing, DRC, LVS, timing, clock and structure checks
-  passed on each changed layout; the new scan hop kept +12.0 / +17.1 ps
-  (top) and +11.0 ps (tile) of hold at FF, and the group's delay cell went
-  into it when the margin was raised to 15 ps
-  ([runs/spare-eco.rst](runs/spare-eco.rst)).
+- A metal-only change carried out whole and kept at every level in both
+  grades (`make spare-eco`, runs `spare-eco-first` on `3e7376a`,
+  `spare-eco-1g` on `a0e20d9`, `spare-eco-tile` on `ba1788f`,
+  `spare-eco-norm`, `spare-eco-tile-1g` and `spare-eco-norm-1g` on
+  `ab02d9e`): a spare inverter and its group's flop as a new register,
+  spliced into a scan chain, six nets routed again, nothing moved or
+  added. The scan shift passed through the grown chain, and sign-off's
+  frozen check (base layers, placement, clock tree) and its placement,
+  grid, routing, DRC, LVS, timing, clock and structure checks passed on
+  each changed layout; the new scan hop kept +10.9 to +17.1 ps of hold at
+  FF, and the group's delay cell went into it when the margin was raised
+  to 15 ps ([runs/spare-eco.rst](runs/spare-eco.rst)).
 - The finish stage's hold slack against sign-off's parasitics per endpoint
   (`make hold-compare`): near the margin the gap is 3.5 ps or less, and the
   one gap over 10 ps sits on an endpoint with 177 ps of slack
@@ -229,10 +229,9 @@ Open and known weaknesses:
 - Counted with every delay cell, release 1.3's 850 MHz top held 9.26% hold
   cells, over the 8% limit; its record read 7.09% because the measure then
   counted names only.
-- The metal-only change was tried with one group at the top and one in
-  the tile; NORM's spares, the tile's at 1 GHz, the top's fabric-clock
-  groups and a top run over a changed tile were not tried, and sign-off
-  ran on the changed layouts with `--only` (its equivalence
+- The metal-only change was tried with one group in each level and grade;
+  the top's fabric-clock groups and a top run over a changed partition were
+  not tried, and sign-off ran on the changed layouts with `--only` (its equivalence
   checks, bench, power and drop not run, since the change alters the
   function on purpose). At 850 MHz sign-off's DRC sample left out part of
   the rerouted data net, and the change added two markers of a rule that
@@ -298,12 +297,11 @@ must fail) and reads the clock slew (`make clock-slew`).
 release bars and compares with the committed record instead of writing it.
 
 `make spare-eco` makes a metal-only change on the spares of the routed
-top (`SPARE_ECO_LEVEL=attn_tile` for the tile), keeps it in
-`build/measure/spare_eco`, runs the scan shift through the grown chain and
-sign-off's layout, deck and timing checks on it
-(`signoff/sosnar_attn-spare.toml`, `-1g` for the grade,
-`signoff/attn_tile-spare.toml`), in about 10 to 11 minutes on 14 cores at
-the top and 4 at the tile; `make spare-eco-picture` draws it. It is not
+top (`SPARE_ECO_LEVEL=attn_tile` or `attn_norm` for a partition), keeps
+it in `build/measure/spare_eco`, runs the scan shift through the grown
+chain and sign-off's layout, deck and timing checks on it
+(`signoff/LEVEL-spare.toml`, `-1g` for the grade), in about 10 minutes on
+14 cores at the top and 4 to 6 at a partition; `make spare-eco-picture` draws it. It is not
 part of `make signoff`.
 
 `make hold-groups` groups the top's hold endpoints at the tree stage
