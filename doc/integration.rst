@@ -416,9 +416,11 @@ into chain 0, six nets routed again, nothing moved or added, the new hop
 checks passed. The same on NORM's spares (``u_merge.sum_valid``) and on
 both partitions at 1 GHz (runs ``spare-eco-norm``, ``spare-eco-tile-1g``,
 ``spare-eco-norm-1g``) passed alike, with the new hop's hold at FF between
-+10.9 and +13.9 ps in sign-off. The top's fabric-clock groups, more than
-one group in a level, and a top run over a changed partition were not
-tried.
++10.9 and +13.9 ps in sign-off, and so did a change beside the AHB slave
+(``u_ahb.irq_enable_write``, runs ``spare-eco-fab`` and
+``spare-eco-fab-1g``), whose spare flop on the ``fab_clk`` tree joined
+chain 23 with +11.7 and +11.8 ps of hold. More than one group in a level
+and a top run over a changed partition were not tried.
 
 Hold cells at the boundaries
 ----------------------------

@@ -130,6 +130,8 @@ spare-eco-tile      attn_tile     sign-off    +40     0      +8      0         0
 spare-eco-norm      attn_norm     sign-off    +46     0      +9      0         0    3,753        spare-eco.rst
 spare-eco-tile-1g   attn_tile     sign-off    +30     0      +9      0         0    4,448        spare-eco.rst
 spare-eco-norm-1g   attn_norm     sign-off    +28     0      +9      0         0    3,811        spare-eco.rst
+spare-eco-fab       sosnar_attn   sign-off    +105    0      +9      0         0    2,750        spare-eco.rst
+spare-eco-fab-1g    sosnar_attn   sign-off    +76     0      +9      0         0    2,734        spare-eco.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
@@ -157,7 +159,8 @@ cell, and ``rev2-record-2-1g`` that
 build's sign-off, which failed the clock slew check; ``rev2-record-3`` is
 the 1 GHz grade's record after the revert. ``release-2.0-2nd-1g`` is the
 1 GHz grade of run ``release-2.0-second``. The ``spare-eco-first`` and
-``spare-eco-1g`` rows (and ``spare-eco-tile``, ``-norm``, ``-tile-1g`` and
+``spare-eco-1g`` rows (and ``spare-eco-fab`` and ``-fab-1g`` on a
+fabric-clock group; ``spare-eco-tile``, ``-norm``, ``-tile-1g`` and
 ``-norm-1g`` of the partitions) are sign-off's
 layout, deck and timing checks on the level after a metal-only change on
 its spares (``--only``, so not a full

@@ -8,9 +8,10 @@ a changed layout and a spare flop's scan splice were not tried (run record
 procedure of the integration notes ("Spare cells") on the routed top and
 keeps the result for sign-off. This record gives its first runs on the
 top at 850 MHz (``spare-eco-first``) and at 1 GHz (``spare-eco-1g``), on
-the tile at 850 MHz (``spare-eco-tile``), and on NORM and the 1 GHz
+the tile at 850 MHz (``spare-eco-tile``), on NORM and the 1 GHz
 partitions (``spare-eco-norm``, ``spare-eco-tile-1g``,
-``spare-eco-norm-1g``).
+``spare-eco-norm-1g``), and on a fabric-clock group of the top in both
+grades (``spare-eco-fab``, ``spare-eco-fab-1g``).
 
 The change
 ----------
@@ -272,6 +273,34 @@ all of rules that stock blocks break too and that sign-off does not judge.
 Pictures: ``runs/pictures/attn_norm-spare-eco.svg``,
 ``attn_tile-1g-spare-eco.svg`` and ``attn_norm-1g-spare-eco.svg``.
 
+Runs on a fabric-clock group
+----------------------------
+
+``make spare-eco SPARE_ECO_REGISTER='u_ahb.irq_enable_write*'``, then the
+same with ``GRADE=1g``, on ``fd91ba6`` (scripts and configurations those
+of ``ab02d9e``) in the main build: 9 min 57 s and 10 min 9 s, each ending
+0. The register is in the AHB slave, so the nearest spare inverter and
+flop are those of group 10, beside ``u_ahb``, whose flop hangs from the
+``fab_clk`` tree; the flop joined chain 23, the fabric clock's chain.
+
+==================  =====================  ==========================  ===========  ===========
+Run                 Spare, distance        Chain flop after it         Hop hold FF  ``D`` hold FF
+==================  =====================  ==========================  ===========  ===========
+spare-eco-fab       ``spare_10``, 3.2 um   ``u_ahb.ahb_hrdata[25]``    +11.7 ps     +33.6 ps
+spare-eco-fab-1g    ``spare_10``, 3.8 um   ``u_ahb.ahb_hrdata[26]``    +11.8 ps     +34.5 ps
+==================  =====================  ==========================  ===========  ===========
+
+In both runs the router reported no violation and no wiring fault, no
+instance moved or was added, the delay cell was not needed, the scan shift
+passed (``24 chains, 6556 bits compared``), and sign-off passed the same
+eleven checks, frozen with 0 changes on each item and ``nets_rerouted`` 6;
+the top's worst setup and hold are the release's in both grades, and its
+DRC sample read the same markers as the release's runs. These runs wrote
+into the same folders as ``spare-eco-first`` and ``spare-eco-1g``; those
+folders were restored from copies afterwards.
+
+.. image:: pictures/sosnar_attn-fab-spare-eco.svg
+
 The delay cell
 --------------
 
@@ -292,10 +321,10 @@ moved, and one with a slack line taken out.
 Not checked
 -----------
 
-- The top's three groups on ``fab_clk``, and more than one group a level:
-  one group was used in each level and grade (the top's group 5 of the
-  spine, the tile's group 2, NORM's group 8). A tile change reaches all
-  four instances; the top was not run again over a changed partition.
+- More than one group a level: one group was used in each level and
+  grade (the top's group 5 of the spine and group 10 beside the AHB slave,
+  the tile's group 2, NORM's group 8). A tile change reaches all four
+  instances; the top was not run again over a changed partition.
 - The delay cell was tried at 850 MHz only, and neither sign-off nor the
   scan shift ran on that layout.
 - The equivalence checks, the bench, gate-level simulation, power and the

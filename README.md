@@ -174,7 +174,8 @@ Closed:
   grades (`make spare-eco`, runs `spare-eco-first` on `3e7376a`,
   `spare-eco-1g` on `a0e20d9`, `spare-eco-tile` on `ba1788f`,
   `spare-eco-norm`, `spare-eco-tile-1g` and `spare-eco-norm-1g` on
-  `ab02d9e`): a spare inverter and its group's flop as a new register,
+  `ab02d9e`, and on a fabric-clock group of the top, `spare-eco-fab` and
+  `spare-eco-fab-1g` on `fd91ba6`): a spare inverter and its group's flop as a new register,
   spliced into a scan chain, six nets routed again, nothing moved or
   added. The scan shift passed through the grown chain, and sign-off's
   frozen check (base layers, placement, clock tree) and its placement,
@@ -229,9 +230,9 @@ Open and known weaknesses:
 - Counted with every delay cell, release 1.3's 850 MHz top held 9.26% hold
   cells, over the 8% limit; its record read 7.09% because the measure then
   counted names only.
-- The metal-only change was tried with one group in each level and grade;
-  the top's fabric-clock groups and a top run over a changed partition were
-  not tried, and sign-off ran on the changed layouts with `--only` (its equivalence
+- The metal-only change was tried with one group at a time (two at the
+  top: the spine and the fabric clock); a top run over a changed partition
+  was not tried, and sign-off ran on the changed layouts with `--only` (its equivalence
   checks, bench, power and drop not run, since the change alters the
   function on purpose). At 850 MHz sign-off's DRC sample left out part of
   the rerouted data net, and the change added two markers of a rule that
