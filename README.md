@@ -171,11 +171,11 @@ Closed:
   routed top through a spare inverter and fails unless it routes with no
   violation and moves no instance.
 - A metal-only change carried out whole and kept at every level in both
-  grades (`make spare-eco`, runs `spare-eco-first` on `3e7376a`,
-  `spare-eco-1g` on `a0e20d9`, `spare-eco-tile` on `ba1788f`,
-  `spare-eco-norm`, `spare-eco-tile-1g` and `spare-eco-norm-1g` on
-  `ab02d9e`, and on a fabric-clock group of the top, `spare-eco-fab` and
-  `spare-eco-fab-1g` on `fd91ba6`): a spare inverter and its group's flop as a new register,
+  grades (`make spare-eco`, runs `spare-eco-first` on `3e7376a`, `spare-
+  eco-1g` on `a0e20d9`, `spare-eco-tile` on `ba1788f`, `spare-eco-norm`,
+  `spare-eco-tile-1g` and `spare-eco-norm-1g` on `ab02d9e`, and on a
+  fabric-clock group of the top, `spare-eco-fab` and `spare-eco-fab-1g` on
+  `fd91ba6`): a spare inverter and its group's flop as a new register,
   spliced into a scan chain, six nets routed again, nothing moved or
   added. The scan shift passed through the grown chain, and sign-off's
   frozen check (base layers, placement, clock tree) and its placement,
@@ -232,13 +232,15 @@ Open and known weaknesses:
   counted names only.
 - The metal-only change was tried with one group at a time (two at the
   top: the spine and the fabric clock); a top run over a changed partition
-  was not tried, and sign-off ran on the changed layouts with `--only` (its equivalence
-  checks, bench, power and drop not run, since the change alters the
-  function on purpose). At 850 MHz sign-off's DRC sample left out part of
-  the rerouted data net, and the change added two markers of a rule that
-  sign-off does not judge (`V5.M6.AUX.2`), not traced. A used spare flop
-  inverts its chain once more (`SDFHx1` has only `QN`), which the chain
-  files and patterns must follow.
+  was not tried, and sign-off ran on the changed layouts with `--only`
+  (its equivalence checks, bench, power and drop not run, since the change
+  alters the function on purpose). Sign-off's DRC reads a sample of
+  windows, which at the 850 MHz top left out part of the rerouted data
+  net. The changes added a few markers of rules that sign-off does not
+  judge (`V5.M6.AUX.2`, `M4.S.5`: two at the 850 MHz top, one in the tile,
+  seven in the 1 GHz NORM), not traced. A used spare flop inverts its
+  chain once more (`SDFHx1` has only `QN`), which the chain files and
+  patterns must follow.
 - The tree stage still pads NORM's endpoints that meet the margin; without
   that padding NORM's setup fell 19 ps in a trial on release 1.3, not
   traced.
@@ -297,13 +299,13 @@ must fail) and reads the clock slew (`make clock-slew`).
 `make signoff SIGNOFF_RELEASE=--release` judges every level against the
 release bars and compares with the committed record instead of writing it.
 
-`make spare-eco` makes a metal-only change on the spares of the routed
-top (`SPARE_ECO_LEVEL=attn_tile` or `attn_norm` for a partition), keeps
-it in `build/measure/spare_eco`, runs the scan shift through the grown
-chain and sign-off's layout, deck and timing checks on it
-(`signoff/LEVEL-spare.toml`, `-1g` for the grade), in about 10 minutes on
-14 cores at the top and 4 to 6 at a partition; `make spare-eco-picture` draws it. It is not
-part of `make signoff`.
+`make spare-eco` makes a metal-only change on the spares of the routed top
+(`SPARE_ECO_LEVEL=attn_tile` or `attn_norm` for a partition), keeps it in
+`build/measure/spare_eco` (`spare_eco-LEVEL` for a partition), runs the
+scan shift through the grown chain and sign-off's layout, deck and timing
+checks on it (`signoff/LEVEL-spare.toml`, `-1g` for the grade), in about
+10 minutes on 14 cores at the top and 4 to 6 at a partition; `make spare-
+eco-picture` draws it. It is not part of `make signoff`.
 
 `make hold-groups` groups the top's hold endpoints at the tree stage
 (`HOLD_GROUPS_STAGE=route` at the route stage), and `make hold-compare`
