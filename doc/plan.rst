@@ -367,6 +367,9 @@ clocks run at 10 ns with ``scan_en`` and ``test_mode`` at 1.
 Power
 -----
 
+Supply grid
+~~~~~~~~~~~
+
 Partitions have M1 rails, M5 and M6 straps and pins on M6. The SRAMs get a
 macro grid of M5 straps across their M4 supply pins. The top carries M7, M8
 and M9 and joins each partition's M6 pins from M7. M8 and M9 carry supply
@@ -378,6 +381,72 @@ its pad at five points, and ``flow/bump_sources.py`` writes that list from
 the grid the flow built. The 3% drop limit is shared
 as 1.0% inside each partition and 2.0% in the top. SRAM power is 4.0 mW for
 each 256x128 and 1.2 mW for each 256x32.
+
+Power on the workload
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is judged on the bench's ``workload`` run (a window load and ten query
+rows, 11,276 cycles at 850 MHz) at the typical corner, with the fixed SRAM
+figures above. Release 2.0 drew 23.74 mW a tile, 3.68 mW for NORM and
+101.59 mW at the top with its partitions (26.28, 4.34 and 112.83 mW at
+1 GHz). Revision 2.1 takes at least 10% off each level in both grades with
+the function, the ports, ``LANES``, the throughput and the outline
+unchanged. The split of release 2.0's figures is in run record "Release
+2.0: where the workload's power goes". Two causes dominate: clocks that run
+in cycles when nothing loads, and the SRAMs' clock pins.
+
+- The SRAM macros draw 1.345 pJ on each clock edge whether or not ``ce_in``
+  is high, 2.29 mW each at 850 MHz. On the workload the key and value
+  SRAMs are enabled 54.5% of the time and the scale SRAM 27.2%.
+- 2,294 of the tile's flops and 1,672 of NORM's have no clock gate. Most
+  are pipeline and input registers whose value is used only under a valid.
+  A free-running flop draws about 1.1 uW, mostly at its clock pin, and the
+  tree's leaves that drive it draw as much again.
+
+We propose these changes, tried in this order:
+
+=====  ==========================================================  ================  ================================
+Order  Change                                                      Saving, 850 MHz   Basis
+=====  ==========================================================  ================  ================================
+1      SRAM clock gates: each SRAM wrapper gates the macro's       3.7 mW a tile     2.29 mW a macro times its share
+       clock with ``ce``; the read register loads through a                          of cycles with ``ce_in`` low
+       gate on ``read_done``                                                         (45.5, 45.5 and 72.8%)
+2      Tile pipeline gates: the input register on ``bc_valid``,    1.0 to 1.3 mW     1,700 flops drawing 2.1 mW,
+       the operand on its load, the lane products and adder tree   a tile            used in about half the cycles,
+       on the operand valid, the value products on ``v2_valid``                      and their leaves
+       and the terms on ``v3_valid``
+3      NORM gates: the merge's input register, the output lanes'   1.2 to 1.6 mW     1,400 flops used in 1 to 37%
+       pipeline, the stream input register and the partial-set                       of cycles, and their leaves
+       and divider registers, each on its own valid or load
+=====  ==========================================================  ================  ================================
+
+The tile would then draw about 19 mW (-20%), NORM about 2.2 mW (-40%) and
+the top, which counts the tile four times, about 80 mW (-21%). The 1 GHz
+grade gains in the same proportion. The top's own cells are left alone in
+this pass: its largest free-running register, the skid's reader
+``u_sequencer.cv_in_data`` (0.32 mW), is the capture side of the skid's hold
+group ("Skid to sequencer"), and the broadcast's slew buffers (0.52 mW)
+carry data in every cycle that data is sent. Smaller tree buffers are not
+proposed either, since the leaves are sized for the register slew aim and
+the tree's power falls with the gates below it. The multipliers switch
+only when their operand registers change, so once those registers are gated
+no operand isolation is needed.
+
+Each gate's enable comes from a flip-flop or a few gates after one, since
+the gate sits one level earlier in the tree than its registers and its
+latch must close before the clock rises. An SRAM's gate is placed where its
+leaf buffer went: on the input net of the register leaf nearest the clock
+pin, with the macro leaf after it, so the SRAM clock arrives one gate delay
+later than before. Every gate has its test enable on ``scan_en``, so scan
+shift and capture clock every register as before.
+
+Each change is judged before routing by an estimate on the workload's own
+activity: the enable duty of each new gate from the simulator's run of the
+``workload`` test on the RTL, applied to release 2.0's per-flop and SRAM
+power and to the flops that the synthesized netlist puts behind the gate.
+The routed level is then judged by sign-off. The three changes are built
+together; each one's saving is read from its own units in the breakdown of
+the new sign-off run, and a change that costs timing is taken back alone.
 
 Port budgets
 ------------

@@ -155,6 +155,22 @@ measure-hold-renamed: measure-layout
 .PHONY: measure
 measure: flat-timing measure-layout measure-hold-renamed spare-trial
 
+# POWER BREAKDOWN
+# Sign-off's power of each level on the workload, summed by unit, register
+# group, clock gate and SRAM, from the level's sign-off run.
+MEASURE_POWER_DIR := $(MEASURE_DIR)/power
+MEASURE_POWER_REPORTS = $(foreach level,$(LEVELS),$(MEASURE_POWER_DIR)/$(call signoff_name,$(level)).rst)
+
+.PHONY: power-breakdown
+power-breakdown:
+	@$(MAKE) --no-print-directory $(MEASURE_POWER_REPORTS)
+
+$(MEASURE_POWER_DIR)/%.rst: FORCE
+	@mkdir -p $(@D)
+	$(FLOW_PYTHON) flow/power_breakdown.py --report $(MEASURE_SIGNOFF_DIR)/$* \
+	  --netlist $(MEASURE_SIGNOFF_DIR)/$*/layout/final.v --top $(patsubst %$(GRADE_SUFFIX),%,$*) \
+	  --title "$*" --out $@
+
 # HOLD GROUPS
 # The top's hold slack at the tree stage before the tree's own repair (or
 # as the route stage's repair saw it, with HOLD_GROUPS_STAGE=route), grouped
