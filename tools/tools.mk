@@ -50,3 +50,7 @@ prove_unequal = if $(prove_equal_command); then echo "$(2): proven equal"; exit 
 # $(call simulate_four_state,FILE_LIST,TOP,LOG)
 # Flops start unknown; the run fails on $error.
 simulate_four_state = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
+
+# $(call simulate_run,FILE_LIST,TOP,LOG,PLUSARGS)
+# One run of a bench with its plusargs, for measurements on the RTL.
+simulate_run = $(SIM_TOOL) sim -f $(1) --top $(2) --seed 1 $(4) > $(3) 2>&1 || { tail -n 20 $(3); exit 1; }
