@@ -336,3 +336,45 @@ spare-eco-picture:
 	  --cell "$${group}_*" --cell "$(call spare_eco_field,register,2)" --cell "$(call spare_eco_field,flop,6)" \
 	  --net 'spare_eco_*' --pin-net "$$flop/SI" --pin-net "$$flop/SE" --pin-net "$(call spare_eco_field,register,4)/A" \
 	  --out $(SPARE_ECO_DIR)/spare_eco.svg
+
+# POWER ESTIMATE
+# Before layout: the workload's power of each level from its synthesized
+# netlist, the open share of every clock gate in the simulator's run of the
+# workload on the RTL, and a reference sign-off run (POWER_REFERENCE, a
+# sign-off output folder such as the last release's).
+POWER_ESTIMATE_DIR := $(B)/power_estimate
+POWER_PERIOD_NS := $(if $(filter 1g,$(GRADE)),1.0,1.176)
+POWER_SCOPE_attn_tile := sosnar_attn_tb.dut.u_tile0
+POWER_SCOPE_attn_norm := sosnar_attn_tb.dut.u_norm
+POWER_SCOPE_sosnar_attn := sosnar_attn_tb.dut
+POWER_EXCLUDE_sosnar_attn := u_tile0,u_tile1,u_tile2,u_tile3,u_norm
+
+$(POWER_ESTIMATE_DIR)/files.f: FORCE
+	@mkdir -p $(@D)
+	@cat $(RTL_LIST_sosnar_attn) | awk '!seen[$$0]++' > $@.new
+	@ls tb/models/*.v tb/models/*.sv >> $@.new
+	@cat tb/bench.f >> $@.new
+	@echo flow/gate_duty.sv >> $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+$(POWER_ESTIMATE_DIR)/duty.log: $(POWER_ESTIMATE_DIR)/files.f $$(shell cat $(POWER_ESTIMATE_DIR)/files.f 2>/dev/null)
+	$(call simulate_run,$<,sosnar_attn_tb,$@.new,+test=workload +period_ns=$(POWER_PERIOD_NS))
+	grep -q "^BENCH PASS" $@.new
+	mv $@.new $@
+
+.PHONY: power-estimate
+power-estimate: $(POWER_ESTIMATE_DIR)/duty.log
+	@test -n "$(POWER_REFERENCE)" || { echo "power-estimate: set POWER_REFERENCE to a sign-off output folder"; exit 1; }
+	@for level in $(LEVELS); do \
+	  case $$level in \
+	    attn_tile) scope="$(POWER_SCOPE_attn_tile)";; \
+	    attn_norm) scope="$(POWER_SCOPE_attn_norm)";; \
+	    *) scope="$(POWER_SCOPE_sosnar_attn) --exclude $(POWER_EXCLUDE_sosnar_attn) \
+	         --partition $(POWER_ESTIMATE_DIR)/attn_tile.txt:4 --partition $(POWER_ESTIMATE_DIR)/attn_norm.txt:1";; \
+	  esac; \
+	  $(FLOW_PYTHON) flow/power_estimate.py --reference $(POWER_REFERENCE)/$$level$(GRADE_SUFFIX) \
+	    --netlist $(B)/$$level/synth/netlist.v --duty $< --scope $$scope \
+	    --out $(POWER_ESTIMATE_DIR)/$$level.txt > $(POWER_ESTIMATE_DIR)/$$level.log 2>&1 \
+	    || { cat $(POWER_ESTIMATE_DIR)/$$level.log; exit 1; }; \
+	  sed "s/^/$$level$(GRADE_SUFFIX): /" $(POWER_ESTIMATE_DIR)/$$level.log; \
+	done
