@@ -603,3 +603,425 @@ What changed after the review:
   ``fab_clk``. Chains are stitched before the spares are placed.
 - H-3, H-5, H-6, H-9, H-10, H-15 and H-18 are checked on the first build by
   the run or test in their row.
+
+
+Revision 2.1 clock gates
+------------------------
+
+Revision 2.1's clock gates (the plan, "Power on the workload") were reviewed
+before the first build. The review was given only the requirements, the
+plan with the proposed changes, the interface note and the run record
+"Release 2.0: where the workload's power goes", with the cell library's
+views and the sign-off command's description of its checks. It ran nothing
+of the design. The text and table below are the review's own, with its ids.
+
+This review covers the clock gates that the plan proposes for revision 2.1
+under "Power on the workload". They gate the SRAM macros' clocks (with
+``ce``) and their read registers (with ``read_done``), the tile's pipeline
+registers and NORM's free-running registers. We worked from the requirements, the plan,
+the interface note and the breakdown of release 2.0's power on the workload,
+with the ASAP7 Liberty views (sequential and buffer cells in LVT and RVT at
+SS, TT and FF, and the ``fakeram_256x128`` and ``fakeram7_256x32`` views and
+model) and the sign-off command's description of its mutant, timing and
+gating checks. Library figures were interpolated from the tables at the
+stated slew and load. We ran nothing of the design, so there was no
+simulation, synthesis, layout or sign-off run, and every figure below comes
+from those documents or the library. Where a row says nothing else, cells
+are LVT at SS (0.63 V, 100 C) with a 40 ps input slew, a gate drives one
+``BUFx4`` leaf through about 2.5 fF, the wire from the SRAM gate to its macro
+leaf is taken as 2 fF, and 15 ps is allowed for the 5% derates on the clock
+paths that a launch and its gate do not share.
+
+Library figures used
+~~~~~~~~~~~~~~~~~~~~
+
+=====================================================  ====================  =============
+Figure                                                 LVT                   RVT
+=====================================================  ====================  =============
+``ICGx1`` enable setup, clock slew 40 to 80 ps         52 to 60 ps           71 to 79 ps
+``ICGx1`` enable hold at FF                            -14 to -22 ps         -17 to -25 ps
+``ICGx1`` clock to output into 2.5 fF                  29 ps                 40 ps
+``ICGx1`` clock to output into 4.3 fF, SS and FF       38 and 19 ps          51 and 24 ps
+``ICGx1`` load at which its output slew is 100 ps      8.3 fF                6.7 fF
+``ICGx4`` into 23 fF, delay and slew                   56 and 72 ps          not read
+``ICGx8DC`` into 23 to 30 fF, SS and FF                35 to 39, 19 to 21    not read
+``ICGx8DC`` enable setup, clock slew 40 to 80 ps       92 to 102 ps          not read
+``BUFx12f`` into 23 to 30 fF, SS and FF                34 to 37, 19 to 21    not read
+``BUFx4`` into 23 and 46 fF, slew                      74 and 141 ps         not read
+``BUFx4`` into 23 fF, delay at 40 to 80 ps input       64 to 73 ps           not read
+``SDFHx1`` clock to ``QN``, SS and FF                  71 and 38 ps          96 and 48 ps
+``HB1xp67`` into 3 fF, SS and FF                       47 and 24 ps          61 and 30 ps
+fakeram clock to ``rd_out`` (typical view only)        218 ps                same view
+fakeram input setup and hold (typical view only)       50 and 50 ps          same view
+fakeram clock energy, 256x128 and 256x32               1.345 pJ an edge      same view
+=====================================================  ====================  =============
+
+The fakeram views are characterized at one point (0.7 V, 25 C), so sign-off
+uses them at every corner with its 10% derate.
+
+Findings
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 20 57 7 18
+
+   * - Id
+     - Case
+     - Finding
+     - Verdict
+     - Covered by
+   * - P-1
+     - Enable from a stage register of the same partition, gate one tree
+       level before its registers, both grades.
+     - The gate needs its enable 52 to 60 ps (RVT 71 to 79 ps) before the
+       rising edge at its own clock pin, and that pin leads the registers
+       that launch the enable by one gate and one leaf, about 100 ps. From a
+       register (71 ps to ``QN``) this leaves about 720 ps for logic and wire
+       at 1,000 ps and 895 ps at 1,176 ps, about 690 and 870 ps with RVT
+       gates, and 70 ps less where a tree level sits under the gate (P-6).
+       The plan should require that every enable is a register of the same
+       partition and clock plus logic within that budget, timed at the
+       gate's own clock pin, with an enable slew of 40 ps or less (from 40
+       to 80 ps of slew the setup grows by 5 to 9 ps).
+     - holds
+     - Sign-off setup at SS in func, both grades. The early run of each
+       level.
+   * - P-2
+     - Gates whose enable is a partition input port (tile ``in_data`` on
+       ``bc_valid``, NORM ``beat_data``, ``acc_data_q`` and ``set_*_q`` on
+       ``cv_in_valid``, ``pt_acc_valid`` and ``pt_set_valid``).
+     - These groups are the partitions' port registers, so the first
+       sequential point of each valid port becomes a gate. The port budgets
+       give the partition's half of an input path about 80 ps for a
+       register. With a gate it needs the input buffer, 52 to 79 ps of gate
+       setup and the gate's 100 to 170 ps lead on its registers, 190 to
+       290 ps of the 480 ps at 1 GHz. The top's ``rx_valid`` into the skid's
+       gates, the same structure with a 470 ps input delay, keeps only
+       +83.1 ps at 1 GHz. If sign-off's port-skew item counts the gate, its
+       clock pin lies 100 to 170 ps from the mean, outside the ASAP7 window
+       of 5% of the period or 30 ps. We propose that these four gates are
+       either dropped, which costs about 0.12 mW of the tile's saving and
+       0.8 mW of NORM's (NORM still saves about 20%), or timed as port
+       endpoints with their inside half written into the port budgets, and
+       that the early run settles which before layout.
+     - hazard
+     - Early run of the tile and NORM. Sign-off clocks (port skew) and
+       setup at SS in the 1 GHz grade.
+   * - P-3
+     - SRAM gate enabled by ``ce``, setup at the gate's clock pin.
+     - In release 2.0 ``ce`` had to reach ``ce_in`` 50 ps before the macro's
+       clock pin, which sits one ``BUFx12f`` (34 to 37 ps) after the input
+       net of the register leaf. The gate moves the check onto that net with
+       52 to 60 ps of setup (71 to 79 ps RVT), so ``ce`` must settle 37 to
+       64 ps earlier than before, while the address and data gain the gate's
+       delay. A ``ce`` launched by a register still has about 750 ps at
+       1 GHz, but the read scheduler's ``ce`` may be deeper than that today.
+       The plan should require ``ce`` from a register plus at most the logic
+       of P-1, with its slack at the gate read from the early run in both
+       grades.
+     - hazard
+     - Sign-off setup at SS on each SRAM gate's enable, both grades. Early
+       run of the tile.
+   * - P-4
+     - SRAM gate placed on the input net of the register leaf nearest the
+       macro's clock pin.
+     - In release 2.0 every register leaf was free-running, so that net was
+       ungated. In revision 2.1 the nearest registers will often be the
+       macro's own ``rdata`` (the fakeram clock and ``rd_out`` pins lie on
+       the same edge), and the input net of their leaf is the output of the
+       new ``rdata`` gate on ``read_done``. The macro's clock is then gated
+       by ``ce`` and ``read_done`` together and gets an edge only where the
+       cycle before also enabled it, so at least the first access of every
+       burst is lost (every write, if ``read_done`` follows reads only). The
+       flow step that takes SRAM clock pins off the tree and hangs them on
+       new leaves must change as well, because reconnecting the macro's pin
+       would bypass the gate. We propose that the flow moves the gate's
+       clock pin onto a net that no clock gate drives, found by query, with
+       the ``BUFx12f`` leaf between the gate and the macro.
+     - fault
+     - Sign-off equiv (macro inputs and clock source), gatesim of the
+       ``workload`` run on the final netlist, the SRAM arrival table.
+   * - P-5
+     - SRAM clock pins arrive one gate delay later than in release 2.0.
+     - ``ICGx1`` into the ``BUFx12f`` pin and 2 fF of wire adds 38 ps at SS
+       and 19 ps at FF (RVT 51 and 24 ps). Insertion stays within its limits,
+       since the first flat worst of 425.2 ps becomes about 476 ps against
+       530 and 600 ps. Every macro input (318 a tile) needs 19 to 24 ps more
+       hold at FF, about one more ``HB1xp67`` each (24 ps at FF, 47 ps of
+       setup at SS), 36% over the tile's 895 hold cells. The SRAM pins were
+       at the late end of the tile's sinks (the ``BUFx4`` leaves made them
+       the latest, and ``BUFx12f`` moved them 15 ps earlier), so the extra
+       delay can take the 37 ps spread past the 60 ps budget, and with
+       181.4 ps as the mean inside delay the pins can reach 238 to 251 ps
+       against the 240 ps inside budget. We propose making the gate the macro's leaf
+       instead. ``ICGx8DC`` into 23 to 30 fF gives 35 to 39 ps at SS and 19
+       to 21 ps at FF with 38 to 48 ps of slew, against ``BUFx12f``'s 34 to
+       37 and 19 to 21 ps, so arrival, spread and hold stay as measured, at
+       the cost of 92 to 102 ps of setup for ``ce`` (P-3).
+     - hazard
+     - Flat arrival table of the SRAM clock pins against 240 ps and the
+       60 ps spread. Sign-off hold at FF. Hold cell share per level.
+   * - P-6
+     - Drive of each pipeline gate, and the claim that it sits one tree
+       level before its registers.
+     - ``ICGx1`` reaches the 100 ps clock slew limit at about 8.3 fF (LVT)
+       or 6.7 fF (RVT) at SS, and gives 142 ps at 12 fF. The gate over
+       ``u_value.terms`` (352 flops, about 15 leaves of 24) carries 8 fF of
+       ``BUFx4`` pins before any wire, and ``high_products``,
+       ``low_products`` and NORM's ``acc_data_q`` are of the same size. Those
+       gates need ``ICGx4`` (72 ps at 23 fF) or larger, or a tree level
+       under them, and with that level the gate leads its registers by about
+       170 ps. The plan should name the gate cell by group size (``ICGx1``
+       only up to about 6 fF) and budget the enables of large groups for two
+       levels.
+     - hazard
+     - ``make clock-slew`` on every gate output at SS and FF. Sign-off
+       electrical.
+   * - P-7
+     - The slew table's ``BUFx4`` row, from which the leaves under the gates
+       will be sized.
+     - The table gives ``BUFx4`` into 23 or 46 fF as 41 or 74 ps. In the LVT
+       SS view those are its slews at 11.5 and 23 fF, and at 23 and 46 fF it
+       gives 74 and 141 ps. A register leaf of 25 fF then reads about 80 ps
+       rather than 44 ps, and twice a ``BUFx4``'s planned load is over the
+       100 ps limit. The routed worst pin of 84 ps (the SRAM's former
+       ``BUFx4`` leaf at about 27 fF) agrees with the library. We propose
+       correcting the row and the note on the 25 fF leaf.
+     - fault
+     - ``make clock-slew`` on the final layouts.
+   * - P-8
+     - Partition clock ports in the 1 GHz grade, whose five ports arrive
+       20.0 ps apart at SS against the 20 ps budget.
+     - The top's tree balances the sinks flat, so a partition's port arrives
+       earlier by whatever its inside insertion grows. The gates change the
+       tile's inside (about 1,700 flops behind new gates) and NORM's (about
+       1,400) by different amounts, and every picosecond of difference in
+       the wrong direction takes the ports past 20 ps. The plan's own history
+       shows the scale, since a root buffer 14 ps faster was the difference
+       between 23 ps and the budget. The proposal has no step that matches
+       the insides again. We propose that, once both partitions carry their
+       gates, each inside insertion is measured at SS, NORM's
+       ``root_delay`` cell (or the tile's) is chosen again to match them,
+       the top's tree is rebuilt, and the five port arrivals of both grades
+       are listed in the arrival table.
+     - fault
+     - Flat arrival table of the five partition clock ports, both grades.
+       Sign-off clocks at the top.
+   * - P-9
+     - NORM's output hold budgets (minimum output delay -40 ps on ``nm_*``
+       and -60 ps on ``cv_out_*``).
+     - The budgets keep 1.5 and 3.4 ps over the figures they came from
+       (24.7 + 13.8 and 35.3 + 21.3 ps), which were measured on release
+       1.3's trees. Port budgets count from the mean arrival at NORM's port
+       registers, and three of those groups (``beat_data``, ``acc_data_q``,
+       the set registers) move behind new gates, so that mean moves with
+       their gates, and the top's tree is rebuilt around the new NORM view. A
+       2 ps move uses up the spare on ``nm_*``. We propose that both offsets
+       and the top's move are measured again on the revision 2.1 trees and
+       the two minimums derived again before the budgets are frozen.
+     - hazard
+     - Top hold at FF on the ``u_tx`` entries and the sequencer's converter
+       registers in both modes. NORM's port budgets in its sign-off configuration.
+   * - P-10
+     - Scan shift through the new gates, and the SRAMs in shift.
+     - With the test enable on ``scan_en`` every gate is open in shift, so
+       every chain shifts as in release 2.0. The SRAM gates are open too, so
+       the macros are clocked in every shift cycle with whatever ``ce``,
+       ``we_in`` and address the shifting registers give, as the ungated
+       macros were. The flow's shift constraints leave ``scan_en`` free, so
+       the gated registers stay timed there (a gate whose test enable is
+       held at 1 passes no rising edge in the flow's timer), and sign-off
+       holds it at 1.
+     - holds
+     - Scan shift simulation through every chain. Sign-off slack in shift.
+   * - P-11
+     - The plan's statement that scan shift and capture clock every
+       register as before.
+     - In capture ``scan_en`` is low, so a gated register captures only
+       where its functional enable is 1. In release 2.0 the tile's 2,294
+       and NORM's 1,672 free-running flops captured on every capture pulse.
+       After the change about 1,700 and 1,400 of them capture only when the
+       pattern sets their stage valid. We propose that the plan says so,
+       that the source register of every enable is on a chain, and that the
+       scan simulation adds one capture cycle with the enables set both
+       ways.
+     - fault
+     - Scan shift simulation with one capture cycle.
+   * - P-12
+     - Hold at FF on shift hops between registers behind different gates.
+     - Chains are stitched by location, so a chain crosses between one
+       gate's group and a free-running neighbour or another gate's group
+       many times. Each hop is ``QN`` to ``SI`` with no logic, 38 ps at FF,
+       against 5 ps of ``SI`` hold and the 10 ps uncertainty, and its clock
+       paths now part at or above the gates. In the plan's skid case the
+       same pairing in func (33.0 ps to output and 8.4 ps of logic, capture
+       42.2 ps late at FF) put 251 of 267 endpoints under the margin. We
+       propose that a chain runs through one gate's group before it moves
+       on, that neighbouring groups' gates hang from one tree buffer, and
+       that each level's hold cell share is compared with release 2.0's.
+     - hazard
+     - Sign-off hold in shift at FF. Hold cell share per level. Scan shift
+       simulation.
+   * - P-13
+     - Hold at FF on direct paths that now launch and capture behind
+       different gates.
+     - NORM's ``beat_data`` (new gate on ``cv_in_valid``) is copied into
+       ``first_data`` and ``second_data`` (existing gates), 512 direct paths,
+       and the tile's ``in_data`` (new gate on ``bc_valid``) feeds the
+       macros' ``wd_in`` and the query buffer words directly. The clock paths
+       of each pair now part above both gates, which is the structure of
+       "Skid to sequencer" (251 of 267 endpoints under the margin, 552
+       cells). We propose the skid's remedy for these pairs, with both gates
+       hung from one tree buffer so that their late arrivals at FF differ by
+       4 ps or less.
+     - hazard
+     - Sign-off hold in func at FF. Hold cell share per level.
+   * - P-14
+     - Hold on the enables, and the SRAM read path.
+     - Enable hold at FF is -14 to -25 ps and the gate's clock leads the
+       launching register by 100 ps or more, so enable hold cannot fail. The
+       read path now launches one gate later into ``rdata`` behind its own
+       gate. Its 218 ps clock to output (196 ps with the 10% early derate of a
+       typical-only view) covers any skew at FF. At 1 GHz setup keeps about
+       630 ps after the derated 240 ps, the gate's 51 ps, the 35 ps
+       uncertainty, 23 ps of setup and 20 ps of derate.
+     - holds
+     - Sign-off slack at SS and FF.
+   * - P-15
+     - Lane products and adder tree gated on the operand valid, at a row end.
+     - The adder tree's registers (``u_score.u_dot.partial`` and
+       ``block_sum``) load one and two stages after ``products``, and in
+       release 2.0 they are free-running, so the data in each stage is valid
+       only under its own stage valid. With the operand valid as their
+       enable they miss the last item of every burst. The last word of a row
+       (slot 63, chunk 3) enters ``products`` on edge k, but the operand
+       valid is already low on edge k+1 where ``partial`` must take it, so
+       the last slot waits for the next row, and the last row never ends.
+       Each gated stage must take the valid of the data at its inputs,
+       delayed one stage per register, as the value side does with
+       ``v2_valid`` and ``v3_valid``.
+     - fault
+     - Bench ``workload`` run (every row's last slot counts, and the last
+       row must end).
+   * - P-16
+     - Valid and control registers placed behind the gate of the data they
+       qualify.
+     - A register behind a gate cannot change while the gate is closed. If
+       ``v3_valid`` sits behind the gate of ``terms`` (enabled by
+       ``v2_valid``), it stays high after the last slot and the accumulators
+       add the last term again in every cycle until the next row. The same
+       holds for a first-slot flag, ``R``, a pointer or a counter. The plan
+       should require that only data registers go behind the new gates, and
+       that valid and control registers stay on the free clock.
+     - hazard
+     - Bench ``workload`` run and its stall runs.
+   * - P-17
+     - Core reset in mid-row with a gated register that has a synchronous
+       reset.
+     - The core reset acts on clock edges, so a register behind a gate that
+       is closed during reset keeps its old value. NORM's divider and
+       partial-set registers are the likeliest to carry a reset or a count.
+       A core reset in mid-division, with the divider's step count behind a
+       gate on its load, leaves the count where it stopped, and the first
+       division after the reset starts from it. The plan should require that
+       a gated register with a reset has the synchronized core reset in its
+       gate's enable (load or reset), or stays ungated.
+     - hazard
+     - Bench runs with a core reset alone in mid-row and after a random
+       start. Gatesim from random starts and from all ones.
+   * - P-18
+     - A macro whose output is undefined after an enabled edge with
+       ``ce_in`` low.
+     - The fakeram model drives ``rd_out`` to X after such an edge. With the
+       clock gated by ``ce`` no such edge occurs and ``rd_out`` holds the
+       last read, so the simulations lose their check that nothing uses
+       ``rd_out`` after an idle cycle. This is sound as long as ``ce_in``
+       stays driven by ``ce`` (not tied high), so that a gate stuck open
+       behaves as release 2.0, and ``rdata`` loads only in the cycle after an
+       enabled edge. We propose an assertion in the SRAM wrapper that
+       ``read_done`` is high only in the cycle after ``ce``.
+     - holds
+     - The wrapper's assertion in every bench run and in gatesim.
+   * - P-19
+     - Output backpressure, stalls, operands held while a lane is idle, and
+       the formats' special values.
+     - Release 2.0 clocks these registers in every cycle, so none of their
+       pipelines can hold a stage. Stalls act where reads are issued, and
+       NORM's output waits for credits before it starts, so gating each stage
+       on the valid of its own data changes nothing under ``tx_ready`` low
+       or a stall. Both multiplier inputs (``operand`` and ``rdata``) are
+       gated, so the multipliers hold between valids. No proposed enable
+       depends on a data value, so zeros, saturation, the Inf and NaN
+       substitution and the zero output take the same path as before.
+     - holds
+     - Bench runs with ``tx_ready`` held low and with stalls, and the
+       ``row_cycles`` figure.
+   * - P-20
+     - What the mutant draw does with each new enable.
+     - Stuck at 0 or inverted, an enable stops or misplaces loads, and the
+       ``workload`` run catches it, since every row uses every gate. Stuck at
+       1, or widened, it restores release 2.0's clock and changes no port,
+       so no bench can catch it. The proof replaces it only if it closes in
+       about a minute with the macros cut out, which for the pipeline gates
+       needs an invariant along the valid pipeline and for ``rdata``'s gate
+       cannot use the macro's held output. At tile size we expect survivors.
+       The SRAM gate stuck at 1 changes only the macro's pins while idle and
+       is set aside, if ``ce_in`` stays on ``ce``, and test-enable mutants
+       are set aside where ``[[inserted]]`` holds ``scan_en`` at 0. Each
+       survivor costs one of the 4 misses allowed over 30 or the 6 over 20.
+       We propose that each gate is driven by a signal that already has a
+       functional use (the stage valid or ``ce``), with no logic of its own
+       in the parent or the wrapper, so the draw finds no power-only
+       expression, and that a reset term added for P-17 is caught by the
+       mid-row reset run.
+     - hazard
+     - Sign-off mutants on the revision 2.1 RTL in CI.
+   * - P-21
+     - Whether the expected savings follow from the breakdown.
+     - Each macro draws 2 x 1.345 pJ a cycle, 2.287 mW at 850 MHz and
+       2.69 mW at 1 GHz. With ``ce_in`` low for 45.5, 45.5 and 72.8% of the
+       workload the tile saves 3.75 mW (4.42 mW at 1 GHz), all of it from the
+       Liberty part, so the fixed 9.2 mW a tile is not counted twice. The
+       tile then draws 18.7 to 19.0 mW (-20 to -21%), NORM 2.1 to 2.5 mW
+       (-33 to -43%) and the top, with its own 2.94 mW unchanged, 79.8 to
+       81.4 mW (-20 to -21%). The 10% is reached at every level in both
+       grades, subject to P-22.
+     - holds
+     - Sign-off power per level in both grades. ``make power-breakdown``.
+   * - P-22
+     - The tile's 10% without the SRAM line.
+     - Without the SRAM gates the tile saves 1.0 to 1.3 of 23.74 mW, 4.2 to
+       5.5% (4.5 to 5.8% at 1 GHz), so its 10% rests on the macros' clock
+       energy. That energy is the fakeram views' 1.345 pJ on each edge, the
+       same for the 256x128 (1,376 um2) and the 256x32 (344 um2), in views
+       characterized at one typical point. We propose that the plan marks
+       the SRAM saving and the tile's 10% as estimates that rest on the
+       macro views, and gives the tile's saving without them.
+     - hazard
+     - The plan's power section. Sign-off power.
+   * - P-23
+     - Reading each change's saving from its own units of the breakdown.
+     - The breakdown keeps the clock tree (1.352 mW in the tile) and the
+       gates in units of their own and puts ``rdata`` (272 flops, 0.430 mW)
+       in the SRAM units, so changes 2 and 3 would read without their
+       leaves, and change 1 with ``rdata``. The named groups of change 2 hold
+       1,481 flops and 1.97 mW (1,753 and 2.40 with ``rdata``), not 1,700 and
+       2.1. The basis says a flop's leaves draw as much again as the flop,
+       but the whole tree draws 0.59 uW per free-running flop in the tile
+       (1.352 mW over 2,294) and 0.58 uW in NORM, trunk included, against
+       1.30 and 1.06 uW a flop. We propose that the breakdown gives each leaf
+       buffer to the gate or group it drives, that each change is judged on
+       its flops and those leaves, and that ``rdata`` is booked once.
+     - fault
+     - ``make power-breakdown`` on the revision 2.1 sign-off run.
+   * - P-24
+     - Free-running groups that the proposal leaves in the tile.
+     - ``u_queue.weight_entry``, ``scale0_entry``, ``scale1_entry`` and
+       ``rise_entry`` (144 flops, 0.148 mW) load in every cycle with 0.006
+       data toggles or fewer, so they hold between pushes like the top's skid
+       entries, which are gated. Gating each entry on its push would save
+       about 0.14 mW a tile (0.6%), with a pointer decode as its enable. We
+       leave the choice open.
+     - open
+     - ``make power-breakdown``.
