@@ -327,7 +327,7 @@ Item                                               Clock slew at SS
 =================================================  ==================
 flop and ICG tables                                5 to 320 ps
 SRAM tables (two points)                           9 to 227 ps
-BUFx4 into 23 or 46 fF                             41 or 74 ps
+BUFx4 into 23 or 46 fF                             74 or 141 ps
 BUFx12f into 23 or 46 fF                           29 or 54 ps
 BUFx16f into 46 or 92 fF                           45 or 83 ps
 worst tree pin, routed (run ``signoff-third``)     84 ps
@@ -335,14 +335,19 @@ limit                                              100 ps
 =================================================  ==================
 
 - A leaf drives at most 24 flop clock pins of 0.46 fF and the wire of a
-  40 um cluster, some 25 fF, into which a BUFx4 gives about 44 ps. Twice a
-  cell's planned load is the most that any cell of the tree should see, and
-  there the tree's cells give 54 to 83 ps.
+  40 um cluster. At a full 25 fF a BUFx4 would give about 80 ps, so the
+  builder's leaf aim of 37.5 ps keeps its leaves far lighter, and the
+  strong cells take the heavy nets (BUFx12f and BUFx16f give 29 to 83 ps
+  up to twice their planned loads). A BUFx4 at twice a full leaf's load
+  would give 141 ps, so the limit rests on the built trees, which ``make
+  clock-slew`` reads on every layout, and not on the cells alone. The
+  earlier rows gave BUFx4 at 23 and 46 fF the slews it has at 11.5 and
+  23 fF.
 - The SRAM models give the clock timing at 9 and 227 ps only, as a straight
   line between them. 100 ps lies under half of the SRAM's upper point and
   under a third of the flop's.
-- 100 ps leaves 17 ps over the worst cell at twice its load, and is 8.5% of
-  the 1,176 ps period.
+- 100 ps leaves 16 ps over the worst routed pin, and is 8.5% of the
+  1,176 ps period.
 
 An SRAM clock pin loads 25 fF, fifty times a flop's. Its leaf was a copy of
 the nearest register leaf, a BUFx4, and gave 84 ps at SS, the worst of every
@@ -438,7 +443,9 @@ latch must close before the clock rises. An SRAM's gate is placed where its
 leaf buffer went: on the input net of the register leaf nearest the clock
 pin, with the macro leaf after it, so the SRAM clock arrives one gate delay
 later than before. Every gate has its test enable on ``scan_en``, so scan
-shift and capture clock every register as before.
+shift clocks every register. In a capture cycle ``scan_en`` is low and a
+gated register loads only where its enable is high, as in function, so
+the registers that form each enable are on the chains like any other.
 
 Each change is judged before routing by an estimate on the workload's own
 activity: the enable duty of each new gate from the simulator's run of the
