@@ -93,6 +93,7 @@ module attn_norm
   norm_reciprocal u_reciprocal (
     .clk          (core_clk),
     .rst_n        (core_rst_n),
+    .scan_en      (scan_en),
     .start        (sum_valid),
     .sum          (merged_sum),
     .take         (take),

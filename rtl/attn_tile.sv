@@ -43,6 +43,8 @@ module attn_tile
   logic                   in_take;
   logic                   in_pull;
   logic [1:0]             in_beat;
+  logic                   input_clk;
+  logic                   beat_clk;
 
   always_ff @(posedge core_clk) begin
     reset_n <= core_rst_n;
@@ -60,12 +62,31 @@ module attn_tile
     end
   end
 
-  always_ff @(posedge core_clk) begin
+  // Every use of the word and its fields is qualified by in_valid, and every
+  // use of the beat by in_pull, so both load only with their valid.
+  clock_gate u_input_gate (
+    .clk         (core_clk),
+    .enable      (bc_valid),
+    .test_enable (scan_en),
+    .gated_clk   (input_clk)
+  );
+
+  always_ff @(posedge input_clk) begin
     in_kind <= bc_kind;
     in_chunk <= bc_chunk;
     in_slot <= bc_slot;
     in_data <= bc_data;
     in_scale <= bc_scale;
+  end
+
+  clock_gate u_beat_gate (
+    .clk         (core_clk),
+    .enable      (pt_pull),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     in_beat <= pt_beat;
   end
 
@@ -101,35 +122,38 @@ module attn_tile
   logic [15:0]            scale_data;
 
   sram_256x128 u_key_ram (
-    .clk   (core_clk),
-    .rst_n (reset_n),
-    .ce    (load_key || key_read),
-    .we    (load_key),
-    .addr  (load_key ? {in_slot, in_chunk} : key_address),
-    .wdata (in_data),
-    .rdata (key_data)
+    .clk         (core_clk),
+    .rst_n       (reset_n),
+    .test_enable (scan_en),
+    .ce          (load_key || key_read),
+    .we          (load_key),
+    .addr        (load_key ? {in_slot, in_chunk} : key_address),
+    .wdata       (in_data),
+    .rdata       (key_data)
   );
 
   sram_256x128 u_value_ram (
-    .clk   (core_clk),
-    .rst_n (reset_n),
-    .ce    (load_value || value_read),
-    .we    (load_value),
-    .addr  (load_value ? {in_slot, in_chunk} : value_address),
-    .wdata (in_data),
-    .rdata (value_data)
+    .clk         (core_clk),
+    .rst_n       (reset_n),
+    .test_enable (scan_en),
+    .ce          (load_value || value_read),
+    .we          (load_value),
+    .addr        (load_value ? {in_slot, in_chunk} : value_address),
+    .wdata       (in_data),
+    .rdata       (value_data)
   );
 
   sram_256x32 #(
     .READ_BITS (16)                         // upper half is written as zero
   ) u_scale_ram (
-    .clk   (core_clk),
-    .rst_n (reset_n),
-    .ce    (load_scale || scale_read),
-    .we    (load_scale),
-    .addr  (load_scale ? {1'b0, load_value, in_slot} : scale_address),
-    .wdata ({16'd0, in_scale, first_block_scale}),
-    .rdata (scale_data)
+    .clk         (core_clk),
+    .rst_n       (reset_n),
+    .test_enable (scan_en),
+    .ce          (load_scale || scale_read),
+    .we          (load_scale),
+    .addr        (load_scale ? {1'b0, load_value, in_slot} : scale_address),
+    .wdata       ({16'd0, in_scale, first_block_scale}),
+    .rdata       (scale_data)
   );
 
   // QUERY BUFFERS
@@ -138,6 +162,7 @@ module attn_tile
   logic                   row_done;
   logic                   operand_buffer;
   logic [$clog2(KEY_CYCLES)-1:0] operand_step;
+  logic                   operand_load;
   logic [LANES*8-1:0]     operand;
   logic                   scale_buffer;
   logic [SCALE_BITS-1:0]  query_scale0;
@@ -156,6 +181,7 @@ module attn_tile
     .row_buffer     (row_buffer),
     .operand_buffer (operand_buffer),
     .operand_step   (operand_step),
+    .operand_load   (operand_load),
     .operand        (operand),
     .scale_buffer   (scale_buffer),
     .query_scale0   (query_scale0),
@@ -177,11 +203,13 @@ module attn_tile
   tile_score u_score (
     .clk            (core_clk),
     .reset_n        (reset_n),
+    .scan_en        (scan_en),
     .row_ready      (row_ready),
     .row_buffer     (row_buffer),
     .row_done       (row_done),
     .operand_buffer (operand_buffer),
     .operand_step   (operand_step),
+    .operand_load   (operand_load),
     .operand        (operand),
     .scale_buffer   (scale_buffer),
     .query_scale0   (query_scale0),
@@ -215,6 +243,7 @@ module attn_tile
   tile_queue u_queue (
     .clk          (core_clk),
     .reset_n      (reset_n),
+    .scan_en      (scan_en),
     .credit       (credit),
     .slot_issue   (slot_issue),
     .scale_write  (scale_write),

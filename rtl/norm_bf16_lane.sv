@@ -2,7 +2,7 @@
 module norm_bf16_lane
   import attn_pkg::*;
 (
-  input  logic                      clk,
+  input  logic [3:0]                stage_clk,   // one gated clock per stage
   input  logic [MERGE_ACC_BITS-1:0] entry,
   input  logic [15:0]               quotient,
   input  logic signed [9:0]         exponent_base,   // Rm - kL - 7
@@ -15,7 +15,7 @@ module norm_bf16_lane
   logic                      sign_1;
   logic [MERGE_ACC_BITS-1:0] magnitude_1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     sign_1 <= entry[TOP];
     magnitude_1 <= entry[TOP] ? -entry : entry;
   end
@@ -54,7 +54,7 @@ module norm_bf16_lane
   logic [15:0] significand_2;
   logic [4:0]  zeros_2;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     sign_2 <= sign_1;
     zero_2 <= !normalized[TOP];
     significand_2 <= normalized[TOP -: 16];
@@ -69,7 +69,7 @@ module norm_bf16_lane
   logic [23:0]       lower_3;
   logic signed [9:0] exponent_3;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     sign_3 <= sign_2;
     zero_3 <= zero_2;
     upper_3 <= significand_2 * quotient[15:8];
@@ -82,7 +82,7 @@ module norm_bf16_lane
   logic [31:0]       product_4;
   logic signed [9:0] exponent_4;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     sign_4 <= sign_3;
     zero_4 <= zero_3;
     product_4 <= {upper_3, 8'd0} + {8'd0, lower_3};

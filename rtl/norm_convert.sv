@@ -94,7 +94,18 @@ module norm_convert (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The gate takes the valid straight from its port, because beat_valid comes a cycle
+  // late. Only the reset term lies between the port and the gate.
+  logic beat_clk;
+
+  clock_gate u_beat_gate (
+    .clk         (clk),
+    .enable      (in_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk) begin
     beat_second <= in_second;
     beat_data <= in_data;
   end

@@ -44,10 +44,32 @@ module norm_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Both gates take their valid straight from the port, because the registered valids
+  // come a cycle late. Only the reset term lies between the port and the gate.
+  logic set_clk;
+  logic acc_clk;
+
+  clock_gate u_set_gate (
+    .clk         (clk),
+    .enable      (set_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (set_clk)
+  );
+
+  always_ff @(posedge set_clk) begin
     set_max_q <= set_max;
     set_sum_q <= set_sum;
     set_ref_q <= set_ref;
+  end
+
+  clock_gate u_acc_gate (
+    .clk         (clk),
+    .enable      (acc_valid || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (acc_clk)
+  );
+
+  always_ff @(posedge acc_clk) begin
     acc_tile_q <= acc_tile;
     acc_beat_q <= acc_beat;
     acc_data_q <= acc_data;
@@ -182,7 +204,16 @@ module norm_merge
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_pending || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
     merged_sum <= sum_total;
   end
 

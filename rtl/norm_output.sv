@@ -67,11 +67,35 @@ module norm_output
   logic [15:0]       row_quotient;
   logic signed [9:0] row_exponent;
 
-  always_ff @(posedge clk) begin
-    if (take) begin
-      row_quotient <= quotient;
-      row_exponent <= 10'(top_reference) - 10'(sum_position) - 10'sd7;
-    end
+  logic row_clk;
+
+  clock_gate u_row_gate (
+    .clk         (clk),
+    .enable      (take || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
+    row_quotient <= quotient;
+    row_exponent <= 10'(top_reference) - 10'(sum_position) - 10'sd7;
+  end
+
+  // LANE STAGE CLOCKS
+  // Each stage loads only with the beat that enters it, so one gate serves that stage in all four lanes.
+  logic [3:0] stage_valid;
+  logic [3:0] stage_load;
+  logic [3:0] stage_clk;
+
+  assign stage_load = {stage_valid[2:0], advance};
+
+  for (genvar stage = 0; stage < 4; stage++) begin : g_stage
+    clock_gate u_stage_gate (
+      .clk         (clk),
+      .enable      (stage_load[stage] || !rst_n),
+      .test_enable (scan_en),
+      .gated_clk   (stage_clk[stage])
+    );
   end
 
   // LANES
@@ -82,7 +106,7 @@ module norm_output
 
   for (genvar lane = 0; lane < LANES_OUT; lane++) begin : g_lane
     norm_bf16_lane u_lane (
-      .clk           (clk),
+      .stage_clk     (stage_clk),
       .entry         (quads[quad][lane]),
       .quotient      (row_quotient),
       .exponent_base (row_exponent),
@@ -91,7 +115,6 @@ module norm_output
   end
 
   // LANE CONTROL
-  logic [3:0]      stage_valid;
   logic [3:0][1:0] stage_slice;
 
   always_ff @(posedge clk) begin

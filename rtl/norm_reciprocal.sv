@@ -4,6 +4,7 @@ module norm_reciprocal
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      scan_en,
   input  logic                      start,
   input  logic [MERGE_SUM_BITS-1:0] sum,
   input  logic                      take,
@@ -55,14 +56,20 @@ module norm_reciprocal
   // NORMALIZED DIVISOR
   logic [MERGE_SUM_BITS-1:0] divisor;
   logic [4:0]                position;
+  logic                      divisor_clk;
 
   assign position = leading_one(sum);
 
-  always_ff @(posedge clk) begin
-    if (start) begin
-      divisor <= sum << (5'(SUM_TOP) - position);
-      sum_position <= position;
-    end
+  clock_gate u_divisor_gate (
+    .clk         (clk),
+    .enable      (start || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (divisor_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    divisor <= sum << (5'(SUM_TOP) - position);
+    sum_position <= position;
   end
 
   // DIVISION STEP
@@ -70,21 +77,38 @@ module norm_reciprocal
   logic [MERGE_SUM_BITS-1:0] remainder;
   logic [MERGE_SUM_BITS:0]   trial;
   logic [MERGE_SUM_BITS+1:0] difference;
+  logic                      remainder_clk;
+  logic                      quotient_clk;
 
   assign trial = {remainder, 1'b1};
   assign difference = {1'b0, trial} - {2'b00, divisor};
 
-  always_ff @(posedge clk) begin
+  clock_gate u_remainder_gate (
+    .clk         (clk),
+    .enable      (start || dividing || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (remainder_clk)
+  );
+
+  always_ff @(posedge remainder_clk) begin
     if (start) begin
       remainder <= {1'b0, {SUM_TOP{1'b1}}};
-    end else if (dividing) begin
-      if (difference[MERGE_SUM_BITS+1]) begin
-        remainder <= trial[MERGE_SUM_BITS-1:0];
-      end else begin
-        remainder <= difference[MERGE_SUM_BITS-1:0];
-      end
-      quotient <= {quotient[14:0], !difference[MERGE_SUM_BITS+1]};
+    end else if (difference[MERGE_SUM_BITS+1]) begin
+      remainder <= trial[MERGE_SUM_BITS-1:0];
+    end else begin
+      remainder <= difference[MERGE_SUM_BITS-1:0];
     end
+  end
+
+  clock_gate u_quotient_gate (
+    .clk         (clk),
+    .enable      (dividing || !rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (quotient_clk)
+  );
+
+  always_ff @(posedge quotient_clk) begin
+    quotient <= {quotient[14:0], !difference[MERGE_SUM_BITS+1]};
   end
 
 endmodule

@@ -2,6 +2,7 @@
 module sram_256x128 (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         test_enable,
   input  logic         ce,
   input  logic         we,
   input  logic [7:0]   addr,
@@ -11,9 +12,21 @@ module sram_256x128 (
 
   logic [127:0] macro_rdata;
   logic         read_done;
+  logic         macro_clk;
+  logic         read_clk;
+
+  // MACRO CLOCK
+  // The macro draws its clock power on every edge, with or without ce, so
+  // idle cycles get no edge.
+  clock_gate u_macro_gate (
+    .clk         (clk),
+    .enable      (ce),
+    .test_enable (test_enable),
+    .gated_clk   (macro_clk)
+  );
 
   fakeram_256x128 u_macro (
-    .clk     (clk),
+    .clk     (macro_clk),
     .ce_in   (ce),
     .we_in   (we),
     .addr_in (addr),
@@ -30,10 +43,15 @@ module sram_256x128 (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_done) begin
-      rdata <= macro_rdata;
-    end
+  clock_gate u_read_gate (
+    .clk         (clk),
+    .enable      (read_done),
+    .test_enable (test_enable),
+    .gated_clk   (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    rdata <= macro_rdata;
   end
 
 endmodule

@@ -3,6 +3,9 @@ module tile_dot
   import attn_pkg::*;
 (
   input  logic                     clk,
+  input  logic                     scan_en,
+  input  logic                     operand_valid,   // query and key hold a step's lanes
+  input  logic                     product_valid,   // one cycle after operand_valid
   input  logic [LANES*8-1:0]       query,
   input  logic [LANES*8-1:0]       key,
   output logic signed [19:0]       partial     // two cycles after the operands
@@ -14,7 +17,16 @@ module tile_dot
   logic signed [19:0] tree [LEVELS+1][LANES];
 
   // PRODUCTS
-  always_ff @(posedge clk) begin
+  logic product_clk;
+
+  clock_gate u_product_gate (
+    .clk         (clk),
+    .enable      (operand_valid),
+    .test_enable (scan_en),
+    .gated_clk   (product_clk)
+  );
+
+  always_ff @(posedge product_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       products[lane] <= $signed(query[8*lane +: 8]) * $signed(key[8*lane +: 8]);
     end
@@ -36,7 +48,17 @@ module tile_dot
     end
   end
 
-  always_ff @(posedge clk) begin
+  // PARTIAL SUM
+  logic partial_clk;
+
+  clock_gate u_partial_gate (
+    .clk         (clk),
+    .enable      (product_valid),
+    .test_enable (scan_en),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge partial_clk) begin
     partial <= tree[LEVELS][0];
   end
 

@@ -14,6 +14,7 @@ module tile_query
   output logic                    row_buffer,
   input  logic                    operand_buffer,
   input  logic [$clog2(KEY_CYCLES)-1:0] operand_step,   // lane slice of the query
+  input  logic                    operand_load,  // a key step is one cycle past issue
   output logic [LANES*8-1:0]      operand,
   input  logic                    scale_buffer,
   output logic [SCALE_BITS-1:0]   query_scale0,
@@ -88,16 +89,25 @@ module tile_query
   end
 
   // LANE OPERAND
+  logic operand_clk;
+
+  clock_gate u_operand_gate (
+    .clk         (clk),
+    .enable      (operand_load),
+    .test_enable (scan_en),
+    .gated_clk   (operand_clk)
+  );
+
   if (LANES == 16) begin : g_full_word
     assign selected_word = words[operand_buffer][operand_step];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_clk) begin
       operand <= selected_word;
     end
   end else begin : g_half_word
     assign selected_word = words[operand_buffer][operand_step[2:1]];
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge operand_clk) begin
       operand <= operand_step[0] ? selected_word[WORD_BITS-1:WORD_BITS/2] : selected_word[WORD_BITS/2-1:0];
     end
   end

@@ -4,6 +4,7 @@ module tile_queue
 (
   input  logic                    clk,
   input  logic                    reset_n,
+  input  logic                    scan_en,
   output logic                    credit,        // an entry is free for a new slot
   input  logic                    slot_issue,
   input  logic                    scale_write,
@@ -75,16 +76,47 @@ module tile_queue
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (scale_write) begin
-      scale0_entry[scale_pointer] <= value_scale0;
-      scale1_entry[scale_pointer] <= value_scale1;
+  // Scales and weight sit behind a gate per entry, because an entry takes
+  // them once a slot. The rise field, five bits an entry, stays on the free
+  // clock.
+  for (genvar entry = 0; entry < DEPTH; entry++) begin : g_entry
+    logic                    scale_clk;
+    logic                    weight_clk;
+    logic [SCALE_BITS-1:0]   scale0;
+    logic [SCALE_BITS-1:0]   scale1;
+    logic [WEIGHT_BITS-1:0]  weight_field;
+
+    clock_gate u_scale_gate (
+      .clk         (clk),
+      .enable      (scale_write && scale_pointer == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (scale_clk)
+    );
+
+    always_ff @(posedge scale_clk) begin
+      scale0 <= value_scale0;
+      scale1 <= value_scale1;
     end
+
+    clock_gate u_weight_gate (
+      .clk         (clk),
+      .enable      (weight_write && weight_pointer == 2'(entry)),
+      .test_enable (scan_en),
+      .gated_clk   (weight_clk)
+    );
+
+    always_ff @(posedge weight_clk) begin
+      weight_field <= weight;
+    end
+
+    assign scale0_entry[entry] = scale0;
+    assign scale1_entry[entry] = scale1;
+    assign weight_entry[entry] = weight_field;
+  end
+
+  always_ff @(posedge clk) begin
     if (rise_write) begin
       rise_entry[rise_pointer] <= rise;
-    end
-    if (weight_write) begin
-      weight_entry[weight_pointer] <= weight;
     end
   end
 

@@ -4,11 +4,13 @@ module tile_score
 (
   input  logic                        clk,
   input  logic                        reset_n,
+  input  logic                        scan_en,
   input  logic                        row_ready,
   input  logic                        row_buffer,
   output logic                        row_done,
   output logic                        operand_buffer,
   output logic [$clog2(KEY_CYCLES)-1:0] operand_step,
+  output logic                        operand_load,
   input  logic [LANES*8-1:0]          operand,
   output logic                        scale_buffer,
   input  logic [SCALE_BITS-1:0]       query_scale0,
@@ -128,6 +130,7 @@ module tile_score
   assign scale_buffer = stage_buffer[2];
 
   assign operand_step = stage_step[1];
+  assign operand_load = stage_valid[1];
 
   // PRODUCTS AND TREE
   logic [LANES*8-1:0]  key_lanes;
@@ -140,10 +143,13 @@ module tile_score
   end
 
   tile_dot u_dot (
-    .clk     (clk),
-    .query   (operand),
-    .key     (key_lanes),
-    .partial (partial)
+    .clk           (clk),
+    .scan_en       (scan_en),
+    .operand_valid (stage_valid[2]),
+    .product_valid (stage_valid[3]),
+    .query         (operand),
+    .key           (key_lanes),
+    .partial       (partial)
   );
 
   // BLOCK SCALES
@@ -176,11 +182,18 @@ module tile_score
   assign block_start = stage_step[4][STEP_BITS-2:0] == '0;
   assign block_end = stage_step[5][STEP_BITS-2:0] == '1;
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[4]) begin
-      block_sum <= block_start ? 21'(partial) : block_sum + 21'(partial);
-      sum_shift <= block4 ? shift1 : shift0;
-    end
+  logic block_clk;
+
+  clock_gate u_block_gate (
+    .clk         (clk),
+    .enable      (stage_valid[4]),
+    .test_enable (scan_en),
+    .gated_clk   (block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    block_sum <= block_start ? 21'(partial) : block_sum + 21'(partial);
+    sum_shift <= block4 ? shift1 : shift0;
   end
 
   // BLOCK TERMS
@@ -213,13 +226,29 @@ module tile_score
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (stage_valid[5] && block_end && !block5) begin
-      term0 <= scaled;
-    end
-    if (stage_valid[5] && block_end && block5) begin
-      term1 <= scaled;
-    end
+  logic term0_clk;
+  logic term1_clk;
+
+  clock_gate u_term0_gate (
+    .clk         (clk),
+    .enable      (stage_valid[5] && block_end && !block5),
+    .test_enable (scan_en),
+    .gated_clk   (term0_clk)
+  );
+
+  clock_gate u_term1_gate (
+    .clk         (clk),
+    .enable      (stage_valid[5] && block_end && block5),
+    .test_enable (scan_en),
+    .gated_clk   (term1_clk)
+  );
+
+  always_ff @(posedge term0_clk) begin
+    term0 <= scaled;
+  end
+
+  always_ff @(posedge term1_clk) begin
+    term1 <= scaled;
   end
 
   always_ff @(posedge clk) begin
@@ -298,12 +327,19 @@ module tile_score
   logic              weight_last;
   logic signed [9:0] exponent_shift;
 
-  always_ff @(posedge clk) begin
-    if (loop_valid) begin
-      base <= exp2_base(score[7:4]);
-      slope <= exp2_slope(score[7:0]);
-      weight_last <= loop_slot == 6'(SLOTS - 1);
-    end
+  logic weight_clk;
+
+  clock_gate u_weight_gate (
+    .clk         (clk),
+    .enable      (loop_valid),
+    .test_enable (scan_en),
+    .gated_clk   (weight_clk)
+  );
+
+  always_ff @(posedge weight_clk) begin
+    base <= exp2_base(score[7:4]);
+    slope <= exp2_slope(score[7:0]);
+    weight_last <= loop_slot == 6'(SLOTS - 1);
   end
 
   assign mantissa = {1'b1, base} + 15'(slope);

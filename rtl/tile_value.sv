@@ -123,12 +123,19 @@ module tile_value
   assign slot_scale = (v1_scale0 > v1_scale1) ? v1_scale0 : v1_scale1;
   assign reference_next = (v1_first || slot_scale > reference) ? slot_scale : reference;
 
-  always_ff @(posedge clk) begin
-    if (v1_valid && v1_group == '0) begin
-      reference <= reference_next;
-      reference_rise <= reference_next - reference;
-      sum_shifted <= v1_first ? '0 : sum >> v1_rise;
-    end
+  logic reference_clk;
+
+  clock_gate u_reference_gate (
+    .clk         (clk),
+    .enable      (v1_valid && v1_group == '0),
+    .test_enable (scan_en),
+    .gated_clk   (reference_clk)
+  );
+
+  always_ff @(posedge reference_clk) begin
+    reference <= reference_next;
+    reference_rise <= reference_next - reference;
+    sum_shifted <= v1_first ? '0 : sum >> v1_rise;
   end
 
   // WEIGHTED VALUES
@@ -140,6 +147,7 @@ module tile_value
   logic [4:0]              v2_rise;
   logic [SCALE_BITS-1:0]   v2_scale;
   logic [LANES*8-1:0]      value_lanes;
+  logic                    v2_clk;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
@@ -149,15 +157,20 @@ module tile_value
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (v1_valid) begin
-      v2_group <= v1_group;
-      v2_first <= v1_first;
-      v2_row_end <= v1_row_end;
-      v2_weight <= v1_weight;
-      v2_rise <= v1_rise;
-      v2_scale <= v1_group[BLOCK_SHIFT] ? v1_scale1 : v1_scale0;
-    end
+  clock_gate u_v2_gate (
+    .clk         (clk),
+    .enable      (v1_valid),
+    .test_enable (scan_en),
+    .gated_clk   (v2_clk)
+  );
+
+  always_ff @(posedge v2_clk) begin
+    v2_group <= v1_group;
+    v2_first <= v1_first;
+    v2_row_end <= v1_row_end;
+    v2_weight <= v1_weight;
+    v2_rise <= v1_rise;
+    v2_scale <= v1_group[BLOCK_SHIFT] ? v1_scale1 : v1_scale0;
   end
 
   logic [4:0] rescale;
@@ -165,14 +178,21 @@ module tile_value
 
   assign rescale_wide = 9'(v2_rise) + 9'(reference_rise);
 
-  always_ff @(posedge clk) begin
-    if (v2_valid && v2_group == '0) begin
-      sum <= sum_shifted + SUM_BITS'(v2_weight);
-      if (v2_first) begin
-        rescale <= 5'd0;
-      end else begin
-        rescale <= (rescale_wide > 9'(SHIFT_CLAMP)) ? 5'(SHIFT_CLAMP) : rescale_wide[4:0];
-      end
+  logic sum_clk;
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (v2_valid && v2_group == '0),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    sum <= sum_shifted + SUM_BITS'(v2_weight);
+    if (v2_first) begin
+      rescale <= 5'd0;
+    end else begin
+      rescale <= (rescale_wide > 9'(SHIFT_CLAMP)) ? 5'(SHIFT_CLAMP) : rescale_wide[4:0];
     end
   end
 
@@ -192,10 +212,18 @@ module tile_value
   logic                    v3_first;
   logic                    v3_row_end;
   logic [SCALE_BITS-1:0]   scale_gap;
+  logic                    v3_clk;
 
   assign scale_gap = reference - v2_scale;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_v3_gate (
+    .clk         (clk),
+    .enable      (v2_valid),
+    .test_enable (scan_en),
+    .gated_clk   (v3_clk)
+  );
+
+  always_ff @(posedge v3_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       low_products[lane] <= 18'(v2_weight * value_lanes[8*lane +: 4]);
       high_products[lane] <= 18'($signed({1'b0, v2_weight}) * $signed(value_lanes[8*lane+4 +: 4]));
@@ -210,13 +238,11 @@ module tile_value
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (v2_valid) begin
-      align <= (scale_gap > 8'(SHIFT_CLAMP)) ? 5'(SHIFT_CLAMP) : scale_gap[4:0];
-      v3_group <= v2_group;
-      v3_first <= v2_first;
-      v3_row_end <= v2_row_end;
-    end
+  always_ff @(posedge v3_clk) begin
+    align <= (scale_gap > 8'(SHIFT_CLAMP)) ? 5'(SHIFT_CLAMP) : scale_gap[4:0];
+    v3_group <= v2_group;
+    v3_first <= v2_first;
+    v3_row_end <= v2_row_end;
   end
 
   // ALIGNMENT
@@ -226,8 +252,16 @@ module tile_value
   logic                    v4_first;
   logic                    v4_row_end;
   logic [4:0]              v4_rescale;
+  logic                    v4_clk;
 
-  always_ff @(posedge clk) begin
+  clock_gate u_v4_gate (
+    .clk         (clk),
+    .enable      (v3_valid),
+    .test_enable (scan_en),
+    .gated_clk   (v4_clk)
+  );
+
+  always_ff @(posedge v4_clk) begin
     for (int lane = 0; lane < LANES; lane++) begin
       logic signed [21:0] product;
       product = (22'(high_products[lane]) <<< 4) + $signed({4'd0, low_products[lane]});
@@ -243,13 +277,11 @@ module tile_value
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (v3_valid) begin
-      v4_group <= v3_group;
-      v4_first <= v3_first;
-      v4_row_end <= v3_row_end;
-      v4_rescale <= rescale;
-    end
+  always_ff @(posedge v4_clk) begin
+    v4_group <= v3_group;
+    v4_first <= v3_first;
+    v4_row_end <= v3_row_end;
+    v4_rescale <= rescale;
   end
 
   // ACCUMULATORS
