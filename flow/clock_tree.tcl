@@ -9,6 +9,18 @@ buffer_ports
 # is built, since the builder would put them on a tree of their own that
 # runs well ahead of the registers, and hold into the macros would then
 # cost many buffers.
+#
+# An SRAM behind its own clock gate keeps its pin on the gate's output, and
+# the gate's clock input comes off instead.
+proc clock_gate_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
 set macro_pins {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock] || ![string match $setting(clock.sram_masters) [[$inst getMaster] getName]]} {
@@ -16,8 +28,17 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ([[$iterm getMTerm] getSigType] eq "CLOCK" || [[$iterm getMTerm] getName] eq "clk")} {
-      lappend macro_pins [list $iterm $net]
+    if {$net eq "NULL" || ([[$iterm getMTerm] getSigType] ne "CLOCK" && [[$iterm getMTerm] getName] ne "clk")} {
+      continue
+    }
+    set gate [clock_gate_driver $net]
+    if {$gate ne ""} {
+      set gate_clock [$gate findITerm CLK]
+      set net [$gate_clock getNet]
+      lappend macro_pins [list $iterm $net $gate]
+      $gate_clock disconnect
+    } else {
+      lappend macro_pins [list $iterm $net ""]
       $iterm disconnect
     }
   }
@@ -80,7 +101,10 @@ if {[info exists setting(clock.root_delay)]} {
 # its clock pin, driven from that leaf's own input net, so that it sits at
 # the depth of the registers. An SRAM clock pin loads its leaf about fifty
 # times as much as a flop's, and a copied BUFx4 gave it 84 ps at SS, so the
-# leaf is the stronger cell of the settings.
+# leaf is the stronger cell of the settings. An SRAM's own clock gate goes
+# on that input net in the leaf's place and drives the leaf, so the SRAM
+# clock comes one gate delay later than a register's. The gate cell cannot
+# drive the pin itself (187 ps and 357 ps of slew at SS into 25 fF).
 proc clock_leaves {net} {
   set leaves {}
   set pending [list $net]
@@ -115,19 +139,45 @@ proc clock_leaves {net} {
   return $leaves
 }
 
+proc macro_leaf_input {inst} {
+  foreach pin [$inst getITerms] {
+    if {[$pin isInputSignal] && [$pin getNet] ne "NULL" && [[$pin getMTerm] getSigType] ni {POWER GROUND}} {
+      return $pin
+    }
+  }
+  error "clock tree: [$inst getName] has no connected input"
+}
+
+proc macro_leaf_driver {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+set macro_hangs {}
 set count 0
 foreach entry $macro_pins {
-  lassign $entry iterm net
+  lassign $entry iterm net gate
   lassign [$iterm getAvgXY] found x y
   set best ""
   set best_distance 1e18
+  set nearby {}
   foreach leaf [clock_leaves $net] {
     lassign [$leaf getLocation] lx ly
     set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+    lappend nearby [list $leaf $distance]
     if {$distance < $best_distance} {
       set best $leaf
       set best_distance $distance
     }
+  }
+  if {$best eq "" && $gate ne ""} {
+    [$gate findITerm CLK] connect $net
+    puts "clock tree: [$gate getName] back on [$net getName], no leaf found"
+    continue
   }
   if {$best eq ""} {
     $iterm connect $net
@@ -149,7 +199,26 @@ foreach entry $macro_pins {
   set leaf [odb::dbInst_create $block $leaf_master $name]
   set leaf_net [odb::dbNet_create $block ${name}_net]
   $leaf_net setSigType CLOCK
-  [$leaf findITerm $input_name] connect $input_net
+  if {$gate ne ""} {
+    set gated_net [$iterm getNet]
+    $gated_net setSigType CLOCK
+    set hang [$gate findITerm CLK]
+    $iterm disconnect
+    [$leaf findITerm $input_name] connect $gated_net
+  } else {
+    set hang [$leaf findITerm $input_name]
+  }
+  $hang connect $input_net
+  set candidates {}
+  foreach near [lrange [lsort -real -index 1 $nearby] 0 [expr {$setting(clock.macro_leaf_choices) - 1}]] {
+    set near_input [macro_leaf_input [lindex $near 0]]
+    lappend candidates [$near_input getNet]
+    set driver [macro_leaf_driver [$near_input getNet]]
+    if {$driver ne "" && [[$driver getMaster] getName] in $setting(clock.buffers)} {
+      lappend candidates [[macro_leaf_input $driver] getNet]
+    }
+  }
+  lappend macro_hangs $hang $iterm [lsort -unique $candidates]
   [$leaf findITerm $output_name] connect $leaf_net
   $iterm connect $leaf_net
   set dbu [$block getDbUnitsPerMicron]
@@ -161,8 +230,61 @@ foreach entry $macro_pins {
   }
   $leaf setLocation $leaf_x $y
   $leaf setPlacementStatus PLACED
-  puts "clock tree: [[$iterm getInst] getName] on $name ([$leaf_master getName]) beside [$best getName]"
+  if {$gate ne ""} {
+    set gate_width [[$gate getMaster] getWidth]
+    set gate_x [expr {$leaf_x + [$leaf_master getWidth]}]
+    if {$leaf_x < [$box xMin]} {
+      set gate_x [expr {$leaf_x - $gate_width}]
+    }
+    $gate setLocation $gate_x $y
+    $gate setPlacementStatus PLACED
+    puts "clock tree: [[$iterm getInst] getName] on $name ([$leaf_master getName]) after [$gate getName] beside [$best getName]"
+  } else {
+    puts "clock tree: [[$iterm getInst] getName] on $name ([$leaf_master getName]) beside [$best getName]"
+  }
   incr count
+}
+
+# MACRO LEAF DEPTH
+# A gate and its leaf come later than a register's leaf, and the nearest
+# register leaf can hang high in the tree, so each SRAM's leaf (or its gate)
+# takes the net, among the input nets of the nearest register leaves and
+# of the tree buffers above them, where the SRAM's arrival at SS comes
+# nearest the registers' mean arrival.
+proc clock_pin_arrival {name corner} {
+  with_output_to_variable text [list report_arrival -scene $corner -digits 3 [get_pins $name]]
+  if {![regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+    error "clock tree: no arrival of core_clk at $name"
+  }
+  return [expr {($early + $late) / 2 - $::setting(clock.source_latency)}]
+}
+
+if {[llength $macro_hangs] > 0} {
+  estimate_parasitics -placement
+  read_modes_on_wires {estimate_parasitics -placement}
+  set register_times [dict values [clock_arrivals ss]]
+  set register_mean [expr {[tcl::mathop::+ {*}$register_times] / [llength $register_times]}]
+  foreach {hang sram candidates} $macro_hangs {
+    set sram_name "[[$sram getInst] getName]/[[$sram getMTerm] getName]"
+    set first [clock_pin_arrival $sram_name ss]
+    set best_net [$hang getNet]
+    set best_miss [expr {abs($first - $register_mean)}]
+    foreach candidate $candidates {
+      $hang disconnect
+      $hang connect $candidate
+      estimate_parasitics -placement
+      set miss [expr {abs([clock_pin_arrival $sram_name ss] - $register_mean)}]
+      if {$miss < $best_miss - 0.5} {
+        set best_net $candidate
+        set best_miss $miss
+      }
+    }
+    $hang disconnect
+    $hang connect $best_net
+    estimate_parasitics -placement
+    puts [format "clock tree: %s at %.1f ps on %s (first %.1f ps), registers' mean %.1f ps at SS" \
+      $sram_name [clock_pin_arrival $sram_name ss] [$best_net getName] $first $register_mean]
+  }
 }
 
 # SHARED BRANCH

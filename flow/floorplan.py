@@ -142,6 +142,8 @@ def plan_tile(settings, top, cells, ports, masters):
     fitted_height = fit_tile_height(core_area, margin, top)
     height = max(least_height, up(fitted_height, ROW_HEIGHT))
     width = up(core_area / height, SITE_WIDTH)
+    if "die" in floor:
+        width, height = floor["die"][0] - 2 * margin, floor["die"][1] - 2 * margin
 
     # Split the free area between the score side (west of the key macro) and
     # the value side (east of the value macro) by the cells of each side.
@@ -236,6 +238,10 @@ def plan_norm(settings, top, cells, ports, masters, tile_plan):
     _, top_height, column = top_columns(top, tile_plan["die"])
     width = down(column - 2 * margin, SITE_WIDTH)
     height = up(std_area / floor["utilization"] / width, ROW_HEIGHT)
+    if "die" in floor:
+        if abs(floor["die"][0] - 2 * margin - width) > 1e-6:
+            raise PlanError(f"NORM's die {floor['die'][0]} um wide does not fit the column's {width + 2 * margin:.3f} um")
+        height = floor["die"][1] - 2 * margin
     core = (margin, margin, margin + width, margin + height)
     die = (0.0, 0.0, core[2] + margin, core[3] + margin)
 
