@@ -95,12 +95,12 @@ module norm_convert (
   end
 
   // The gate takes the valid straight from its port, because beat_valid comes a cycle
-  // late. Only the reset term lies between the port and the gate.
+  // late. The beat registers have no reset, so the gate is not forced open in reset.
   logic beat_clk;
 
   clock_gate u_beat_gate (
     .clk         (clk),
-    .enable      (in_valid || !rst_n),
+    .enable      (in_valid),
     .test_enable (scan_en),
     .gated_clk   (beat_clk)
   );

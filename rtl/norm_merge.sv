@@ -45,13 +45,13 @@ module norm_merge
   end
 
   // Both gates take their valid straight from the port, because the registered valids
-  // come a cycle late. Only the reset term lies between the port and the gate.
+  // come a cycle late. The registers have no reset, so the gates are not forced open in reset.
   logic set_clk;
   logic acc_clk;
 
   clock_gate u_set_gate (
     .clk         (clk),
-    .enable      (set_valid || !rst_n),
+    .enable      (set_valid),
     .test_enable (scan_en),
     .gated_clk   (set_clk)
   );
@@ -64,7 +64,7 @@ module norm_merge
 
   clock_gate u_acc_gate (
     .clk         (clk),
-    .enable      (acc_valid || !rst_n),
+    .enable      (acc_valid),
     .test_enable (scan_en),
     .gated_clk   (acc_clk)
   );
@@ -208,7 +208,7 @@ module norm_merge
 
   clock_gate u_sum_gate (
     .clk         (clk),
-    .enable      (sum_pending || !rst_n),
+    .enable      (sum_pending),
     .test_enable (scan_en),
     .gated_clk   (sum_clk)
   );

@@ -71,7 +71,7 @@ module norm_output
 
   clock_gate u_row_gate (
     .clk         (clk),
-    .enable      (take || !rst_n),
+    .enable      (take),
     .test_enable (scan_en),
     .gated_clk   (row_clk)
   );
@@ -82,7 +82,8 @@ module norm_output
   end
 
   // LANE STAGE CLOCKS
-  // Each stage loads only with the beat that enters it, so one gate serves that stage in all four lanes.
+  // Each stage loads only with the beat that enters it, so one gate serves that stage in all
+  // four lanes. The lanes have no reset and the gates stay closed in reset.
   logic [3:0] stage_valid;
   logic [3:0] stage_load;
   logic [3:0] stage_clk;
@@ -92,7 +93,7 @@ module norm_output
   for (genvar stage = 0; stage < 4; stage++) begin : g_stage
     clock_gate u_stage_gate (
       .clk         (clk),
-      .enable      (stage_load[stage] || !rst_n),
+      .enable      (stage_load[stage]),
       .test_enable (scan_en),
       .gated_clk   (stage_clk[stage])
     );

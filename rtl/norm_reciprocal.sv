@@ -60,9 +60,10 @@ module norm_reciprocal
 
   assign position = leading_one(sum);
 
+  // The datapath has no reset and is read only after a start, so its gates stay closed in reset.
   clock_gate u_divisor_gate (
     .clk         (clk),
-    .enable      (start || !rst_n),
+    .enable      (start),
     .test_enable (scan_en),
     .gated_clk   (divisor_clk)
   );
@@ -85,7 +86,7 @@ module norm_reciprocal
 
   clock_gate u_remainder_gate (
     .clk         (clk),
-    .enable      (start || dividing || !rst_n),
+    .enable      (start || dividing),
     .test_enable (scan_en),
     .gated_clk   (remainder_clk)
   );
@@ -102,7 +103,7 @@ module norm_reciprocal
 
   clock_gate u_quotient_gate (
     .clk         (clk),
-    .enable      (dividing || !rst_n),
+    .enable      (dividing),
     .test_enable (scan_en),
     .gated_clk   (quotient_clk)
   );
