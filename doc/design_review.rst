@@ -90,7 +90,9 @@ argument.
    * - DR-11
      - A register behind a gate that is closed during reset is never reset.
      - medium
-     - Every clock gate is forced open while its domain is in reset.
+     - Every clock gate in front of registers with a reset is forced open
+       while its domain is in reset. Revision 2.1's data gates hold
+       registers without a reset and are not.
      - bench ``core_reset``, gate simulation from random start states
    * - DR-12
      - A block holding Inf or NaN would take the E8M0 NaN code as its
