@@ -132,6 +132,25 @@ spare-eco-tile-1g   attn_tile     sign-off    +30     0      +9      0         0
 spare-eco-norm-1g   attn_norm     sign-off    +28     0      +9      0         0    3,811        spare-eco.rst
 spare-eco-fab       sosnar_attn   sign-off    +105    0      +9      0         0    2,750        spare-eco.rst
 spare-eco-fab-1g    sosnar_attn   sign-off    +76     0      +9      0         0    2,734        spare-eco.rst
+p21-trial-tile      attn_tile     routed      +33     --     +10     0         --   --           power-2.1.rst
+rev21-first         attn_tile     sign-off    +39     0      +8      0         0    4,413        power-2.1.rst
+rev21-first         attn_norm     sign-off    +27     0      +10     0         0    3,778        power-2.1.rst
+rev21-first         sosnar_attn   sign-off    +120    0      +9      0         0    2,783        power-2.1.rst
+rev21-first         all levels    flat        +27     0      +8      --        --   --           power-2.1.rst
+rev21-first-1g      attn_tile     sign-off    +33     0      +8      0         0    4,431        power-2.1.rst
+rev21-first-1g      attn_norm     sign-off    +26     0      +9      0         0    3,817        power-2.1.rst
+rev21-first-1g      sosnar_attn   sign-off    +86     0      +9      0         0    2,800        power-2.1.rst
+rev21-first-1g      all levels    flat        +26     0      +7      --        --   --           power-2.1.rst
+rev21-record        attn_tile     sign-off    +39     0      +8      0         0    4,413        power-2.1.rst
+rev21-record        attn_norm     sign-off    +40     0      +9      0         0    3,769        power-2.1.rst
+rev21-record        sosnar_attn   sign-off    +86     0      +7      0         0    2,844        power-2.1.rst
+rev21-record        all levels    flat        +33     0      -1      --        --   --           power-2.1.rst
+rev21-record-1g     attn_tile     sign-off    +33     0      +8      0         0    4,431        power-2.1.rst
+rev21-record-1g     attn_norm     sign-off    +37     0      +8      0         0    3,814        power-2.1.rst
+rev21-record-1g     sosnar_attn   sign-off    +77     0      +9      0         0    2,835        power-2.1.rst
+rev21-record-1g     all levels    flat        +21     0      +6      --        --   --           power-2.1.rst
+spare-eco-tile-21   attn_tile     sign-off    +39     0      +8      0         0    4,413        power-2.1.rst
+spare-eco-top-21    sosnar_attn   sign-off    +87     0      +7      0         0    2,844        power-2.1.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
