@@ -455,6 +455,15 @@ The routed level is then judged by sign-off. The three changes are built
 together; each one's saving is read from its own units in the breakdown of
 the new sign-off run, and a change that costs timing is taken back alone.
 
+In run ``rev21-record`` the three changes, built together, took the tile to
+18.34 and 19.99 mW (850 MHz and 1 GHz, 23% less), NORM to 1.64 and 1.92 mW
+(56% less) and the top to 78.04 and 85.23 mW (23% and 24% less). None was
+taken back. The SRAM wrappers gave 4.0 mW of the tile's 5.4 mW at 850 MHz,
+the pipeline gates 1.1 mW and the tree 0.4 mW; NORM's gated registers 1.5
+mW and its tree 0.6 mW. The new gates carry no reset term, since no
+register behind them has a reset (run record "Revision 2.1: clock gates for
+the workload's power").
+
 Port budgets
 ------------
 

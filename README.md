@@ -18,7 +18,7 @@ Release 2.0 is revision 2, the full rebuild after release 1.3's late ECO,
 in both grades. The ECO's change (`ERR_INFO` at 0x024, which records the
 first framing or reserved-kind error of the stream, and `ID[15:8]` at 0x02;
 [doc/interface.rst](doc/interface.rst), "First stream error") now stands in
-`rtl/` and `tb/` themselves, as the lock holds them, and the function,
+`rtl/` and `tb/` themselves (the lock now holds `tb/`), and the function,
 register map and ports are release 1.3's. Revision 2 pays each boundary's
 hold where it starts and gives every level spare cells for a metal-only
 change ([doc/plan.rst](doc/plan.rst), "Hold budgets at the boundaries" and
@@ -65,8 +65,51 @@ SIGNOFF_RELEASE=--release` and `make handoff ECO=1`, each also with
 `GRADE=1g`, with the lock beside the clone
 ([runs/release-1.3.rst](runs/release-1.3.rst)). Release 1.2 (commit
 `29b358b`) is built the same way with `make signoff`. The RTL froze at
-`f0a0222`, changed once since with its reason (`58e54f4`), and took
-release 1.3's patch in `5a7f4c9`.
+`f0a0222`, changed once since with its reason (`58e54f4`), took release
+1.3's patch in `5a7f4c9`, and took revision 2.1's clock gates in `a03633f`
+and `440198a`.
+
+## Revision 2.1: power on the workload (not yet released)
+
+`main` now holds revision 2.1, which takes power off every level on the
+bench's `workload` run with release 2.0's function, ports, `LANES`,
+throughput, outline and spares. The split of release 2.0's power is in
+[runs/power-2.0.rst](runs/power-2.0.rst) (`make power-breakdown`): the
+SRAM macros' clock pins drew power in every cycle whether or not they
+were enabled, and 2,294 of a tile's flops and 1,672 of NORM's ran on the
+free clock though their values are used only under a valid. Revision 2.1
+gates each SRAM's clock with its `ce` and its read register with
+`read_done`, the tile's pipeline registers and NORM's input, divider and
+output-lane registers with their own valids, and places each SRAM's gate
+in the tree where its arrival meets the registers' mean (plan, "Power on
+the workload"; review before the first build in
+[doc/design_review.rst](doc/design_review.rst), "Revision 2.1 clock
+gates"; record [runs/power-2.1.rst](runs/power-2.1.rst)).
+
+Sign-off's typical power on the workload, run `rev21-record` (commit
+`3380cc6`, both grades, every level SIGNOFF PASS; every project script
+passed at 1 GHz, and at 850 MHz all but the flat timing, whose hold at FF
+missed by 1.1 ps on five stream inputs into the skid, open below) against
+release 2.0 (run `release-2.0-second`):
+
+| Level | 850 MHz, 2.0 | 850 MHz, 2.1 | target | 1 GHz, 2.0 | 1 GHz, 2.1 | target |
+|---|---|---|---|---|---|---|
+| `attn_tile` | 23.74 mW | 18.34 mW (-22.7%) | <= 21.37 | 26.28 mW | 19.99 mW (-23.9%) | <= 23.65 |
+| `attn_norm` | 3.68 mW | 1.64 mW (-55.5%) | <= 3.31 | 4.34 mW | 1.92 mW (-55.7%) | <= 3.91 |
+| `sosnar_attn` | 101.59 mW | 78.04 mW (-23.2%) | <= 91.43 | 112.83 mW | 85.23 mW (-24.5%) | <= 101.55 |
+
+Energy per query row (power x 275 row cycles x period): tile 7.68 to
+5.93 nJ (850 MHz) and 7.23 to 5.50 nJ (1 GHz), NORM 1.19 to 0.53 and 0.53
+nJ, the top with its partitions 32.86 to 25.24 and 31.03 to 23.44 nJ. In the tile the SRAM
+wrappers gave 4.0 mW (850 MHz) of the 5.4 mW, the pipeline gates 1.1 mW
+and the tree 0.4 mW; in NORM the gated registers 1.5 mW and the tree
+0.6 mW. The tile's 10% rests on the SRAM views' clock energy, which is a
+typical-only estimate: without the SRAM line its cells saved 1.6 mW
+(6.8%). Release 2.1 has not been cut, so the targets table below still
+gives release 2.0's figures with their runs. Release 2.0 is built from its
+own commit: `git checkout f00c32c`, then `make signoff
+SIGNOFF_RELEASE=--release` and `make handoff`, each also with `GRADE=1g`,
+with the lock beside the clone.
 
 ## Targets
 
@@ -138,6 +181,21 @@ Closed:
   by `make signoff` (runs `rev2-record`, then `rev2-record-2` and
   `rev2-record-3` with the skid's reader moved), then judged against the
   release bars as release 2.0 (run `release-2.0-second`).
+- Revision 2.1, power on the workload: release 2.0's power split by unit,
+  register group, gate and SRAM in both grades (`make power-breakdown`,
+  [runs/power-2.0.rst](runs/power-2.0.rst)); the changes proposed in the
+  plan with their expected savings and reviewed before the first build (24
+  findings with the run that covers each, outcomes in the record); an
+  estimate before layout from the simulator's workload run (`make
+  power-estimate`, 7 to 14% under sign-off); the clock gates built and
+  signed off at every level in both grades (run `rev21-record`), every
+  level at least 22% under release 2.0, the outlines and spares release
+  2.0's ([runs/power-2.1.rst](runs/power-2.1.rst)). The first record run
+  failed NORM's mutant draw (25 of 30) on reset terms of the new gates,
+  which review finding P-20 had asked to avoid; `440198a` took them out.
+- `make spare-eco` on revision 2.1's tile and top at 850 MHz: nothing
+  moved or added, the scan shift through the grown chain and sign-off's
+  selected checks passed ([runs/power-2.1.rst](runs/power-2.1.rst)).
 - The top's skid-to-sequencer hold group fixed where it starts: leaf skew
   between tree branches, since the tree builder hung the skid's clock gates
   and their reader from branches that part high in the tree. The tree
@@ -214,16 +272,36 @@ Closed:
 
 Open and known weaknesses:
 
-- The skid's reader is moved only where a tree buffer that clocks readers
-  alone lies within 20 um of a gate and a chain of at most two buffers
-  matches its arrival. In both grades' builds 242 and 241 of 256 readers
-  moved; in a trial with NORM's root delay cell changed to a BUFx12f only
-  127 did, and the group kept 166 cells. Only one gate's net takes them,
-  so the other entry's paths still part higher in the tree.
-- The 1 GHz partition clock ports arrive 20.0 ps apart at SS, at the plan's
-  20 ps with nothing to spare. Taking out NORM's root delay cell put them
-  8.2 ps apart but gave the re-synthesized top a tree net over the clock
-  slew limit (129.7 ps), so it was reverted.
+- Release 2.1 is not cut: revision 2.1 was signed off at every level in
+  both grades (run `rev21-record`), but its 850 MHz flat hold at FF
+  missed by 1.1 ps on five stream inputs into the second skid entry
+  (`rx_data[134]` into `u_rx.g_entry[1].stored[134]`, and four more bits),
+  where sign-off's top run, with the partitions as views, read +6.9 ps.
+  The entry's capture clock comes through its gate and four tree levels
+  below it, later than the flat timing's input reference
+  ([runs/power-2.1.rst](runs/power-2.1.rst)).
+- The skid's reader on revision 2.1's trees: the gates changed the
+  partitions' insertion and the top's tree took another shape, so the
+  shared-branch step moved 0 of 256 readers at 850 MHz and 128 at 1 GHz,
+  and the group `u_rx -> u_sequencer` kept 214 and 251 final cells
+  (release 2.0: 7 and 6); the top's hold share rose to 3.12% and 2.87%
+  (limit 4.0%). Trials with a looser arrival tolerance and reach moved
+  more readers, and at 1 GHz made the group worse, since the readers'
+  sub-tree then came later than the skid's flops: their arrival below the
+  gates' net must match as well. The trial with NORM's root delay cell
+  as a BUFx12f was not repeated on revision 2.1. On release 2.0 the step
+  moved 242 and 241 of 256 readers, and 127 in that trial.
+- The tile's 10% saving rests on the SRAM views' clock energy, a
+  typical-only estimate; without the SRAM line its cells saved 1.6 mW
+  (6.8%). NORM's and the top's savings do not depend on it.
+- NORM's mutant draw on revision 2.1 keeps `row_exponent[8]` stuck at 0 as
+  a survivor: the locked bench has no row with a negative exponent base,
+  and a better test needs the bench.
+- `make power-breakdown` books the clock tree as one unit; its leaves are
+  not given to the register groups they drive.
+- On release 2.0 the 1 GHz partition clock ports arrive 20.0 ps apart at
+  SS, at the plan's 20 ps; revision 2.1's record reads 12.0 ps (13.2 ps at
+  FF) with NORM's root delay cell still in place.
 - Sign-off's hold at FF is +8.2 to +9.5 ps at each level, where the
   padding had kept it at +9.7 to +11.5 ps, and flat hold at FF is +8.2 and
   +8.9 ps (release 1.3 +9.7 and +6.6 ps).
