@@ -268,6 +268,23 @@ FF); the worst clock tree pin reads 77.7 ps at SS. Static drop is 0.32%
 typical power; the SLVT share is 9.81%, 9.04% and 5.48%, the hold-cell
 share 1.34%, 5.87% and 2.04%.
 
+Revision 2.1: clock gates
+-------------------------
+
+Revision 2.1, on the repository's main line and not yet released, changes
+nothing at the block's ports, pins, outline or budgets. Inside each tile
+every SRAM's clock and read register and most pipeline registers load
+through clock gates, and so do NORM's input, divider and output-lane
+registers; every gate has its test enable on ``scan_en``, so scan shift
+clocks every register as before. The gates are inside the partitions and
+appear in their timing views only as changed insertion: in run
+``rev21-record`` the partitions' sinks lay 344 to 374 ps from the block's
+clock port at SS and 850 MHz, the five partition clock ports 4.8 ps apart
+(12.0 ps at 1 GHz). Typical power on the bench's workload fell to 18.34 mW
+a tile, 1.64 mW for NORM and 78.04 mW for the block (19.99, 1.92 and 85.23
+mW at 1 GHz), against release 2.0's 23.74, 3.68 and 101.59 mW. The hand-off
+files of release 2.0 stand until release 2.1 is cut.
+
 Release 1.3: ERR_INFO by ECO
 ----------------------------
 
