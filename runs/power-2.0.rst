@@ -13,7 +13,10 @@ group, clock gate and SRAM with ``make power-breakdown``
 its final netlist. Logic cells that synthesis left without a hierarchical
 name are given to the module of the nearest register or macro that they
 feed; cells that feed only output ports stand as "output logic". The
-tables below are the script's output, unedited.
+tables below are the script's output, unedited. The script fails on a
+missing file or figure and on any line of the power table or activity it
+cannot read; it was seen to fail on a copy of NORM's folder with one
+truncated table line and on one without its activity file.
 
 Summary
 -------
