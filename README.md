@@ -359,10 +359,10 @@ floorplan check, the four-state reset check, the scan shift simulation of the ti
 for the 1 GHz grade the synthesis of every level and the grade's early
 sign-off. CI calls it from `.ci/run`. The ECO's CI steps (the ECO top's
 bench, coverage and mutants and its reset check) left with the fold. A dry
-run of `.ci/run` on a clean clone of `8ca7eef` with the lock beside it, an
-empty HOME and nothing else running passed 18 steps, 0 failed, in 13 min
-22 s (`ci-partitions` 270 s, `ci-top` 307 s); the release's tree took
-14 min 24 s ([runs/release-2.0.rst](runs/release-2.0.rst)). The trial
+run of `.ci/run` on a clean clone of `4a29fcd` (revision 2.1) with the
+lock beside it, an empty HOME and nothing else running passed 18 steps, 0
+failed, in 14 min 6 s (`ci-partitions` 282 s, `ci-top` 302 s); release
+2.0's tree took 14 min 24 s ([runs/release-2.0.rst](runs/release-2.0.rst)). The trial
 configurations of `make spare-eco` are read by CI's `validate` step only.
 
 `make signoff` rebuilds every level to GDS, the top over views of the routed
