@@ -133,8 +133,9 @@ get a zero-wait OKAY. The response is ERROR, in the usual two cycles, for a
 size other than word, an address whose two low bits are not 0, an unmapped
 address, and any access to a core register while the core is in reset.
 Fabric registers answer with no wait state. Core registers are reached
-through a handshake with the core clock and add wait states (six fabric
-cycles at the nominal clocks); a second access waits for the first.
+through a handshake with the core clock and add four to seven wait states
+in either grade, the most when the access closely follows another core
+access; a second access waits for the first.
 
 Registers
 ~~~~~~~~~
@@ -154,9 +155,10 @@ Offset        Name          Domain  Access  Reset        Fields
 
 Unused bits read 0. Writes to read-only registers and read-only fields are
 ignored and answered OKAY. ``STATUS[2:0]`` bits are sticky and are cleared
-by writing 1. ``BUSY`` is 1 while any message, row or output beat is in the
-engine, and ``STATUS.NAN`` is set before ``BUSY`` falls. ``ROWS`` counts a
-row when its fourth beat is taken on ``tx``.
+by writing 1. ``BUSY`` is 1 while any message (a message from its first beat taken),
+row or output beat is in the engine, and ``STATUS.NAN`` is set before
+``BUSY`` falls. ``ROWS`` counts a row on the core edge after its fourth beat
+is taken on ``tx``.
 
 ``irq`` is high while any ``STATUS[2:0]`` bit and its ``IRQ_EN`` bit are both
 set. A status bit reaches ``irq`` two or three fabric cycles after it is set
@@ -246,6 +248,8 @@ Requests that meet
   queries therefore act in stream order, as stated above.
 - Two AHB accesses never overlap: a core access holds ``ahb_hreadyout`` low
   until its handshake ends.
+- A core register access reads or writes on one core edge, the same for
+  every register.
 
 Interrupt and status crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -275,15 +279,19 @@ Reset           Minimum length              Held for
                                             request reaching the core side low
 ==============  ==========================  =============================================
 
-Both clocks run during a reset. Shorter pulses are not allowed.
+Both clocks run during a reset. Shorter pulses are not allowed. Outside a
+reset ``fab_clk`` may stop; the streams and the core registers do not depend
+on it.
 
 A core reset alone
 ~~~~~~~~~~~~~~~~~~
 
 - ``rx_ready`` and ``tx_valid`` fall on the core edge on which the core
   logic enters reset (two edges after the pin falls), and stay low until the
-  edge after it leaves reset. No beat is taken or offered in between, and no
-  beat is taken on the edge that enters reset.
+  edge after it leaves reset. No beat is taken or offered in between. A beat
+  can still move on the entry edge; one taken on rx is discarded with the
+  messages in flight. The core registers take their reset values on the
+  edge after the entry edge.
 - Every message in flight, every row and a partly sent output row are
   discarded; the next output beat after the reset is the first beat of the
   row of the first query sent after the reset.
@@ -316,7 +324,9 @@ Partition ports
 ---------------
 
 These are internal, listed here because each partition is hardened and
-checked on its own. Every partition port is registered inside the partition.
+checked on its own. Every partition port is registered inside the
+partition, and ``bc_valid``, ``pt_pull``, ``cv_in_valid``, ``pt_set_valid``
+and ``pt_acc_valid`` also enable clock gates directly.
 
 ``attn_tile``
 ~~~~~~~~~~~~~
