@@ -75,13 +75,23 @@ With query elements ``q_i``, query scales ``Eq_0, Eq_1``, key elements
 
 1. ``P_b`` is the sum of ``q_i * k_i`` over block ``b`` (21-bit signed).
 2. ``x_b = Eq_b + Ek_b - 258``.
-3. ``t_b = sat_17(P_b << min(x_b, 17))`` if ``x_b >= 0``, else
-   ``t_b = sat_17(P_b >>> min(-x_b, 31))``.
+3. ``t_b = P_b * 2^x_b`` floored to an integer, that is ``P_b << x_b`` if
+   ``x_b >= 0`` and ``P_b >>> -x_b`` otherwise, with no limit on the term.
 4. ``s = sat_16(t_0 + t_1)``.
 
 ``s`` is the score in Q8.8: its value is ``s / 256`` and equals the dot
 product of the dequantized vectors in base-2 exponent units, because the
-producer pre-scales each query by log2(e)/8 before sending it.
+producer pre-scales each query by log2(e)/8 before sending it. Only the sum
+saturates, so a block term far outside the Q8.8 range that the other block
+cancels still gives the exact score.
+
+The tile forms the same ``s`` in bounded width. It lowers both exponents by
+``max(0, min(x_0, x_1) - 16)``, which keeps the lower block's shift within
+16, so its term fits 37 bits. Each term is then saturated to 38 bits, with
+left shifts clamped at 37 and right shifts at 31. A term that saturates has a
+magnitude of at least ``2^37 - 1``, which the other term (at most ``2^36``)
+cannot bring back into the Q8.8 range, and when both exponents were lowered every term is a multiple of
+``2^16``, so a nonzero sum saturates as the exact one would.
 
 Running maximum
 ~~~~~~~~~~~~~~~

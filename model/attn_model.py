@@ -142,21 +142,22 @@ def dequantize(elements, scales):
 
 # SCORE
 
-def block_shift(product, shift):
+def block_term(product, shift):
+    """The block sum times 2^shift, floored to a whole 1/256, without limit."""
     if shift >= 0:
-        return saturate(product << min(shift, 17), 17)
-    return saturate(product >> min(-shift, 31), 17)
+        return product << shift
+    return product >> -shift
 
 
 def score(query, query_scales, key, key_scales):
-    """Score of one key in signed Q8.8."""
+    """Score of one key in signed Q8.8; only the sum of the terms saturates."""
     total = 0
     for block in range(2):
         base = block * BLOCK
         product = sum(query[base + i] * key[base + i] for i in range(BLOCK))
         assert fits_signed(product, 21)
         shift = query_scales[block] + key_scales[block] - 258
-        total += block_shift(product, shift)
+        total += block_term(product, shift)
     return saturate(total, 16)
 
 

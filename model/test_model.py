@@ -1,4 +1,5 @@
 #!/usr/bin/env python3
+import fractions
 import math
 import os
 import sys
@@ -273,6 +274,36 @@ def check_score():
         got = model.score(query, query_scales, key, key_scales) / 256
         ok = ok and exact - 2 / 256 < got <= exact
     check("score floors within 2/256", ok)
+
+    # Block terms reach the sum unlimited: +508.0 and -436.375 units give +71.625.
+    query = [64] * 64
+    key = [127] * 32 + [-112] + [-109] * 31
+    check("terms beyond the range cancel", model.score(query, [127, 127], key, [130, 130]) == 18336)
+
+    # 1 at x = 30 against -8192 at x = 17 is exactly 0.
+    query = [1] + [0] * 31 + [64, 64] + [0] * 30
+    key = [1] + [0] * 31 + [-64, -64] + [0] * 30
+    check("large exponents cancel", model.score(query, [144, 137], key, [144, 138]) == 0)
+
+    # Exact against the dequantized dot product over the whole scale range.
+    ok = True
+    for _ in range(3000):
+        query = rng.integers(-127, 128, 64).tolist()
+        key = rng.integers(-127, 128, 64).tolist()
+        query_scales = rng.integers(0, 256, 2).tolist()
+        key_scales = rng.integers(0, 256, 2).tolist()
+        if rng.random() < 0.5:
+            # the second block cancels most of the first
+            key[32:] = [-k for k in key[:32]]
+            query[32:] = query[:32]
+            query_scales[1] = query_scales[0]
+            key_scales[1] = key_scales[0] + int(rng.integers(-2, 3)) if 0 < key_scales[0] < 254 else key_scales[0]
+        exact = sum(fractions.Fraction(q * k) * fractions.Fraction(2) ** (query_scales[i // 32] + key_scales[i // 32] - 266)
+                    for i, (q, k) in enumerate(zip(query, key)))
+        clamped = min(max(exact, fractions.Fraction(-128)), fractions.Fraction(32767, 256))
+        got = fractions.Fraction(model.score(query, query_scales, key, key_scales), 256)
+        ok = ok and clamped - fractions.Fraction(2, 256) < got <= clamped
+    check("score exact over the scale range", ok)
 
 
 # NORMALIZER
