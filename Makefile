@@ -279,8 +279,9 @@ ci-top:
 
 # Each speed grade shares the RTL, bench and cells of the release, which the
 # steps above judge; what a grade adds are its constraints and sign-off
-# configurations. CI synthesizes every level at the grade's period and
-# judges each synthesized netlist early against the grade's configuration.
+# configurations. CI synthesizes every level of the grade, at the release's
+# 1,176 ps as every grade is (see SYNTH_GRADE), and judges each synthesized
+# netlist early against the grade's configuration.
 .PHONY: $(foreach grade,$(GRADES),grade-$(grade)-synth grade-$(grade)-early)
 $(foreach grade,$(GRADES),$(eval grade-$(grade)-synth: ; $$(MAKE) --no-print-directory GRADE=$(grade) synth))
 # The three early runs go side by side on five cores each.

@@ -696,6 +696,23 @@ clock gate keeps only +83.1 ps at SS, which the cell's falling edge would
 take. ``rx_ready`` is an output. In ``shift`` the stream inputs keep their
 ``func`` budgets, so the check at FF is the same in both modes.
 
+The chip counts the stream inputs from the register nearest the mean clock
+arrival of all its registers, nine in ten of which lie in the tiles and
+NORM, while the top's own layout and sign-off see the partitions as views
+and count from the top's registers alone. A hold check launches such an
+input at the reference's early arrival, and at FF the top's reference
+launched 6.7 ps later than the chip's (218.6 against 211.9 ps in run
+``rev22-first``), so the chip read 2.8 ps where the top read
+9.7 ps, and in run ``rev21-record`` -1.1 ps where the top read +6.9 ps.
+From the tree stage on, the top's layout therefore estimates the chip's
+mean early arrival at FF from its own registers and, for each partition,
+the early arrival at its clock pin plus the register count and mean early
+insertion of its finish report, and lowers the stream inputs' minimum
+delay by the amount that its reference launches later. Sign-off keeps the
+specification's minimum of 0. In a trial on that build the estimate read
+4.3 ps at the finish, 2.4 ps short of the flat figure, which the 10 ps
+margin of the finish repair covers.
+
 Skid to sequencer
 ~~~~~~~~~~~~~~~~~
 

@@ -227,17 +227,29 @@ FLOW_LIBS_SS_sosnar_attn := $(call flow_corner_libs,SS) $(FLOW_VIEW_SS_LIBS)
 FLOW_LIBS_FF_sosnar_attn := $(call flow_corner_libs,FF) $(FLOW_VIEW_FF_LIBS)
 flow_shift_sdc = $(B)/$(1)/synth/shift.sdc
 
+# With the partitions' routed views, the top's late stages also read each
+# partition's finish report of its register clock arrivals, from which they
+# time the stream inputs against the chip's mean arrival.
+FLOW_PARTITION_CLOCKS := $(if $(filter final,$(FLOW_VIEWS_FROM)),\
+  $(foreach instance,u_tile0 u_tile1 u_tile2 u_tile3,$(instance) $(B)/attn_tile/final/clock.rpt) \
+  u_norm $(B)/attn_norm/final/clock.rpt)
+FLOW_LATE_INPUTS_sosnar_attn := $(if $(FLOW_PARTITION_CLOCKS),$(B)/attn_tile/final/final.def $(B)/attn_norm/final/final.def)
+FLOW_LATE_STAMPED_sosnar_attn := $(if $(FLOW_PARTITION_CLOCKS),$(B)/attn_tile/final/clock.rpt $(B)/attn_norm/final/clock.rpt)
+FLOW_LATE_ENV_sosnar_attn := $(if $(FLOW_PARTITION_CLOCKS),FLOW_PARTITION_CLOCKS='$(strip $(FLOW_PARTITION_CLOCKS))')
+
 # $(call flow_late_stage,LEVEL,FOLDER,NAME,SCRIPT,INPUT_DEF)
 define flow_late_stage
 $(B)/$(1)/$(2)/inputs.sha256: FORCE $(5) $(B)/$(1)/floorplan/plan.tcl \
-    $(filter $(B)/%,$(FLOW_LEFS_$(1)) $(FLOW_LIBS_SS_$(1)) $(FLOW_LIBS_FF_$(1)))
+    $(filter $(B)/%,$(FLOW_LEFS_$(1)) $(FLOW_LIBS_SS_$(1)) $(FLOW_LIBS_FF_$(1))) $(FLOW_LATE_INPUTS_$(1))
 	$$(call write_stamp,$(4) flow/load.tcl flow/load_corners.tcl constraints/grade.tcl $(PNR_LATE_TCL) $(B)/$(1)/floorplan/plan.tcl $(5) \
-	  $(call flow_sdc,$(1)) $(call flow_shift_sdc,$(1)) $(FLOW_LEFS_$(1)) $(FLOW_LIBS_SS_$(1)) $(FLOW_LIBS_FF_$(1)),$$(PNR_VERSION))
+	  $(call flow_sdc,$(1)) $(call flow_shift_sdc,$(1)) $(FLOW_LEFS_$(1)) $(FLOW_LIBS_SS_$(1)) $(FLOW_LIBS_FF_$(1)) \
+	  $(FLOW_LATE_STAMPED_$(1)),$$(PNR_VERSION))
 
 $(B)/$(1)/$(2)/$(3).def: FLOW_SDC = $(call flow_sdc,$(1))
 $(B)/$(1)/$(2)/$(3).def: $(B)/$(1)/$(2)/inputs.sha256
 	@$$(call flow_run,$(1),$(4),$(5:.def=.odb),$(B)/$(1)/$(2)/$(3).odb,,FLOW_LIBS_SS='$(strip $(FLOW_LIBS_SS_$(1)))' \
-	  FLOW_LIBS_FF='$(strip $(FLOW_LIBS_FF_$(1)))' FLOW_SHIFT_SDC=$(call flow_shift_sdc,$(1)) FLOW_TOOL_TCL=$(PNR_LATE_TCL))
+	  FLOW_LIBS_FF='$(strip $(FLOW_LIBS_FF_$(1)))' FLOW_SHIFT_SDC=$(call flow_shift_sdc,$(1)) FLOW_TOOL_TCL=$(PNR_LATE_TCL) \
+	  $(FLOW_LATE_ENV_$(1)))
 
 $(B)/$(1)/$(2)/$(3).odb: $(B)/$(1)/$(2)/$(3).def ;
 endef

@@ -28,6 +28,54 @@ proc read_modes {} {
   set_propagated_clock [all_clocks]
   set_mode func
   set_propagated_clock [all_clocks]
+  if {[info exists ::env(FLOW_PARTITION_CLOCKS)]} {
+    chip_stream_budget
+  }
+}
+
+# STREAM INPUTS AGAINST THE CHIP'S MEAN ARRIVAL
+# The chip counts the stream inputs from the register nearest the mean clock
+# arrival of all its registers, most of which lie in the partitions, while
+# this session sees the partitions as views and counts from the top's own
+# registers alone. A hold check launches such an input at the reference's
+# early arrival, which in the chip lies at the mean early arrival of all
+# registers: the partitions' from their register count and mean early
+# insertion (each one's finish report) on top of the early arrival at their
+# clock pins. The stream inputs' minimum delay is lowered by the amount
+# that the top's reference launches later at FF, so that hold repair pads
+# them as the chip needs. In rev21-record the chip's flat hold missed by
+# 1.1 ps on stream inputs that the top alone timed at +6.9 ps.
+proc partition_clock_figures {report} {
+  set stream [open $report]
+  set text [read $stream]
+  close $stream
+  if {![regexp -line {^ff registers (\d+) early ([-0-9.]+)} $text -> count early]} {
+    error "no FF register line in $report"
+  }
+  return [list $count $early]
+}
+
+proc chip_stream_budget {} {
+  set top [dict values [clock_arrivals_at ff [register_clock_pins] early]]
+  set count [llength $top]
+  set total [tcl::mathop::+ {*}$top]
+  foreach {instance report} $::env(FLOW_PARTITION_CLOCKS) {
+    lassign [partition_clock_figures $report] registers early
+    set port [dict get [clock_arrivals_at ff [get_pins $instance/core_clk] early] $instance/core_clk]
+    incr count $registers
+    set total [expr {$total + $registers * ($port + $early)}]
+  }
+  set chip_early [expr {$total / $count}]
+  set reference [at_mean_arrival core_clk]
+  set pin [lindex $reference end]
+  set reference_early [dict get [clock_arrivals_at ff $pin early] [get_full_name $pin]]
+  set lower [expr {max(0.0, $reference_early - $chip_early)}]
+  puts [format "stream inputs: top reference %.1f ps, chip mean %.1f ps over %d registers, early at FF; minimum delay %.1f ps" \
+    $reference_early $chip_early $count [expr {-$lower}]]
+  foreach mode {shift func} {
+    set_mode $mode
+    set_input_delay {*}$reference -min [expr {-$lower}] [get_ports {rx_valid rx_data* rx_sb* tx_ready}]
+  }
 }
 
 # HOLD REPAIR
@@ -96,15 +144,40 @@ proc buffer_ports {} {
 # that stands for the top's tree is taken off. Each sink counts midway
 # between its early and late arrival, which leaves the derates out.
 proc clock_arrivals {corner} {
-  set found {}
+  set pins {}
   foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
     set cell [get_cells -of_objects $pin]
-    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]] > 0} {
+    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]] == 0} {
+      lappend pins $pin
+    }
+  }
+  return [clock_arrivals_at $corner $pins]
+}
+
+# The clock pins of the level's own registers, without macros or the
+# partitions' views.
+proc register_clock_pins {} {
+  set pins {}
+  foreach pin [all_registers -clock core_clk -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    set inst [$::block findInst [get_full_name $cell]]
+    if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
       continue
     }
+    if {[llength [get_pins -quiet -of_objects $cell -filter "direction == output && is_clock"]] == 0} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+
+proc clock_arrivals_at {corner pins {side mid}} {
+  set found {}
+  foreach pin $pins {
     with_output_to_variable text [list report_arrival -scene $corner -digits 3 $pin]
     if {[regexp {\(core_clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-      dict set found [get_full_name $pin] [expr {($early + $late) / 2 - $::setting(clock.source_latency)}]
+      set time [dict get [dict create early $early late $late mid [expr {($early + $late) / 2}]] $side]
+      dict set found [get_full_name $pin] [expr {$time - $::setting(clock.source_latency)}]
     }
   }
   return $found
@@ -125,6 +198,9 @@ proc report_clock_tree {report} {
       [lindex $times 0] [lindex $times end] [expr {[lindex $times end] - [lindex $times 0]}]]
     puts $line
     puts $stream $line
+    set early [dict values [clock_arrivals_at $corner [register_clock_pins] early]]
+    puts $stream [format "%s registers %d early %.3f" $corner [llength $early] \
+      [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
   }
   close $stream
 }
