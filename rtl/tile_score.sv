@@ -36,14 +36,38 @@ module tile_score
   localparam int STEP_BITS = $clog2(KEY_CYCLES);
   localparam logic [STEP_BITS-1:0] LAST_STEP = STEP_BITS'(KEY_CYCLES - 1);
 
-  // Left flag and amount of the shift that applies x = Eq + Ek - 258.
-  function automatic logic [5:0] block_shift(input logic [7:0] query_scale, input logic [7:0] key_scale);
-    logic signed [9:0] exponent;
-    exponent = $signed({2'b00, query_scale}) + $signed({2'b00, key_scale}) - 10'sd258;
-    if (exponent >= 0) begin
-      return {1'b1, (exponent > 17) ? 5'd17 : exponent[4:0]};
+  // BLOCK TERM RANGE
+  // A block sum is 21 bits. With the lower block's exponent at most
+  // TERM_BASE its term fits TERM_BITS - 1 bits, so a term saturated at
+  // TERM_BITS carries the sign and a magnitude of at least 2^(TERM_BITS - 2)
+  // into the sum, far beyond the score's range, and a term that does not
+  // saturate is exact.
+  localparam int TERM_BASE = 16;
+  localparam int TERM_BITS = 21 + TERM_BASE + 1;
+  localparam int TERM_LEFT = TERM_BITS - 1;
+  localparam int SHIFTED_BITS = 21 + TERM_LEFT;
+
+  // Exponent x = Eq + Ek - 258 of one block term.
+  function automatic logic signed [9:0] block_exponent(input logic [7:0] query_scale, input logic [7:0] key_scale);
+    return $signed({2'b00, query_scale}) + $signed({2'b00, key_scale}) - 10'sd258;
+  endfunction
+
+  // Left flag and amount of the shift that applies one block's exponent,
+  // after both exponents are lowered by max(0, min(x0, x1) - TERM_BASE).
+  // The lower block's shift then stays within TERM_BASE, so that its term is
+  // exact in TERM_BITS; a left shift of TERM_LEFT saturates any nonzero sum.
+  function automatic logic [6:0] block_shift(input logic signed [9:0] exponent,
+                                             input logic signed [9:0] other);
+    logic signed [10:0] lowest;
+    logic signed [10:0] offset;
+    logic signed [10:0] lowered;
+    lowest = (exponent < other) ? 11'(exponent) : 11'(other);
+    offset = (lowest > 11'(TERM_BASE)) ? lowest - 11'(TERM_BASE) : 11'sd0;
+    lowered = 11'(exponent) - offset;
+    if (lowered >= 0) begin
+      return {1'b1, (lowered > 11'(TERM_LEFT)) ? 6'(TERM_LEFT) : lowered[5:0]};
     end
-    return {1'b0, (exponent < -10'(SHIFT_CLAMP)) ? 5'(SHIFT_CLAMP) : 5'(-exponent)};
+    return {1'b0, (lowered < -11'(SHIFT_CLAMP)) ? 6'(SHIFT_CLAMP) : 6'(-lowered)};
   endfunction
 
   // T[i] - 16384 and ((T[i+1] - T[i]) * j) >> 4 of the interpolated exponential
@@ -152,16 +176,17 @@ module tile_score
     .partial       (partial)
   );
 
-  // BLOCK SCALES
-  // The shifts are captured two cycles after the step 1 read and stay until
-  // the next slot's capture, which covers both block sums at either LANES.
-  logic [5:0] shift0;
-  logic [5:0] shift1;
+  // BLOCK EXPONENTS
+  // The exponents are captured two cycles after the step 1 read and stay
+  // until the next slot's capture, which covers both block sums at either
+  // LANES.
+  logic signed [9:0] exponent0;
+  logic signed [9:0] exponent1;
 
   always_ff @(posedge clk) begin
     if (stage_valid[2] && stage_step[2] == STEP_BITS'(1)) begin
-      shift0 <= block_shift(query_scale0, scale_data[7:0]);
-      shift1 <= block_shift(query_scale1, scale_data[15:8]);
+      exponent0 <= block_exponent(query_scale0, scale_data[7:0]);
+      exponent1 <= block_exponent(query_scale1, scale_data[15:8]);
     end
   end
 
@@ -171,7 +196,7 @@ module tile_score
 
   // BLOCK SUMS
   logic signed [20:0] block_sum;
-  logic [5:0]         sum_shift;
+  logic [6:0]         sum_shift;
   logic               block4;
   logic               block5;
   logic               block_start;
@@ -193,36 +218,35 @@ module tile_score
 
   always_ff @(posedge block_clk) begin
     block_sum <= block_start ? 21'(partial) : block_sum + 21'(partial);
-    sum_shift <= block4 ? shift1 : shift0;
+    sum_shift <= block4 ? block_shift(exponent1, exponent0) : block_shift(exponent0, exponent1);
   end
 
   // BLOCK TERMS
-  logic signed [37:0] shifted_left;
-  logic signed [20:0] shifted_right;
-  logic signed [16:0] scaled;
-  logic signed [16:0] term0;
-  logic signed [16:0] term1;
-  logic               terms_valid;
+  // Each term is the block sum times 2^x, floored; only a term beyond the
+  // score's reach saturates (see BLOCK TERM RANGE).
+  logic signed [SHIFTED_BITS-1:0] shifted_left;
+  logic signed [20:0]             shifted_right;
+  logic signed [TERM_BITS-1:0]    scaled;
+  logic signed [TERM_BITS-1:0]    term0;
+  logic signed [TERM_BITS-1:0]    term1;
+  logic                           terms_valid;
+
+  localparam logic signed [SHIFTED_BITS-1:0] TERM_HIGH = SHIFTED_BITS'((64'sd1 <<< (TERM_BITS - 1)) - 64'sd1);
+  localparam logic signed [SHIFTED_BITS-1:0] TERM_LOW = SHIFTED_BITS'(-(64'sd1 <<< (TERM_BITS - 1)));
 
   always_comb begin
-    shifted_left = 38'(block_sum) <<< sum_shift[4:0];
+    shifted_left = SHIFTED_BITS'(block_sum) <<< sum_shift[5:0];
     shifted_right = block_sum >>> sum_shift[4:0];
-    if (sum_shift[5]) begin
-      if (shifted_left > 38'sd65535) begin
-        scaled = 17'sd65535;
-      end else if (shifted_left < -38'sd65536) begin
-        scaled = -17'sd65536;
+    if (sum_shift[6]) begin
+      if (shifted_left > TERM_HIGH) begin
+        scaled = TERM_BITS'(TERM_HIGH);
+      end else if (shifted_left < TERM_LOW) begin
+        scaled = TERM_BITS'(TERM_LOW);
       end else begin
-        scaled = 17'(shifted_left);
+        scaled = TERM_BITS'(shifted_left);
       end
     end else begin
-      if (shifted_right > 21'sd65535) begin
-        scaled = 17'sd65535;
-      end else if (shifted_right < -21'sd65536) begin
-        scaled = -17'sd65536;
-      end else begin
-        scaled = 17'(shifted_right);
-      end
+      scaled = TERM_BITS'(shifted_right);
     end
   end
 
@@ -262,21 +286,21 @@ module tile_score
   // SCORE
   // The ceiling is formed beside the sum, from t0 + t1 + 255, so that the
   // loop stage starts from registers alone.
-  logic signed [17:0]          term_sum;
-  logic signed [17:0]          term_sum_up;
+  logic signed [TERM_BITS:0]    term_sum;
+  logic signed [TERM_BITS:0]    term_sum_up;
   logic signed [SCORE_BITS-1:0] score;
   logic signed [MAX_BITS-1:0]  ceiling;
   logic                        loop_valid;
 
-  assign term_sum = 18'(term0) + 18'(term1);
-  assign term_sum_up = 18'(term0) + 18'(term1) + 18'sd255;
+  assign term_sum = (TERM_BITS+1)'(term0) + (TERM_BITS+1)'(term1);
+  assign term_sum_up = (TERM_BITS+1)'(term0) + (TERM_BITS+1)'(term1) + (TERM_BITS+1)'(255);
 
   always_ff @(posedge clk) begin
     if (terms_valid) begin
-      if (term_sum > 18'sd32767) begin
+      if (term_sum > (TERM_BITS+1)'(32767)) begin
         score <= 16'sd32767;
         ceiling <= 9'sd128;
-      end else if (term_sum < -18'sd32768) begin
+      end else if (term_sum < -(TERM_BITS+1)'(32768)) begin
         score <= -16'sd32768;
         ceiling <= -9'sd128;
       end else begin

@@ -241,10 +241,12 @@ module top_sequencer
   end
 
   // STATUS AND ACTIVITY
+  // Both words of a block carry its NaN flag; the block is one event, raised
+  // with its first word.
   assign status_event = {
     pop && !in_message && (kind_now == 2'd0),
     pop && message_end && !frame_good,
-    word_valid && word_nan
+    word_valid && word_nan && !second_word
   };
 
   assign error_kind = in_message ? message_sb_kind : sb_kind;
