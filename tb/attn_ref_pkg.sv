@@ -12,16 +12,6 @@ package attn_ref_pkg;
   localparam logic [2:0] KIND_QUERY = 3'd3;
 
   // ARITHMETIC
-  function automatic longint saturate(longint value, int bits);
-    longint high;
-    longint low;
-    high = (longint'(1) << (bits - 1)) - 1;
-    low = -(longint'(1) << (bits - 1));
-    if (value > high) return high;
-    if (value < low) return low;
-    return value;
-  endfunction
-
   function automatic int min_int(int a, int b);
     return (a < b) ? a : b;
   endfunction
@@ -104,24 +94,29 @@ package attn_ref_pkg;
   endfunction
 
   // SCORE
+  // Block terms are formed at full width, so only their sum saturates. Two 8-bit scales
+  // give an exponent of at most 252, and the sum of two terms needs one bit more.
+  localparam int TERM_BITS = 21 + 252 + 1;
+
   function automatic int score(logic [511:0] query, logic [15:0] query_scales,
                                logic [511:0] key, logic [15:0] key_scales);
-    longint product;
-    longint shifted [2];
+    int product;
     int exponent;
+    logic signed [TERM_BITS-1:0] term;
+    logic signed [TERM_BITS-1:0] total;
+    total = '0;
     for (int b = 0; b < 2; b++) begin
       product = 0;
-      for (int i = 32*b; i < 32*b + 32; i++) begin
-        product += longint'(int8_at(query, i) * int8_at(key, i));
-      end
+      for (int i = 32*b; i < 32*b + 32; i++) product += int8_at(query, i) * int8_at(key, i);
       exponent = int'(query_scales[8*b +: 8]) + int'(key_scales[8*b +: 8]) - 258;
-      if (exponent >= 0) begin
-        shifted[b] = saturate(product <<< min_int(exponent, 17), 17);
-      end else begin
-        shifted[b] = saturate(product >>> min_int(-exponent, 31), 17);
-      end
+      term = TERM_BITS'(product);
+      if (exponent >= 0) term = term <<< exponent;
+      else term = term >>> (-exponent);
+      total += term;
     end
-    return int'(saturate(shifted[0] + shifted[1], 16));
+    if (total > TERM_BITS'(32767)) return 32767;
+    if (total < TERM_BITS'(-32768)) return -32768;
+    return int'(total);
   endfunction
 
   // BASE-2 WEIGHT

@@ -71,6 +71,14 @@ package bench_pkg;
     return {sign, 8'(127 + power), 7'd0};
   endfunction
 
+  // BF16 of value * 2^(scale - 133), which converts back to value in a block of that scale
+  function automatic logic [15:0] bf16_scaled(int value, int scale);
+    logic [15:0] result;
+    result = bf16_integer(value);
+    if (value != 0) result[14:7] = 8'(int'(result[14:7]) + scale - 133);
+    return result;
+  endfunction
+
   // Every exponent field moved by the same amount; zeros stay zero
   function automatic logic [1023:0] rescale(logic [1023:0] values, int power);
     logic [1023:0] result;

@@ -167,6 +167,7 @@ module sosnar_attn_tb;
   int           tx_beats_total = 0;
   int           tx_beat = 0;
   int           rows_out = 0;
+  logic [1023:0] output_row = '0;     // row on tx, whole after its fourth beat
   int           beats_compared = 0;
   longint       row_end_cycles [$];
 
@@ -337,6 +338,7 @@ module sosnar_attn_tb;
       beats_compared++;
     end
 
+    output_row[256*tx_beat +: 256] = s_tx_data;
     tx_beat++;
     tx_beats_total++;
     if (tx_beat == 4) begin
@@ -1078,39 +1080,42 @@ module sosnar_attn_tb;
     logic [1:0]  tile;
     logic [2:0]  beats;       // 0 for no message
     logic [2:0]  last_at;     // 0 for no last
-    logic        inf;         // Inf in the first beat
+    logic [5:0]  special_at;  // element that holds special
+    logic [15:0] special;     // Inf or NaN, 0 for none
     logic [31:0] record;
   } message_t;
 
   localparam message_t NO_MESSAGE = '0;
-  localparam message_t KEY_INF = '{KIND_KEY, 2'd0, 3'd4, 3'd4, 1'b1, 32'h0};
-  localparam message_t KEY_WITHOUT_LAST = '{KIND_KEY, 2'd2, 3'd4, 3'd0, 1'b0, 32'h8001_0421};
-  localparam message_t KEY_WITHOUT_LAST_INF = '{KIND_KEY, 2'd2, 3'd4, 3'd0, 1'b1, 32'h8001_0421};
-  localparam message_t KEY_LAST_FIRST = '{KIND_KEY, 2'd0, 3'd1, 3'd1, 1'b0, 32'h8001_0101};
-  localparam message_t KEY_LAST_SECOND = '{KIND_KEY, 2'd2, 3'd2, 3'd2, 1'b0, 32'h8001_0221};
-  localparam message_t VALUE_WITHOUT_LAST = '{KIND_VALUE, 2'd1, 3'd4, 3'd0, 1'b0, 32'h8001_0412};
-  localparam message_t VALUE_LAST_THIRD = '{KIND_VALUE, 2'd3, 3'd3, 3'd3, 1'b0, 32'h8001_0332};
-  localparam message_t QUERY_LAST_SECOND = '{KIND_QUERY, 2'd1, 3'd2, 3'd2, 1'b0, 32'h8001_0213};
-  localparam message_t QUERY_LAST_SECOND_INF = '{KIND_QUERY, 2'd1, 3'd2, 3'd2, 1'b1, 32'h8001_0213};
-  localparam message_t QUERY_WITHOUT_LAST = '{KIND_QUERY, 2'd0, 3'd4, 3'd0, 1'b0, 32'h8001_0403};
-  localparam message_t KIND0_FRAMED = '{3'd0, 2'd1, 3'd4, 3'd4, 1'b0, 32'h8002_0110};
-  localparam message_t KIND0_LAST_FIRST = '{3'd0, 2'd0, 3'd1, 3'd1, 1'b0, 32'h8003_0100};
-  localparam message_t KIND4_LAST_FIRST = '{3'd4, 2'd3, 3'd1, 3'd1, 1'b0, 32'h8003_0134};
-  localparam message_t KIND4_LAST_THIRD = '{3'd4, 2'd3, 3'd3, 3'd3, 1'b0, 32'h8002_0134};
-  localparam message_t KIND4_OPEN = '{3'd4, 2'd3, 3'd2, 3'd0, 1'b0, 32'h8002_0134};   // two beats, not ended
-  localparam message_t KIND5_FRAMED = '{3'd5, 2'd1, 3'd4, 3'd4, 1'b0, 32'h8002_0115};
-  localparam message_t KIND5_OPEN = '{3'd5, 2'd1, 3'd2, 3'd0, 1'b0, 32'h8002_0115};
-  localparam message_t KIND6_FRAMED = '{3'd6, 2'd0, 3'd4, 3'd4, 1'b0, 32'h8002_0106};
-  localparam message_t KIND7_WITHOUT_LAST = '{3'd7, 2'd3, 3'd4, 3'd0, 1'b0, 32'h8002_0137};
-  localparam message_t KIND7_LAST_FIRST = '{3'd7, 2'd2, 3'd1, 3'd1, 1'b0, 32'h8003_0127};
-  localparam message_t LAST_BEAT = '{3'd4, 2'd3, 3'd1, 3'd1, 1'b0, 32'h0};          // ends an open message
+  localparam message_t KEY_INF = '{KIND_KEY, 2'd0, 3'd4, 3'd4, 6'd5, 16'h7F80, 32'h0};
+  localparam message_t KEY_WITHOUT_LAST = '{KIND_KEY, 2'd2, 3'd4, 3'd0, 6'd0, 16'h0000, 32'h8001_0421};
+  localparam message_t KEY_WITHOUT_LAST_INF = '{KIND_KEY, 2'd2, 3'd4, 3'd0, 6'd5, 16'h7F80, 32'h8001_0421};
+  localparam message_t KEY_LAST_FIRST = '{KIND_KEY, 2'd0, 3'd1, 3'd1, 6'd0, 16'h0000, 32'h8001_0101};
+  localparam message_t KEY_LAST_SECOND = '{KIND_KEY, 2'd2, 3'd2, 3'd2, 6'd0, 16'h0000, 32'h8001_0221};
+  localparam message_t VALUE_WITHOUT_LAST = '{KIND_VALUE, 2'd1, 3'd4, 3'd0, 6'd0, 16'h0000, 32'h8001_0412};
+  localparam message_t VALUE_LAST_THIRD = '{KIND_VALUE, 2'd3, 3'd3, 3'd3, 6'd0, 16'h0000, 32'h8001_0332};
+  localparam message_t QUERY_LAST_SECOND = '{KIND_QUERY, 2'd1, 3'd2, 3'd2, 6'd0, 16'h0000, 32'h8001_0213};
+  localparam message_t QUERY_LAST_SECOND_INF = '{KIND_QUERY, 2'd1, 3'd2, 3'd2, 6'd5, 16'h7F80, 32'h8001_0213};
+  localparam message_t QUERY_WITHOUT_LAST = '{KIND_QUERY, 2'd0, 3'd4, 3'd0, 6'd0, 16'h0000, 32'h8001_0403};
+  localparam message_t KIND0_FRAMED = '{3'd0, 2'd1, 3'd4, 3'd4, 6'd0, 16'h0000, 32'h8002_0110};
+  localparam message_t KIND0_LAST_FIRST = '{3'd0, 2'd0, 3'd1, 3'd1, 6'd0, 16'h0000, 32'h8003_0100};
+  localparam message_t KIND4_LAST_FIRST = '{3'd4, 2'd3, 3'd1, 3'd1, 6'd0, 16'h0000, 32'h8003_0134};
+  localparam message_t KIND4_LAST_THIRD = '{3'd4, 2'd3, 3'd3, 3'd3, 6'd0, 16'h0000, 32'h8002_0134};
+  localparam message_t KIND4_OPEN = '{3'd4, 2'd3, 3'd2, 3'd0, 6'd0, 16'h0000, 32'h8002_0134};   // two beats, not ended
+  localparam message_t KIND5_FRAMED = '{3'd5, 2'd1, 3'd4, 3'd4, 6'd0, 16'h0000, 32'h8002_0115};
+  localparam message_t KIND5_OPEN = '{3'd5, 2'd1, 3'd2, 3'd0, 6'd0, 16'h0000, 32'h8002_0115};
+  localparam message_t KIND6_FRAMED = '{3'd6, 2'd0, 3'd4, 3'd4, 6'd0, 16'h0000, 32'h8002_0106};
+  localparam message_t KIND7_WITHOUT_LAST = '{3'd7, 2'd3, 3'd4, 3'd0, 6'd0, 16'h0000, 32'h8002_0137};
+  localparam message_t KIND7_LAST_FIRST = '{3'd7, 2'd2, 3'd1, 3'd1, 6'd0, 16'h0000, 32'h8003_0127};
+  localparam message_t LAST_BEAT = '{3'd4, 2'd3, 3'd1, 3'd1, 6'd0, 16'h0000, 32'h0};          // ends an open message
+  localparam message_t QUERY_LAST_SECOND_NAN = '{KIND_QUERY, 2'd1, 3'd2, 3'd2, 6'd3, 16'h7FC0, 32'h8001_0213};
+  localparam message_t KEY_MINUS_INF = '{KIND_KEY, 2'd0, 3'd4, 3'd4, 6'd50, 16'hFF80, 32'h0};
 
   int sweep_span = 0;     // core cycles of a STATUS write, plus three
 
   task automatic send_case(input message_t message);
     logic [1023:0] data;
     data = (message.kind == KIND_QUERY) ? random_query() : data_random.vector(110, 130);
-    if (message.inf) data[16*5 +: 16] = 16'h7F80;
+    if (message.special != 0) data[16*message.special_at +: 16] = message.special;
     send_message(message.kind, int'(message.tile), data, int'(message.beats), int'(message.last_at));
   endtask
 
@@ -1162,44 +1167,57 @@ module sosnar_attn_tb;
   // Every try starts at the same phase of the two clocks, so the message moves by exactly one
   // core edge against the access per step. The outcome can then turn only at the step whose
   // error falls in the access's own core cycle, which the bench cannot see at the ports.
+  // A read returns STATUS or ERR_INFO, and STATUS[2:0] is compared under status_mask.
+  // With lead set, the sweep starts that many core cycles earlier, with the message ahead of
+  // the access, for an event that comes long after the message's beats. The access then waits
+  // whole periods of the two clocks' common phase, so the phase stays the same.
   task automatic sweep_access(input message_t held, input bit write, input logic [2:0] write_data,
                               input message_t message,
                               input logic [2:0] first_status, input logic [31:0] first_info,
                               input logic [2:0] second_status, input logic [31:0] second_info,
-                              input string name, output int turn);
+                              input string name, output int turn,
+                              input logic [11:0] read_address = ADDR_ERR_INFO,
+                              input logic [2:0] status_mask = 3'b111, input int lead = 0);
     logic [31:0] status;
     logic [31:0] info;
+    logic [31:0] data;
+    int delay;
 
+    delay = 0;
+    while (delay < lead) delay += common_core_cycles();
     turn = -1;
-    for (int k = 0; k <= sweep_span; k++) begin
+    for (int k = 0; k <= sweep_span + lead; k++) begin
       hold_record(held);
       fab_cycles(8);
       align_clocks();
       fork
         begin
+          core_cycles(delay);
           if (write) ahb_write(ADDR_STATUS, 32'(write_data));
-          else ahb_read(ADDR_ERR_INFO, info);
+          else ahb_read(read_address, data);
         end
         begin
-          core_cycles(k);
+          core_cycles(delay - lead + k);
           send_case(message);
         end
       join
       wait_idle();
-      ahb_read(ADDR_STATUS, status);
-      if (write) ahb_read(ADDR_ERR_INFO, info);
+      if (!write && read_address == ADDR_STATUS) status = data;
+      else ahb_read(ADDR_STATUS, status);
+      if (!write && read_address == ADDR_ERR_INFO) info = data;
+      else ahb_read(ADDR_ERR_INFO, info);
 
-      if (status[2:0] === second_status && info === second_info) begin
+      if ((status[2:0] & status_mask) === second_status && info === second_info) begin
         if (turn < 0) turn = k;
-      end else if (turn >= 0 || status[2:0] !== first_status || info !== first_info) begin
+      end else if (turn >= 0 || (status[2:0] & status_mask) !== first_status || info !== first_info) begin
         fail($sformatf("%s: STATUS %h and ERR_INFO %h with the message sent %0d core cycles into the access",
-                       name, status, info, k));
+                       name, status, info, k - lead));
       end
     end
     if (turn < 0 || (turn == 0 && (first_status != second_status || first_info != second_info))) begin
       fail($sformatf("%s: the sweep did not cross the access", name));
     end
-    $display("%s: outcome turned at step %0d of %0d", name, turn, sweep_span);
+    $display("%s: outcome turned at step %0d of %0d", name, turn, sweep_span + lead);
     clear_status();
   endtask
 
@@ -1412,6 +1430,23 @@ module sosnar_attn_tb;
     sweep_access(NO_MESSAGE, 1'b0, 3'h0, KIND5_FRAMED, 3'b100, 32'h8002_0115, 3'b100, 32'd0,
                  "ERR_INFO read meets a reserved kind", turn);
     if (turn != write_turn) fail($sformatf("ERR_INFO read turned at step %0d, a STATUS write at step %0d", turn, write_turn));
+
+    // A block with Inf or NaN sets NAN on one core edge only. A STATUS read turns at the step
+    // whose event falls in the read's own core cycle. One step earlier the event is on the edge
+    // before, and a write of 1 there must leave NAN clear, so the write turns at the same step.
+    // The event comes several core cycles after the block's second beat, hence the lead. Only
+    // NAN is compared for the read, since FRAME of the cut query is set earlier.
+    sweep_access(NO_MESSAGE, 1'b0, 3'h0, QUERY_LAST_SECOND_NAN, 3'b001, 32'h8001_0213, 3'b000, 32'h8001_0213,
+                 "STATUS read meets the NaN of a query cut after beat 2", turn, ADDR_STATUS, 3'b001, 16);
+    sweep_access(NO_MESSAGE, 1'b1, 3'h1, QUERY_LAST_SECOND_NAN, 3'b010, 32'h8001_0213, 3'b011, 32'h8001_0213,
+                 "write of 1 meets the NaN of a query cut after beat 2", write_turn, ADDR_STATUS, 3'b111, 16);
+    if (turn != write_turn) fail($sformatf("STATUS read turned at step %0d, a write of 1 at step %0d", turn, write_turn));
+
+    sweep_access(NO_MESSAGE, 1'b0, 3'h0, KEY_MINUS_INF, 3'b001, 32'd0, 3'b000, 32'd0,
+                 "STATUS read meets the -Inf of a key in element 50", turn, ADDR_STATUS, 3'b001, 16);
+    sweep_access(NO_MESSAGE, 1'b1, 3'h1, KEY_MINUS_INF, 3'b000, 32'd0, 3'b001, 32'd0,
+                 "write of 1 meets the -Inf of a key in element 50", write_turn, ADDR_STATUS, 3'b111, 16);
+    if (turn != write_turn) fail($sformatf("STATUS read turned at step %0d, a write of 1 at step %0d", turn, write_turn));
     check_core_registers(32'd1);
   endtask
 
@@ -2135,6 +2170,123 @@ module sosnar_attn_tb;
     check_core_registers(32'd1);
   endtask
 
+  // TEST: SCORE TERMS
+  // Only the sum of the two block terms saturates, so terms far outside the score range can
+  // cancel. Tile 0 slot 0 holds a probe key with value +1.0 and slot 1 a rival with -1.0.
+  // Every other key scores -128 against each query below and has value 0, so a row reads
+  // +1.0, -1.0 or 0 in every element.
+  localparam logic [15:0] BF16_ONE = 16'h3F80;
+  localparam logic [15:0] BF16_MINUS_ONE = 16'hBF80;
+  localparam logic [15:0] FILLER = 16'hC67E;    // -16256.0
+
+  function automatic logic [1023:0] every_element(logic [15:0] value);
+    logic [1023:0] result;
+    for (int i = 0; i < 64; i++) result[16*i +: 16] = value;
+    return result;
+  endfunction
+
+  // INT8 elements 0 and 1 of a block at the given scale. Element 2 carries 64 when neither
+  // reaches 64, so that the block scale is the one given; the queries hold 0 there.
+  function automatic logic [511:0] probe_block(int high, int low, int scale);
+    logic [511:0] block;
+    block = '0;
+    block[16*0 +: 16] = bf16_scaled(high, scale);
+    block[16*1 +: 16] = bf16_scaled(low, scale);
+    if ((high != 0 || low != 0) && high < 64 && high > -64 && low < 64 && low > -64) begin
+      block[16*2 +: 16] = bf16_scaled(64, scale);
+    end
+    return block;
+  endfunction
+
+  function automatic logic [1023:0] probe_vector(int high0, int low0, int scale0, int high1, int low1, int scale1);
+    return {probe_block(high1, low1, scale1), probe_block(high0, low0, scale0)};
+  endfunction
+
+  function automatic int reference_score(logic [1023:0] query, logic [1023:0] key);
+    logic [511:0] query_elements;
+    logic [511:0] key_elements;
+    logic [15:0] query_scales;
+    logic [15:0] key_scales;
+    bit nan;
+    convert_vector(query, query_elements, query_scales, nan);
+    convert_vector(key, key_elements, key_scales, nan);
+    return score(query_elements, query_scales, key_elements, key_scales);
+  endfunction
+
+  task automatic expect_row(input logic [15:0] element, input string name);
+    for (int j = 0; j < 64; j++) begin
+      if (output_row[16*j +: 16] !== element) begin
+        fail($sformatf("%s: element %0d of the row is %h, expected %h", name, j, output_row[16*j +: 16], element));
+      end
+    end
+  endtask
+
+  // Tile 0 keys are loaded again with the probe in slot 0 and the rival in slot 1.
+  task automatic probe_row(input logic [1023:0] query, input logic [1023:0] probe, input logic [1023:0] rival,
+                           input int probe_score, input logic [15:0] element, input string name);
+    if (reference_score(query, probe) != probe_score) begin
+      fail($sformatf("%s: bench model scores the probe %0d, expected %0d", name, reference_score(query, probe), probe_score));
+    end
+    window_keys[0][0] = probe;
+    window_keys[0][1] = rival;
+    for (int n = 0; n < 64; n++) send_message(KIND_KEY, 0, window_keys[0][n]);
+    send_query(query);
+    wait_idle();
+    expect_row(element, name);
+  endtask
+
+  task automatic test_score_terms();
+    logic [1023:0] query;
+    logic [1023:0] rival;
+
+    for (int t = 0; t < 4; t++) begin
+      for (int n = 0; n < 64; n++) begin
+        window_keys[t][n] = every_element(FILLER);
+        window_values[t][n] = '0;
+      end
+    end
+    window_values[0][0] = every_element(BF16_ONE);
+    window_values[0][1] = every_element(BF16_MINUS_ONE);
+
+    // TERMS OF 508 AND -436.375
+    // The query converts to 64 at scale 127. Key A gives 127 in block 0 and -112, -109 in
+    // block 1 at scale 130, so P = 260096 and -223424 at x = -1, a score of 71.625. Key B
+    // scores 38.0, and the row must follow key A.
+    for (int i = 0; i < 64; i++) begin
+      window_keys[0][0][16*i +: 16] = (i < 32) ? 16'h417E : (i == 32) ? 16'hC160 : 16'hC15A;
+      window_keys[0][1][16*i +: 16] = (i < 30) ? 16'h3F80 : (i == 30) ? 16'h4100 : 16'h0000;
+    end
+    query = every_element(BF16_ONE);
+    if (reference_score(query, window_keys[0][0]) != 18336) fail("bench model does not score key A 71.625");
+    if (reference_score(query, window_keys[0][1]) != 9728) fail("bench model does not score key B 38.0");
+    load_window();
+    send_query(query);
+    wait_idle();
+    expect_row(BF16_ONE, "terms of 508 and -436.375");
+
+    // LARGE EXPONENTS
+    // Against this query P_0 = 64 * k0 + k1 and P_1 = 64 * k32 + k33, with x = Ek - 114.
+    query = probe_vector(64, 1, 144, 64, 1, 144);
+    probe_row(query, probe_vector(0, 1, 144, -127, -64, 131), '0, 0, 16'h0000,
+              "P of 1 at x = 30 and -8192 at x = 17 against a zero score");
+    rival = probe_vector(120, 0, 114, 0, 0, 0);
+    probe_row(query, probe_vector(0, 1, 134, -63, -14, 122), rival, 12800, BF16_ONE,
+              "P of 1 at x = 20 and -4046 at x = 8 against 30");
+    probe_row(query, probe_vector(4, 44, 122, -3, -58, 122), rival, 12800, BF16_ONE,
+              "P of 300 and -250 at x = 8 against 30");
+    rival = probe_vector(-120, 0, 114, 0, 0, 0);
+    probe_row(query, probe_vector(-4, -44, 122, 3, 58, 122), rival, -12800, BF16_MINUS_ONE,
+              "P of -300 and 250 at x = 8 against -30");
+    probe_row(query, probe_vector(0, -1, 181, 127, 127, 122), rival, -32768, BF16_MINUS_ONE,
+              "P of -1 at x = 67 and 8255 at x = 8 against -30");
+
+    // An exact 0 against a rival one lower in P_1, whose term of 2^217 saturates the sum.
+    query = probe_vector(64, 1, 250, 64, 1, 250);
+    probe_row(query, probe_vector(0, 1, 238, -127, -64, 225), probe_vector(0, 1, 238, -127, -63, 225), 0,
+              BF16_MINUS_ONE, "P of 1 at x = 230 and -8192 at x = 217 against a saturated score");
+    check_core_registers(32'd1);
+  endtask
+
   // TEST: OUTPUT STALL
   // The output is held long enough for the fourth row's score side to fill its tile's
   // slot queue while the value side still waits for the third row's pulls.
@@ -2303,6 +2455,7 @@ module sosnar_attn_tb;
       "sum_range": begin
         test_sum_range();
         test_reciprocal();
+        test_score_terms();
       end
       default: fail({"unknown test '", test_name, "'"});
     endcase
