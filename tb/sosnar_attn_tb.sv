@@ -2080,6 +2080,96 @@ module sosnar_attn_tb;
     if (widest_gap < 32) fail("tile maxima never differed by more than the shift clamp");
   endtask
 
+  // TEST: TINY VALUES
+  // Value block scales of 27 and below against merged sums of 2^20 and more put the row's
+  // exponent base Rm - kL - 7 below zero, while every output stays a normal number.
+  function automatic int exponent_base(row_stats_t stats);
+    int top_reference;
+    top_reference = 0;
+    for (int t = 0; t < 4; t++) top_reference = max_int(top_reference, int'(stats.reference[t]));
+    return top_reference - int'(stats.sum_msb) - 7;
+  endfunction
+
+  task automatic test_tiny_values();
+    logic [1023:0] key;
+    logic [1023:0] value;
+    logic [1023:0] queries [5];
+    logic [1023:0] data;
+    int magnitude;
+    int first_stats;
+    int base;
+    int low_base;
+    int high_base;
+
+    // EQUAL KEYS AND VALUES
+    // Every slot scores the same and holds the same values, so A_j = L * q_j and each
+    // output element is its loaded value, q_j * 2^-106, whatever the query. The zero
+    // query makes every weight 1.0 and L = 2^22.
+    key = data_random.vector(120, 127);
+    for (int i = 0; i < 64; i++) begin
+      magnitude = (i * 37) % 127 + 1;
+      value[16*i +: 16] = bf16_scaled((i % 3 == 1) ? -magnitude : magnitude, 27);
+    end
+    for (int t = 0; t < 4; t++) begin
+      for (int n = 0; n < 64; n++) begin
+        window_keys[t][n] = key;
+        window_values[t][n] = value;
+      end
+    end
+    queries = '{'0, random_query(), rescale(random_query(), -8), rescale(random_query(), 3),
+                rescale(random_query(), 6)};
+    first_stats = model.stats.size();
+    load_window();
+
+    foreach (queries[q]) begin
+      send_query(queries[q]);
+      wait_idle();
+      for (int j = 0; j < 64; j++) begin
+        if (output_row[16*j +: 16] !== value[16*j +: 16]) begin
+          fail($sformatf("equal tiny values, query %0d: element %0d is %h, expected %h",
+                         q, j, output_row[16*j +: 16], value[16*j +: 16]));
+        end
+      end
+    end
+    if (model.stats[first_stats].sum_msb != 5'd22) fail("zero query over tiny values did not give a merged sum of 2^22");
+
+    // RANDOM TINY VALUES
+    // Positive values keep every output near 2^-110, far from the flush to zero. Tile 3
+    // sets the reference at 26 or below and tile 2 sits four scales under the rest.
+    for (int t = 0; t < 4; t++) begin
+      for (int n = 0; n < 64; n++) begin
+        window_keys[t][n] = data_random.vector(120, 127);
+        for (int i = 0; i < 64; i++) data[16*i +: 16] = data_random.bf16_positive(12, 20);
+        if (t == 3) data = rescale(data, 6);
+        if (t == 2) data = rescale(data, -4);
+        window_values[t][n] = data;
+      end
+    end
+    load_window();
+
+    queries = '{'0, rescale(random_query(), -12), rescale(random_query(), -10), rescale(random_query(), -8),
+                rescale(random_query(), -6)};
+    foreach (queries[q]) begin
+      send_query(queries[q]);
+      wait_idle();
+      for (int j = 0; j < 64; j++) begin
+        if (output_row[16*j+7 +: 8] == 8'd0) fail($sformatf("random tiny values, query %0d: element %0d flushed", q, j));
+      end
+    end
+    check_core_registers(32'd1);
+
+    // The rows reached the case they were written for.
+    low_base = 255;
+    high_base = -255;
+    for (int r = first_stats; r < model.stats.size(); r++) begin
+      base = exponent_base(model.stats[r]);
+      low_base = min_int(low_base, base);
+      high_base = max_int(high_base, base);
+    end
+    $display("tiny values: exponent base from %0d to %0d", low_base, high_base);
+    if (high_base >= 0) fail("a tiny-value row has an exponent base of zero or more");
+  endtask
+
   // TEST: FRAMING STATUS
   // Inf or NaN in a complete block of a badly framed message sets NAN. Reserved kinds
   // never set it, whatever they carry, and set FRAME when badly framed.
@@ -2455,6 +2545,7 @@ module sosnar_attn_tb;
       "sum_range": begin
         test_sum_range();
         test_reciprocal();
+        test_tiny_values();
         test_score_terms();
       end
       default: fail({"unknown test '", test_name, "'"});
