@@ -151,6 +151,16 @@ rev21-record-1g     sosnar_attn   sign-off    +77     0      +9      0         0
 rev21-record-1g     all levels    flat        +21     0      +6      --        --   --           power-2.1.rst
 spare-eco-tile-21   attn_tile     sign-off    +39     0      +8      0         0    4,413        power-2.1.rst
 spare-eco-top-21    sosnar_attn   sign-off    +87     0      +7      0         0    2,844        power-2.1.rst
+rev22-first         attn_tile     sign-off    +57     0      +8      0         0    4,481        rev22-record.rst
+rev22-first         all levels    flat        --      --     +3      --        --   --           rev22-record.rst
+rev22-record        attn_tile     sign-off    +57     0      +8      0         0    4,481        rev22-record.rst
+rev22-record        attn_norm     sign-off    +40     0      +9      0         0    3,769        rev22-record.rst
+rev22-record        sosnar_attn   sign-off    +103    0      +9      0         0    2,819        rev22-record.rst
+rev22-record        all levels    flat        +33     0      +3      --        --   --           rev22-record.rst
+rev22-record-1g     attn_tile     sign-off    +25     0      +7      0         0    4,494        rev22-record.rst
+rev22-record-1g     attn_norm     sign-off    +37     0      +8      0         0    3,814        rev22-record.rst
+rev22-record-1g     sosnar_attn   sign-off    +77     0      +8      0         0    2,804        rev22-record.rst
+rev22-record-1g     all levels    flat        +25     0      +3      --        --   --           rev22-record.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
