@@ -268,6 +268,20 @@ FF); the worst clock tree pin reads 77.7 ps at SS. Static drop is 0.32%
 typical power; the SLVT share is 9.81%, 9.04% and 5.48%, the hold-cell
 share 1.34%, 5.87% and 2.04%.
 
+Revision 2.2: score terms and the NaN event
+-------------------------------------------
+
+Revision 2.2, on the repository's main line and not yet released, is
+revision 2.1 with two functional repairs. A score's block terms now reach
+the sum without limit and only the sum saturates, so keys whose block terms
+lie outside the Q8.8 range and cancel get their exact score. One block with
+Inf or NaN sets ``STATUS.NAN`` on one core edge, so a write of 1 right after
+it clears the bit. Nothing changes at the block's ports, pins, outline,
+budgets or registers, and the partitions' views differ from revision 2.1's
+only by the tile's changed score stage. ``make handoff`` on the record run
+``rev22-record`` writes the hand-off of revision 2.2; release 2.0's stands
+as the last release.
+
 Revision 2.1: clock gates
 -------------------------
 
@@ -282,8 +296,7 @@ appear in their timing views only as changed insertion: in run
 clock port at SS and 850 MHz, the five partition clock ports 4.8 ps apart
 (12.0 ps at 1 GHz). Typical power on the bench's workload fell to 18.34 mW
 a tile, 1.64 mW for NORM and 78.04 mW for the block (19.99, 1.92 and 85.23
-mW at 1 GHz), against release 2.0's 23.74, 3.68 and 101.59 mW. The hand-off
-files of release 2.0 stand until release 2.1 is cut.
+mW at 1 GHz), against release 2.0's 23.74, 3.68 and 101.59 mW.
 
 Release 1.3: ERR_INFO by ECO
 ----------------------------

@@ -709,9 +709,11 @@ mean early arrival at FF from its own registers and, for each partition,
 the early arrival at its clock pin plus the register count and mean early
 insertion of its finish report, and lowers the stream inputs' minimum
 delay by the amount that its reference launches later. Sign-off keeps the
-specification's minimum of 0. In a trial on that build the estimate read
-4.3 ps at the finish, 2.4 ps short of the flat figure, which the 10 ps
-margin of the finish repair covers.
+specification's minimum of 0. In run ``rev22-record`` the estimate read
+4.3 ps at the finish at 850 MHz, where the flat timing put the top's
+reference 8.0 ps later than the chip's, and the finish repair's 10 ps
+margin left the chip's flat hold at FF at +2.8 ps (+3.1 ps at 1 GHz).
+Why the estimate falls 3.7 ps short was not traced.
 
 Skid to sequencer
 ~~~~~~~~~~~~~~~~~

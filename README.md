@@ -14,6 +14,12 @@ scripts.
 
 ![Top level, routed: four tiles, NORM under the central column, the keep-out north-east of centre](runs/pictures/sosnar_attn-routed.png)
 
+`main` holds revision 2.2, which is not released: release 2.0's block with
+revision 2.1's clock gates for power and two functional repairs, below. It
+was laid out again in both grades and signed off at every level in run
+`rev22-record` (commit `615e784`, figures in [Targets](#targets)). Release
+2.0 remains the last release.
+
 Release 2.0 is revision 2, the full rebuild after release 1.3's late ECO,
 in both grades. The ECO's change (`ERR_INFO` at 0x024, which records the
 first framing or reserved-kind error of the stream, and `ID[15:8]` at 0x02;
@@ -69,11 +75,55 @@ SIGNOFF_RELEASE=--release` and `make handoff ECO=1`, each also with
 1.3's patch in `5a7f4c9`, and took revision 2.1's clock gates in `a03633f`
 and `440198a`.
 
-## Revision 2.1: power on the workload (not yet released)
+## Revision 2.2: score terms and the NaN event (not yet released)
 
-`main` now holds revision 2.1, which takes power off every level on the
-bench's `workload` run with release 2.0's function, ports, `LANES`,
-throughput, outline and spares. The split of release 2.0's power is in
+Revision 2.2 mends two functional faults of revision 2.1
+([runs/rev22-record.rst](runs/rev22-record.rst)):
+
+- A score's block terms were saturated to 17 bits before the sum, so a
+  term outside the Q8.8 range that the other block cancelled gave a wrong
+  score (a row of terms +508.0 and -436.375 units came out -1.0 in every
+  element where +1.0 is right). Each term now reaches the sum without
+  limit and only the sum saturates, in the plan's "Score", the tile, the
+  model and the bench's reference. The tile forms it in bounded width
+  (38-bit terms after lowering both exponents together); it synthesizes
+  to 24,485 cells (23,910 before).
+- One block with Inf or NaN set `STATUS.NAN` on two core edges, so a
+  clear between them was undone. The event is now raised with the block's
+  first word only.
+
+The bench gained rows whose terms cancel (checked against hand-written
+outputs), a `STATUS` read and write of 1 swept over every core edge
+against a NaN block, and rows of tiny values for NORM's negative exponent
+base; each new test fails on the previous RTL or on the mutant it was
+written for. The interface note was made exact in seven places (wait
+states, the core reset's entry edge, `BUSY`, `ROWS`, register edges,
+`fab_clk` outside a reset, partition inputs that enable clock gates).
+
+The top's layout now times the stream inputs' hold against the chip's
+mean clock arrival, which the partitions' registers set, rather than the
+top's own (plan, "Stream inputs"): revision 2.1's 850 MHz flat hold at
+FF, -1.1 ps on five stream inputs, reads +2.8 ps in this run (+3.1 ps at
+1 GHz).
+
+Ports, registers, `LANES` 16, the 275 row cycles and the fill of 19 are
+unchanged. Typical power on the workload (sign-off, run `rev22-record`):
+
+| Level | 850 MHz | target | energy per row | 1 GHz | target | energy per row |
+|---|---|---|---|---|---|---|
+| `attn_tile` | 18.50 mW | <= 21.37 | 5.98 nJ | 20.16 mW | <= 23.65 | 5.54 nJ |
+| `attn_norm` | 1.64 mW | <= 3.31 | 0.53 nJ | 1.92 mW | <= 3.91 | 0.53 nJ |
+| `sosnar_attn` | 78.55 mW | <= 91.43 | 25.40 nJ | 85.90 mW | <= 101.55 | 23.62 nJ |
+
+Release 2.0 drew 23.74, 3.68 and 101.59 mW (850 MHz) and 26.28, 4.34 and
+112.83 mW (1 GHz). The tile draws 0.16 mW (850 MHz) and 0.17 mW (1 GHz)
+more than in revision 2.1. NORM's layout is revision
+2.1's, unchanged.
+
+## Revision 2.1: power on the workload
+
+Revision 2.1 takes power off every level on the bench's `workload` run with
+release 2.0's function, ports, `LANES`, throughput, outline and spares. The split of release 2.0's power is in
 [runs/power-2.0.rst](runs/power-2.0.rst) (`make power-breakdown`): the
 SRAM macros' clock pins drew power in every cycle whether or not they
 were enabled, and 2,294 of a tile's flops and 1,672 of NORM's ran on the
@@ -89,7 +139,7 @@ gates"; record [runs/power-2.1.rst](runs/power-2.1.rst)).
 Sign-off's typical power on the workload, run `rev21-record` (commit
 `3380cc6`, both grades, every level SIGNOFF PASS; every project script
 passed at 1 GHz, and at 850 MHz all but the flat timing, whose hold at FF
-missed by 1.1 ps on five stream inputs into the skid, open below) against
+missed by 1.1 ps on five stream inputs into the skid, met in revision 2.2) against
 release 2.0 (run `release-2.0-second`):
 
 | Level | 850 MHz, 2.0 | 850 MHz, 2.1 | target | 1 GHz, 2.0 | 1 GHz, 2.1 | target |
@@ -105,55 +155,59 @@ wrappers gave 4.0 mW (850 MHz) of the 5.4 mW, the pipeline gates 1.1 mW
 and the tree 0.4 mW; in NORM the gated registers 1.5 mW and the tree
 0.6 mW. The tile's 10% rests on the SRAM views' clock energy, which is a
 typical-only estimate: without the SRAM line its cells saved 1.6 mW
-(6.8%). Release 2.1 has not been cut, so the targets table below still
-gives release 2.0's figures with their runs. Release 2.0 is built from its
-own commit: `git checkout f00c32c`, then `make signoff
+(6.8%). Release 2.0 is built from its own commit: `git checkout f00c32c`, then `make signoff
 SIGNOFF_RELEASE=--release` and `make handoff`, each also with `GRADE=1g`,
 with the lock beside the clone.
 
 ## Targets
 
-Figures are those of runs `rev2-record-2` (850 MHz, commit `42b1895`) and
-`rev2-record-3` (1 GHz, commit `2bede61`). Flat figures
+Figures are those of run `rev22-record` (commit `615e784`; 850 MHz in the
+main build, 1 GHz from a clean clone, `rev22-record-1g`). Flat figures
 link the top over both partitions' final netlists with each level's
 extracted parasitics. SRAM timing and power rest on typical-only models
 with a 10% derate, so figures through the SRAMs are estimates.
 
 | Target | Limit | 850 MHz grade (1,176 ps) | 1 GHz grade (1,000 ps) | State |
 |---|---|---|---|---|
-| Setup at SS with 5% OCV, flat | >= 0 | +39.0 ps (func), +3,406 ps (shift) | +30.0 ps (func), +3,446 ps (shift) | met |
-| Hold at SS and FF, both modes, flat | >= 0 | +8.2 ps at FF, +26.0 ps at SS | +8.9 ps at FF, +29.5 ps at SS | met |
-| Core-clock insertion delay | <= 600 ps | 343.3 ps at SS | 345.5 ps at SS | met |
-| Core-domain skew | <= 100 ps | 33.9 ps at SS, 31.2 ps at FF | 37.0 ps at SS, 29.1 ps at FF | met |
-| Partition clock ports (plan) | <= 200 ps, within 20 ps | 9.4 ps apart at SS | 20.0 ps apart at SS, 17.6 ps at FF | met (1 GHz at the plan's spread) |
-| Clock slew (plan) | <= 100 ps at every tree pin | 76.3 ps at SS, 62.2 ps at FF | 77.7 ps at SS, 64.8 ps at FF | met |
-| Hold cells, every delay cell counted | < 8% of cell area | tile 1.43%, NORM 5.97%, top 2.20% | tile 1.34%, NORM 5.87%, top 2.04% | met |
-| Top hold cells (revision 2) | <= 4.0% | 2.20% | 2.04% | met |
-| Flat hold cells (tiles four times) | < release 1.3's 14,011 / 13,038 | 6,992 | 6,667 | met |
-| SLVT share | <= 28% per level | tile 4.32%, NORM 4.49%, top 4.70% | tile 9.81%, NORM 9.04%, top 5.48% | met |
-| Starting utilization | TILE 52%, NORM 58% | 52.0%, 57.8% | 52.0%, 57.8% (same netlists) | met |
+| Setup at SS with 5% OCV, flat | >= 0 | +33.4 ps (func), +3,483.6 ps (shift) | +25.1 ps (func), +3,683.3 ps (shift) | met |
+| Hold at SS and FF, both modes, flat | >= 0 | +2.8 ps at FF, +26.2 ps at SS | +3.1 ps at FF, +29.8 ps at SS | met |
+| Core-clock insertion delay | <= 600 ps | 403.3 ps at SS | 367.2 ps at SS | met |
+| Core-domain skew | <= 100 ps | 45.6 ps at SS, 36.9 ps at FF | 53.2 ps at SS, 37.8 ps at FF | met |
+| Partition clock ports (plan) | <= 200 ps, within 20 ps | 7.7 ps apart at SS, 6.7 ps at FF | 3.0 ps apart at SS, 5.6 ps at FF | met |
+| Clock slew (plan) | <= 100 ps at every tree pin | 65.8 ps at SS, 61.7 ps at FF | 77.7 ps at SS, 70.0 ps at FF | met |
+| Hold cells, every delay cell counted | < 8% of cell area | tile 1.39%, NORM 5.90%, top 2.64% | tile 1.25%, NORM 5.74%, top 2.51% | met |
+| Top hold cells (revision 2) | <= 4.0% | 2.64% | 2.51% | met |
+| Flat hold cells (tiles four times) | < release 1.3's 14,011 / 13,038 | 7,066 | 6,485 | met |
+| SLVT share | <= 28% per level | tile 4.16%, NORM 3.79%, top 5.52% | tile 10.84%, NORM 7.11%, top 5.71% | met |
+| Starting utilization | TILE 52%, NORM 58% | 52.5%, 58.2% | 52.5%, 58.2% (same netlists) | tile 0.5 points over, outline frozen |
 | Outline (frozen) | tile 11,080, NORM 5,470, top 76,770 um2 | 11,076, 5,466.6, 76,763 um2 | 11,076, 5,466.6, 76,763 um2 | met |
 | Plain channels | <= 12 um | 10.00 to 11.04 um | 10.00 to 11.04 um | met |
 | Keep-out 40 x 40 um | no cells, no M1 to M4 | none | none | met |
-| Static IR drop | <= 3% (1% partition, 2% top) | tile 0.35%, NORM 0.22%, top 1.34% | tile 0.32%, NORM 0.23%, top 1.49% | met |
-| Typical power (sign-off) | -- | 23.74, 3.68, 101.59 mW | 26.28, 4.34, 112.83 mW | -- |
-| Final netlists equal to RTL | full proof | every level, no point open, planted gate fails | the same | met |
+| Static IR drop | <= 3% (1% partition, 2% top) | tile 0.18%, NORM 0.11%, top 1.05% | tile 0.19%, NORM 0.18%, top 1.14% | met |
+| Typical power (sign-off, workload) | tile 21.37 / 23.65, NORM 3.31 / 3.91, top 91.43 / 101.55 mW | 18.50, 1.64, 78.55 mW | 20.16, 1.92, 85.90 mW | met |
+| Final netlists equal to RTL | full proof | every level, no point open; the planted gate gave no answer (below) | every level, no point open, planted gate fails | met, planted-gate check missed at 850 MHz |
 | Lanes per tile | 8 to 16 | 16 | 16 | met |
 | Fill per row in sustained traffic | <= 32 cycles | 19 (row_cycles 275) | 19 (row_cycles 275) | met |
-| Placed cells | about 135,000 and 12 SRAMs | 151,176 routed, 6,992 of them hold cells, 1,598 spares | 151,873 routed, 6,667 hold cells, 1,598 spares | 12% over the plan when routed |
+| Placed cells | about 135,000 and 12 SRAMs | 152,882 routed, 7,066 of them hold cells, 1,598 spares | 153,867 routed, 6,485 hold cells, 1,598 spares | 13% over the plan when routed |
+
+Sign-off's own figures per level (setup at SS, hold at FF): tile +56.6 /
++7.6 ps, NORM +39.7 / +9.0 ps, top +103.2 / +9.4 ps at 850 MHz; +25.2 /
++6.8, +37.1 / +8.4 and +77.0 / +8.4 ps at 1 GHz. Routed, a tile is 27,294
+cells, NORM 23,486 and the top 20,220 at 850 MHz (27,459, 24,022 and
+20,009 at 1 GHz), spares and their ties included.
 
 Hold cells against release 1.3, per level, counted the same way (every
 delay cell and every cell named by hold repair, spares left out; release
 1.3's own record counted names only and read 7.09% and 4.96% at the top):
 
-| Level | 850 MHz, release 1.3 | 850 MHz, release 2.0 | 1 GHz, release 1.3 | 1 GHz, release 2.0 |
-|---|---|---|---|---|
-| attn_tile | 2,000 cells, 2.84% | 896 cells, 1.43% | 2,013 cells, 2.84% | 832 cells, 1.34% |
-| attn_norm | 3,339 cells, 7.05% | 2,589 cells, 5.97% | 3,811 cells, 7.50% | 2,601 cells, 5.87% |
-| sosnar_attn | 4,214 cells, 9.26% | 819 cells, 2.20% | 3,272 cells, 7.28% | 738 cells, 2.04% |
-| flat | 15,553 | 6,992 | 15,135 | 6,667 |
+| Level | 850 MHz, release 1.3 | 850 MHz, release 2.0 | 850 MHz, revision 2.2 | 1 GHz, release 1.3 | 1 GHz, release 2.0 | 1 GHz, revision 2.2 |
+|---|---|---|---|---|---|---|
+| attn_tile | 2,000 cells, 2.84% | 896 cells, 1.43% | 855 cells, 1.39% | 2,013 cells, 2.84% | 832 cells, 1.34% | 740 cells, 1.25% |
+| attn_norm | 3,339 cells, 7.05% | 2,589 cells, 5.97% | 2,641 cells, 5.90% | 3,811 cells, 7.50% | 2,601 cells, 5.87% | 2,539 cells, 5.74% |
+| sosnar_attn | 4,214 cells, 9.26% | 819 cells, 2.20% | 1,005 cells, 2.64% | 3,272 cells, 7.28% | 738 cells, 2.04% | 986 cells, 2.51% |
+| flat | 15,553 | 6,992 | 7,066 | 15,135 | 6,667 | 6,485 |
 
-Sign-off's own figures per level (setup at SS, hold at FF): tile +40.0 /
+Release 2.0's sign-off figures per level (setup at SS, hold at FF): tile +40.0 /
 +8.2 ps, NORM +46.1 / +9.2 ps, top +105.2 / +9.0 ps at 850 MHz; +30.5 /
 +8.8, +28.7 / +9.5 and +76.2 / +9.2 ps at 1 GHz. Routed, a tile is 27,104
 cells, NORM 23,191 and the top 19,569 at 850 MHz (27,139, 23,986 and
@@ -167,6 +221,32 @@ further from the plan, so `LANES` stays 16.
 
 Closed:
 
+- Revision 2.2: the score's block terms reach the sum without limit and
+  `STATUS.NAN` is raised once per block, in the plan, the tile and top RTL,
+  the model and the bench, each new test seen to fail on the previous RTL;
+  rebuilt to GDS and signed off by `make signoff` in both grades (run
+  `rev22-record`, commit `615e784`): SIGNOFF PASS at `attn_tile`,
+  `attn_norm` and `sosnar_attn` in each (28, 27 and 29 passed), flat timing
+  at SS and FF in both modes met, and every project script passed at 1 GHz
+  and at 850 MHz all but the planted-gate check (open below). The clock
+  tables ([runs/clock-table.rst](runs/clock-table.rst),
+  [runs/clock-table-1g.rst](runs/clock-table-1g.rst)) and `make handoff`
+  (45 files and a manifest per grade) were made from that run
+  ([runs/rev22-record.rst](runs/rev22-record.rst)).
+- Revision 2.1's 850 MHz flat hold miss on the stream inputs: the top's
+  layout times them against the chip's mean clock arrival (plan, "Stream
+  inputs"), and flat hold at FF reads +2.8 ps (850 MHz) and +3.1 ps
+  (1 GHz) in `rev22-record`.
+- The 1 GHz build of `rev22-record` from a clean clone gave final DEFs
+  equal byte for byte to the main build's, which was built stage by stage
+  with other thread counts. The top's synthesis reads the partitions'
+  timing views, so its netlist follows the views it is built over
+  (revision 2.1's 8,656 against 8,636 cells came from placed against
+  routed views).
+- NORM's mutant `row_exponent[8]` stuck at 0, a survivor in every draw
+  so far, is caught since `37058a6` by rows of tiny values (NORM's draw
+  from a clean clone of it: 27 of 30 and 17 of 20); the record run at
+  `615e784` predates that test.
 - Specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)),
   design review tables ([doc/design_review.rst](doc/design_review.rst)) and
   integration notes ([doc/integration.rst](doc/integration.rst)).
@@ -272,14 +352,24 @@ Closed:
 
 Open and known weaknesses:
 
-- Release 2.1 is not cut: revision 2.1 was signed off at every level in
-  both grades (run `rev21-record`), but its 850 MHz flat hold at FF
-  missed by 1.1 ps on five stream inputs into the second skid entry
-  (`rx_data[134]` into `u_rx.g_entry[1].stored[134]`, and four more bits),
-  where sign-off's top run, with the partitions as views, read +6.9 ps.
-  The entry's capture clock comes through its gate and four tree levels
-  below it, later than the flat timing's input reference
-  ([runs/power-2.1.rst](runs/power-2.1.rst)).
+- The planted-gate check (`make equiv-planted`) failed at 850 MHz in
+  `rev22-record`: the first `XOR2x1` of the tile's final netlist, now in
+  the accumulator's output path, made the equivalence tool end with no
+  answer after 720 s (it named the 16 `pt_data` outputs as differing but
+  gave no trace), where the check requires a proven difference. At 1 GHz
+  the same check proved the difference. So the 850 MHz run did not pass
+  every project script.
+- Neither revision 2.1 nor 2.2 is released. The stream inputs' flat hold
+  at FF is thin: +2.8 and +3.1 ps, since the top's estimate of the chip's
+  mean arrival read 4.3 ps of the 8.0 ps by which its reference launched
+  later than the chip's at 850 MHz.
+- The tile's starting utilization is 52.5% against the plan's 52%: the
+  outline is frozen, and the repaired score stage added 575 cells (2.4%).
+- The top's mutant 30 (bit 8 of the score register's load value in a
+  tile, inverted) survives. By our reading of the netlist it also inverts
+  the register's hold path, so the bit is wrong only in the cycle in which
+  the weight stage reads bits 7 to 0, and no test can show it; this is
+  reasoning, not a proof.
 - The skid's reader on revision 2.1's trees: the gates changed the
   partitions' insertion and the top's tree took another shape, so the
   shared-branch step moved 0 of 256 readers at 850 MHz and 128 at 1 GHz,
@@ -289,22 +379,21 @@ Open and known weaknesses:
   more readers, and at 1 GHz made the group worse, since the readers'
   sub-tree then came later than the skid's flops: their arrival below the
   gates' net must match as well. The trial with NORM's root delay cell
-  as a BUFx12f was not repeated on revision 2.1. On release 2.0 the step
-  moved 242 and 241 of 256 readers, and 127 in that trial.
+  as a BUFx12f was not repeated on revision 2.1, and the group was not
+  measured again on revision 2.2 (top hold share 2.64% and 2.51%). On
+  release 2.0 the step moved 242 and 241 of 256 readers, and 127 in that
+  trial.
 - The tile's 10% saving rests on the SRAM views' clock energy, a
   typical-only estimate; without the SRAM line its cells saved 1.6 mW
   (6.8%). NORM's and the top's savings do not depend on it.
-- NORM's mutant draw on revision 2.1 keeps `row_exponent[8]` stuck at 0 as
-  a survivor: the locked bench has no row with a negative exponent base,
-  and a better test needs the bench.
 - `make power-breakdown` books the clock tree as one unit; its leaves are
   not given to the register groups they drive.
 - On release 2.0 the 1 GHz partition clock ports arrive 20.0 ps apart at
-  SS, at the plan's 20 ps; revision 2.1's record reads 12.0 ps (13.2 ps at
+  SS, at the plan's 20 ps; revision 2.2's record reads 3.0 ps (5.6 ps at
   FF) with NORM's root delay cell still in place.
-- Sign-off's hold at FF is +8.2 to +9.5 ps at each level, where the
-  padding had kept it at +9.7 to +11.5 ps, and flat hold at FF is +8.2 and
-  +8.9 ps (release 1.3 +9.7 and +6.6 ps).
+- Sign-off's hold at FF is +6.8 to +9.4 ps at each level in
+  `rev22-record`, where the padding had kept it at +9.7 to +11.5 ps in
+  release 1.3.
 - Counted with every delay cell, release 1.3's 850 MHz top held 9.26% hold
   cells, over the 8% limit; its record read 7.09% because the measure then
   counted names only.
@@ -328,9 +417,11 @@ Open and known weaknesses:
 - The 1 GHz grade's scan-input exception rests on our equivalence proof of
   the final netlists; sign-off lists those inputs as a crossing with a
   reason and does not verify it.
-- The mutant draws pass with 15 survivors (1 at the tile, 7 at NORM, 7 at
-  the top), the same as before the fold. By our reading of the RTL, which
-  is not a proof, no legal stimulus at the top's ports shows any of them
+- The mutant draws of `rev22-record` pass with 14 survivors (1 at the
+  tile, 7 at NORM, 6 at the top). Apart from the top's mutant 30 above
+  and NORM's `row_exponent[8]`, since caught, they are of the kinds read
+  before, by our reading of the RTL, which is not a proof, beyond what a
+  legal stimulus at the top's ports shows
   ([runs/verification-third.rst](runs/verification-third.rst)).
 - Not checked by the bench: the wrap of ROWS, which no short run reaches.
 - Sign-off's own equivalence check settles 2,398 (850 MHz) and 2,392
@@ -370,9 +461,11 @@ partitions, checks the top's bump sources against its grid, runs `signoff`
 on the two partitions side by side and then on the top (each writing its
 figures to `runs/signoff.csv`), and then the scan shift on the final
 netlists, the reset check, `make flat-timing`, `make clock-slew` and `make measure`
-(which includes `make measure-hold-renamed`). From clean clones, both
-grades side by side on 4 flow threads and 7 sign-off cores each, it took
-63 and 64 minutes (run `rev2-record-2`). It also proves the
+(which includes `make measure-hold-renamed`). In run `rev22-record`, both
+grades side by side on 6 sign-off cores each (the tile on 4 and NORM on 2
+beside it, then the top on 6), it took 2 h 34 min from a clean clone at
+1 GHz and 2 h 30 min at 850 MHz over layouts already built; NORM's mutant
+draw on 2 cores set the pace (79 minutes). It also proves the
 final netlists equal to the RTL (`make equiv-final`, with a planted gate that
 must fail) and reads the clock slew (`make clock-slew`).
 `make signoff SIGNOFF_RELEASE=--release` judges every level against the
