@@ -450,10 +450,12 @@ floorplan check, the four-state reset check, the scan shift simulation of the ti
 for the 1 GHz grade the synthesis of every level and the grade's early
 sign-off. CI calls it from `.ci/run`. The ECO's CI steps (the ECO top's
 bench, coverage and mutants and its reset check) left with the fold. A dry
-run of `.ci/run` on a clean clone of `4a29fcd` (revision 2.1) with the
-lock beside it, an empty HOME and nothing else running passed 18 steps, 0
-failed, in 14 min 6 s (`ci-partitions` 282 s, `ci-top` 302 s); release
-2.0's tree took 14 min 24 s ([runs/release-2.0.rst](runs/release-2.0.rst)). The trial
+run of `.ci/run` on a clean clone of `37058a6` (revision 2.2 with its
+bench) with the lock beside it, an empty HOME and nothing else running
+passed 18 steps, 0 failed, in 30 min 24 s (`ci-partitions` 612 s,
+`ci-top` 614 s). Revision 2.1's tree took 14 min 6 s: the new bench
+doubles the `errors` run with its swept `STATUS` accesses, and the mutant
+draws repeat every run, so CI is now over its 20-minute aim. The trial
 configurations of `make spare-eco` are read by CI's `validate` step only.
 
 `make signoff` rebuilds every level to GDS, the top over views of the routed
