@@ -186,8 +186,11 @@ Checks that missed or were left out
   divider's mutant 23 through, so it runs after them.
 - The tile's starting utilization is 52.5% against the plan's 52%, since
   the outline is frozen.
-- The skid's reader group ``u_rx -> u_sequencer`` was not measured
-  (``make hold-groups`` not run).
+- The skid's reader group ``u_rx -> u_sequencer`` (``make hold-groups``
+  on this run's layouts) took 216, 216 and 217 cells at the tree, route
+  and finish at 850 MHz and 254, 256 and 256 at 1 GHz (revision 2.1: 191,
+  214, 214 and 228, 229, 251; release 2.0: 7 and 6 final). The stream
+  inputs' group ``rx_* -> u_rx`` took 563 and 521 final cells.
 
 Hand-off and clock tables: ``make clock-table`` and ``make handoff`` from
 this run wrote ``runs/clock-table.rst``, ``runs/clock-table-1g.rst`` and

@@ -379,10 +379,11 @@ Open and known weaknesses:
   more readers, and at 1 GHz made the group worse, since the readers'
   sub-tree then came later than the skid's flops: their arrival below the
   gates' net must match as well. The trial with NORM's root delay cell
-  as a BUFx12f was not repeated on revision 2.1, and the group was not
-  measured again on revision 2.2 (top hold share 2.64% and 2.51%). On
-  release 2.0 the step moved 242 and 241 of 256 readers, and 127 in that
-  trial.
+  as a BUFx12f was not repeated on revision 2.1. On revision 2.2
+  (`make hold-groups` on `rev22-record`) the group took 216, 216 and 217
+  cells at the tree, route and finish at 850 MHz and 254, 256 and 256 at
+  1 GHz; the top's hold share is 2.64% and 2.51%. On release 2.0 the step
+  moved 242 and 241 of 256 readers, and 127 in that trial.
 - The tile's 10% saving rests on the SRAM views' clock energy, a
   typical-only estimate; without the SRAM line its cells saved 1.6 mW
   (6.8%). NORM's and the top's savings do not depend on it.
