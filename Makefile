@@ -39,6 +39,7 @@ signoff_config = signoff/$(call signoff_name,$(1)).toml
 signoff_out = build/signoff/$(call signoff_name,$(1))
 
 include tools/tools.mk
+include tools/sim.mk
 -include flow/flow.mk
 -include flow/measure.mk
 -include flow/handoff.mk
@@ -136,14 +137,39 @@ $(B)/%/equiv/final.pass: $(B)/%/equiv/final.sha256 $(B)/%/synth/netlist.v
 	$(call prove_equal,$*,$(EQUIV_FINAL_NETLIST_$*),$(RTL_LIST_$*),$(B)/$*/synth/stages,$(B)/$*/equiv/final,$(CLOCKS_$*),$(EQUIV_LIBS_$*),$(BLACKBOXES_$*))
 	touch $@
 
-# A planted fault: one gate of the tile's final netlist changed to another
-# function must make the proof fail.
+# A planted fault: one gate of the tile's final netlist changed to its
+# complement, where the bench sees it, must make the proof fail. The gate is
+# the first XOR2x1 in the netlist whose complement, in every tile of a
+# simulation of the bench's sum_range run with the chip's other RTL, makes
+# the run fail. A gate whose complement the run passes is passed over and
+# named in the log: it may sit where no input that the chip can give the
+# tile shows it, and then no proof can end with a difference. The final
+# netlist itself must pass the same run first.
+PLANT_TRIES := 8
+PLANT_TEST := +test=sum_range
+PLANT_DIR = $(B)/attn_tile/equiv/plant
+PLANT_FILES = $(B)/scan_shift/cells.v $(sort $(wildcard tb/models/*.v tb/models/*.sv))
+PLANT_RTL = $(shell cat $(RTL_LIST_attn_norm) rtl/top.f | awk '!seen[$$0]++') $(shell cat tb/bench.f)
+
 .PHONY: equiv-planted
-equiv-planted: $(EQUIV_FINAL_NETLIST_attn_tile) $(B)/attn_tile/synth/netlist.v
-	@mkdir -p $(B)/attn_tile/equiv
-	python3 tests/plant_gate.py $(EQUIV_FINAL_NETLIST_attn_tile) $(B)/attn_tile/equiv/planted.v
-	@$(call prove_unequal,attn_tile,$(B)/attn_tile/equiv/planted.v,$(RTL_LIST_attn_tile),$(B)/attn_tile/synth/stages,$(B)/attn_tile/equiv/planted,$(CLOCKS_attn_tile),$(EQUIV_LIBS_attn_tile))
-	@echo "equiv-planted: the proof failed on the planted gate, as it must"
+equiv-planted: $(EQUIV_FINAL_NETLIST_attn_tile) $(B)/attn_tile/synth/netlist.v $(B)/scan_shift/cells.v
+	rm -rf $(PLANT_DIR) && mkdir -p $(PLANT_DIR)
+	printf '%s\n' $(PLANT_FILES) $(EQUIV_FINAL_NETLIST_attn_tile) $(PLANT_RTL) > $(PLANT_DIR)/final.f
+	$(call simulate_verdict,$(PLANT_DIR)/final.f,sosnar_attn_tb,$(PLANT_DIR)/final.log,$(PLANT_TEST))
+	@grep "BENCH PASS" $(PLANT_DIR)/final.log || { echo "equiv-planted: the final netlist does not pass the run"; tail -n 5 $(PLANT_DIR)/final.log; exit 1; }
+	@index=0; while [ $$index -lt $(PLANT_TRIES) ]; do \
+	  python3 tests/plant_gate.py --index $$index $(EQUIV_FINAL_NETLIST_attn_tile) $(B)/attn_tile/equiv/planted.v || exit 1; \
+	  printf '%s\n' $(PLANT_FILES) $(B)/attn_tile/equiv/planted.v $(PLANT_RTL) > $(PLANT_DIR)/planted.f; \
+	  $(call simulate_verdict,$(PLANT_DIR)/planted.f,sosnar_attn_tb,$(PLANT_DIR)/planted-$$index.log,$(PLANT_TEST)); \
+	  if grep -q "BENCH PASS" $(PLANT_DIR)/planted-$$index.log; then \
+	    echo "equiv-planted: the run passes with gate $$index planted, so it is passed over"; \
+	    index=$$((index + 1)); continue; \
+	  fi; \
+	  grep "BENCH FAIL" $(PLANT_DIR)/planted-$$index.log || { echo "equiv-planted: no verdict in planted-$$index.log"; exit 1; }; \
+	  $(call prove_unequal,attn_tile,$(B)/attn_tile/equiv/planted.v,$(RTL_LIST_attn_tile),$(B)/attn_tile/synth/stages,$(B)/attn_tile/equiv/planted,$(CLOCKS_attn_tile),$(EQUIV_LIBS_attn_tile)) || exit 1; \
+	  echo "equiv-planted: the proof failed on planted gate $$index, as it must"; exit 0; \
+	done; \
+	echo "equiv-planted: the run passes with each of the first $(PLANT_TRIES) gates planted"; exit 1
 
 # RESET CHECK
 # A four-state simulation from unknown flops: after both resets no control

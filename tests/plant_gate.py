@@ -3,8 +3,9 @@ import argparse
 import re
 import sys
 
-# Cells with the same pins and the complement function, so a swapped gate
-# is wrong on every input.
+# Cells with the same pins and the complement function, so a swapped gate's
+# output is wrong on every input. Whether that reaches a port depends on
+# where the gate sits.
 COMPLEMENTS = {
     "XOR2x1_ASAP7_75t_R": "XNOR2x1_ASAP7_75t_R",
     "XOR2xp5_ASAP7_75t_R": "XNOR2xp5_ASAP7_75t_R",
@@ -23,28 +24,30 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--cell", default="XOR2x1_ASAP7_75t_R")
     parser.add_argument("--becomes", default="XNOR2x1_ASAP7_75t_R")
+    parser.add_argument("--index", type=int, default=0, help="pass over this many instances first")
     parser.add_argument("--prefix", help="take the first instance with this name prefix of any cell in COMPLEMENTS")
     args = parser.parse_args()
 
     with open(args.netlist) as handle:
         text = handle.read()
 
-    # FIRST INSTANCE OF THE CELL
+    # THE INSTANCE OF THE CELL AFTER --index OTHERS
     if args.prefix:
         cells = "|".join(re.escape(cell) for cell in COMPLEMENTS)
         pattern = re.compile(r"^(\s*)(%s)(\s+\\?%s\S*\s*\()" % (cells, re.escape(args.prefix)), re.M)
     else:
         pattern = re.compile(r"^(\s*)(%s)(\s+\S+\s*\()" % re.escape(args.cell), re.M)
-    match = pattern.search(text)
-    if not match:
-        sys.exit("plant_gate: no instance of %s in %s" % (args.prefix or args.cell, args.netlist))
+    matches = list(pattern.finditer(text))
+    if len(matches) <= args.index:
+        sys.exit("plant_gate: %d instances of %s in %s, so none has index %d" % (len(matches), args.prefix or args.cell, args.netlist, args.index))
+    match = matches[args.index]
     becomes = COMPLEMENTS[match.group(2)] if args.prefix else args.becomes
     name = match.group(3).split()[0]
     text = text[:match.start()] + match.group(1) + becomes + match.group(3) + text[match.end():]
 
     with open(args.out, "w") as handle:
         handle.write(text)
-    print("plant_gate: %s (%s) is now %s in %s" % (name, match.group(2), becomes, args.out))
+    print("plant_gate: %s (%s, instance %d) is now %s in %s" % (name, match.group(2), args.index, becomes, args.out))
 
 
 if __name__ == "__main__":
