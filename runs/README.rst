@@ -161,6 +161,14 @@ rev22-record-1g     attn_tile     sign-off    +25     0      +7      0         0
 rev22-record-1g     attn_norm     sign-off    +37     0      +8      0         0    3,814        rev22-record.rst
 rev22-record-1g     sosnar_attn   sign-off    +77     0      +8      0         0    2,804        rev22-record.rst
 rev22-record-1g     all levels    flat        +25     0      +3      --        --   --           rev22-record.rst
+rev22-second        attn_tile     sign-off    +57     0      +8      0         0    4,481        rev22-second.rst
+rev22-second        attn_norm     sign-off    +40     0      +9      0         0    3,769        rev22-second.rst
+rev22-second        sosnar_attn   sign-off    +103    0      +9      0         0    2,819        rev22-second.rst
+rev22-second        all levels    flat        +33     0      +3      --        --   --           rev22-second.rst
+rev22-second-1g     attn_tile     sign-off    +25     0      +7      0         0    4,494        rev22-second.rst
+rev22-second-1g     attn_norm     sign-off    +37     0      +8      0         0    3,814        rev22-second.rst
+rev22-second-1g     sosnar_attn   sign-off    +77     0      +8      0         0    2,804        rev22-second.rst
+rev22-second-1g     all levels    flat        +25     0      +3      --        --   --           rev22-second.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late
