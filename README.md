@@ -17,8 +17,10 @@ scripts.
 `main` holds revision 2.2, which is not released: release 2.0's block with
 revision 2.1's clock gates for power and two functional repairs, below. It
 was laid out again in both grades and signed off at every level in run
-`rev22-record` (commit `615e784`, figures in [Targets](#targets)). Release
-2.0 remains the last release.
+`rev22-record` (commit `615e784`), and again from empty build folders in
+run `rev22-second` (commit `7866aa2`, its project checks from `c021a18`),
+which repeated every figure and in which every project script passed
+(figures in [Targets](#targets)). Release 2.0 remains the last release.
 
 Release 2.0 is revision 2, the full rebuild after release 1.3's late ECO,
 in both grades. The ECO's change (`ERR_INFO` at 0x024, which records the
@@ -162,7 +164,9 @@ with the lock beside the clone.
 ## Targets
 
 Figures are those of run `rev22-record` (commit `615e784`; 850 MHz in the
-main build, 1 GHz from a clean clone, `rev22-record-1g`). Flat figures
+main build, 1 GHz from a clean clone, `rev22-record-1g`), which run
+`rev22-second` (`7866aa2`, checks from `c021a18`) repeated figure for
+figure ([runs/rev22-second.rst](runs/rev22-second.rst)). Flat figures
 link the top over both partitions' final netlists with each level's
 extracted parasitics. SRAM timing and power rest on typical-only models
 with a 10% derate, so figures through the SRAMs are estimates.
@@ -185,7 +189,7 @@ with a 10% derate, so figures through the SRAMs are estimates.
 | Keep-out 40 x 40 um | no cells, no M1 to M4 | none | none | met |
 | Static IR drop | <= 3% (1% partition, 2% top) | tile 0.18%, NORM 0.11%, top 1.05% | tile 0.19%, NORM 0.18%, top 1.14% | met |
 | Typical power (sign-off, workload) | tile 21.37 / 23.65, NORM 3.31 / 3.91, top 91.43 / 101.55 mW | 18.50, 1.64, 78.55 mW | 20.16, 1.92, 85.90 mW | met |
-| Final netlists equal to RTL | full proof | every level, no point open; the planted gate gave no answer (below) | every level, no point open, planted gate fails | met, planted-gate check missed at 850 MHz |
+| Final netlists equal to RTL | full proof | every level, no point open; a planted gate that the bench sees fails the proof (`rev22-second`) | every level, no point open; planted gate fails the proof | met |
 | Lanes per tile | 8 to 16 | 16 | 16 | met |
 | Fill per row in sustained traffic | <= 32 cycles | 19 (row_cycles 275) | 19 (row_cycles 275) | met |
 | Placed cells | about 135,000 and 12 SRAMs | 152,882 routed, 7,066 of them hold cells, 1,598 spares | 153,867 routed, 6,485 hold cells, 1,598 spares | 13% over the plan when routed |
@@ -228,11 +232,23 @@ Closed:
   `rev22-record`, commit `615e784`): SIGNOFF PASS at `attn_tile`,
   `attn_norm` and `sosnar_attn` in each (28, 27 and 29 passed), flat timing
   at SS and FF in both modes met, and every project script passed at 1 GHz
-  and at 850 MHz all but the planted-gate check (open below). The clock
-  tables ([runs/clock-table.rst](runs/clock-table.rst),
-  [runs/clock-table-1g.rst](runs/clock-table-1g.rst)) and `make handoff`
-  (45 files and a manifest per grade) were made from that run
+  and at 850 MHz all but the planted-gate check
   ([runs/rev22-record.rst](runs/rev22-record.rst)).
+- The planted-gate check at 850 MHz: the first `XOR2x1` of the tile's
+  netlist drives `u_score.block_sum[20]`, which no bench run shows
+  changed (below), so no proof could end with a difference. The check
+  now plants the first `XOR2x1` whose complement fails the bench's
+  `sum_range` run, with the final netlist passing it first (`c021a18`).
+  Run `rev22-second` rebuilt everything from empty build folders on
+  `7866aa2` and repeated `rev22-record`'s figures byte for byte in
+  `runs/signoff.csv`; SIGNOFF PASS at every level in both grades and every
+  project script passed, the planted-gate check from `c021a18` (850 MHz:
+  gate 0 passed over, gate 1 proven different; 1 GHz: gate 0 proven
+  different). The clock tables
+  ([runs/clock-table.rst](runs/clock-table.rst),
+  [runs/clock-table-1g.rst](runs/clock-table-1g.rst)) and `make handoff`
+  (45 files and a manifest per grade) are from that run
+  ([runs/rev22-second.rst](runs/rev22-second.rst)).
 - Revision 2.1's 850 MHz flat hold miss on the stream inputs: the top's
   layout times them against the chip's mean clock arrival (plan, "Stream
   inputs"), and flat hold at FF reads +2.8 ps (850 MHz) and +3.1 ps
@@ -245,8 +261,9 @@ Closed:
   routed views).
 - NORM's mutant `row_exponent[8]` stuck at 0, a survivor in every draw
   so far, is caught since `37058a6` by rows of tiny values (NORM's draw
-  from a clean clone of it: 27 of 30 and 17 of 20); the record run at
-  `615e784` predates that test.
+  from a clean clone of it: 27 of 30 and 17 of 20, and the same in both
+  grades of `rev22-second`); the record run at `615e784` predates that
+  test.
 - Specification ([doc/plan.rst](doc/plan.rst), [doc/interface.rst](doc/interface.rst)),
   design review tables ([doc/design_review.rst](doc/design_review.rst)) and
   integration notes ([doc/integration.rst](doc/integration.rst)).
@@ -336,7 +353,8 @@ Closed:
   built to it and every tree pin read by `make clock-slew`
   ([runs/clock-slew.rst](runs/clock-slew.rst)).
 - The final netlist of every level proven equal to its RTL, the top with the
-  partitions as black boxes, and a planted wrong gate seen to fail the proof.
+  partitions as black boxes, and a planted wrong gate, one that the bench
+  sees, seen to fail the proof.
 - Flat timing across both levels at SS and FF in `func` and `shift`, the
   clock arrival tables ([runs/clock-table.rst](runs/clock-table.rst),
   [runs/clock-table-1g.rst](runs/clock-table-1g.rst), generated), and the
@@ -352,13 +370,16 @@ Closed:
 
 Open and known weaknesses:
 
-- The planted-gate check (`make equiv-planted`) failed at 850 MHz in
-  `rev22-record`: the first `XOR2x1` of the tile's final netlist, now in
-  the accumulator's output path, made the equivalence tool end with no
-  answer after 720 s (it named the 16 `pt_data` outputs as differing but
-  gave no trace), where the check requires a proven difference. At 1 GHz
-  the same check proved the difference. So the 850 MHz run did not pass
-  every project script.
+- The planted-gate check passes over a gate whose complement no bench run
+  shows. At 850 MHz that is the first `XOR2x1`, into
+  `u_score.block_sum[20]`: with it planted in every tile, ten bench runs
+  passed with tile 0's ports equal to the good netlist's on every cycle,
+  and the proof ended with no answer with and without the reset named,
+  and against the good netlist. The converter limits elements to +-127, so
+  a block sum from the chip stays under 2^19 and its bit 20 equals bit 19;
+  that the netlist reads bit 20 only where they can differ is our reading
+  of those runs, not a proof. In `rev22-record` this gate failed the check
+  under its first-gate rule ([runs/rev22-second.rst](runs/rev22-second.rst)).
 - Neither revision 2.1 nor 2.2 is released. The stream inputs' flat hold
   at FF is thin: +2.8 and +3.1 ps, since the top's estimate of the chip's
   mean arrival read 4.3 ps of the 8.0 ps by which its reference launched
@@ -418,9 +439,10 @@ Open and known weaknesses:
 - The 1 GHz grade's scan-input exception rests on our equivalence proof of
   the final netlists; sign-off lists those inputs as a crossing with a
   reason and does not verify it.
-- The mutant draws of `rev22-record` pass with 14 survivors (1 at the
-  tile, 7 at NORM, 6 at the top). Apart from the top's mutant 30 above
-  and NORM's `row_exponent[8]`, since caught, they are of the kinds read
+- The mutant draws of `rev22-second` pass with 13 survivors in each grade
+  (1 at the tile, 6 at NORM, 6 at the top; `rev22-record` had 14, with
+  NORM's `row_exponent[8]`, since caught). Apart from the top's mutant 30
+  above, they are of the kinds read
   before, by our reading of the RTL, which is not a proof, beyond what a
   legal stimulus at the top's ports shows
   ([runs/verification-third.rst](runs/verification-third.rst)).
@@ -464,13 +486,15 @@ partitions, checks the top's bump sources against its grid, runs `signoff`
 on the two partitions side by side and then on the top (each writing its
 figures to `runs/signoff.csv`), and then the scan shift on the final
 netlists, the reset check, `make flat-timing`, `make clock-slew` and `make measure`
-(which includes `make measure-hold-renamed`). In run `rev22-record`, both
-grades side by side on 6 sign-off cores each (the tile on 4 and NORM on 2
-beside it, then the top on 6), it took 2 h 34 min from a clean clone at
-1 GHz and 2 h 30 min at 850 MHz over layouts already built; NORM's mutant
-draw on 2 cores set the pace (79 minutes). It also proves the
-final netlists equal to the RTL (`make equiv-final`, with a planted gate that
-must fail) and reads the clock slew (`make clock-slew`).
+(which includes `make measure-hold-renamed`). In run `rev22-second`, both
+grades side by side on 6 sign-off cores each (the tile on 3 and NORM on 3
+beside it, then the top on 6), it took 1 h 22 min in each grade over
+layouts already built (20 to 30 minutes of layout first); in
+`rev22-record`, with the tile on 4 and NORM on 2, NORM's mutant draw set
+the pace and the run took 2 h 30 min. It also proves the final netlists
+equal to the RTL (`make equiv-final`, with a planted gate that the bench
+sees and the proof must find, `make equiv-planted`) and reads the clock
+slew (`make clock-slew`).
 `make signoff SIGNOFF_RELEASE=--release` judges every level against the
 release bars and compares with the committed record instead of writing it.
 
