@@ -473,12 +473,14 @@ floorplan check, the four-state reset check, the scan shift simulation of the ti
 for the 1 GHz grade the synthesis of every level and the grade's early
 sign-off. CI calls it from `.ci/run`. The ECO's CI steps (the ECO top's
 bench, coverage and mutants and its reset check) left with the fold. A dry
-run of `.ci/run` on a clean clone of `37058a6` (revision 2.2 with its
-bench) with the lock beside it, an empty HOME and nothing else running
-passed 18 steps, 0 failed, in 30 min 24 s (`ci-partitions` 612 s,
-`ci-top` 614 s). Revision 2.1's tree took 14 min 6 s: the new bench
-doubles the `errors` run with its swept `STATUS` accesses, and the mutant
-draws repeat every run, so CI is now over its 20-minute aim. The trial
+run of `.ci/run` on a clean clone of `8093c3d` with the lock beside it, an
+empty HOME and nothing else running passed 18 steps, 0 failed, in 19 min
+12 s (`ci-partitions` 463 s, `ci-top` 427 s) on the machine of run
+`rev22-second`;
+the same bench took 30 min 24 s on a clean clone of `37058a6` on an
+earlier one (`ci-partitions` 612 s, `ci-top` 614 s), over the 20-minute
+aim. The bench's `errors` run, with its swept `STATUS` accesses, is about
+twice as long as in revision 2.1, and the mutant draws repeat it. The trial
 configurations of `make spare-eco` are read by CI's `validate` step only.
 
 `make signoff` rebuilds every level to GDS, the top over views of the routed
