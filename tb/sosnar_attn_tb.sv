@@ -2374,6 +2374,34 @@ module sosnar_attn_tb;
     query = probe_vector(64, 1, 250, 64, 1, 250);
     probe_row(query, probe_vector(0, 1, 238, -127, -64, 225), probe_vector(0, 1, 238, -127, -63, 225), 0,
               BF16_MINUS_ONE, "P of 1 at x = 230 and -8192 at x = 217 against a saturated score");
+
+    // SATURATED PROBE AGAINST A CLOSE RIVAL
+    // The probe's sum of 128.0 saturates to 32767, which weighs 16340 against the maximum
+    // of 128. The rival scores 127.0 and weighs 8192, so every element is
+    // (16340 - 8192) / (16340 + 8192) = 0.3321, or 0x3EAA in BF16. The weight is shifted by
+    // m - floor(s / 256), so a saturated score wrong in bit 8 halves the probe's weight and
+    // turns the sign of the row.
+    query = probe_vector(64, 1, 144, 64, 1, 144);
+    rival = probe_vector(1, 63, 122, 0, 0, 0);
+    if (reference_score(query, rival) != 32512) fail("bench model does not score the rival 127.0");
+    probe_row(query, probe_vector(2, 0, 122, 0, 0, 0), rival, 32767, 16'h3EAA,
+              "P of 128 at x = 8, saturated, against 127.0");
+
+    // The same pair in tiles 1 to 3. Four equal partial sets merge into the same row, and an
+    // error in any one tile changes it.
+    for (int t = 1; t < 4; t++) begin
+      window_keys[t][0] = window_keys[0][0];
+      window_keys[t][1] = rival;
+      window_values[t][0] = every_element(BF16_ONE);
+      window_values[t][1] = every_element(BF16_MINUS_ONE);
+      for (int n = 0; n < 64; n++) begin
+        send_message(KIND_KEY, t, window_keys[t][n]);
+        send_message(KIND_VALUE, t, window_values[t][n]);
+      end
+    end
+    send_query(query);
+    wait_idle();
+    expect_row(16'h3EAA, "P of 128 at x = 8, saturated, against 127.0 in every tile");
     check_core_registers(32'd1);
   endtask
 
