@@ -169,6 +169,8 @@ rev22-second-1g     attn_tile     sign-off    +25     0      +7      0         0
 rev22-second-1g     attn_norm     sign-off    +37     0      +8      0         0    3,814        rev22-second.rst
 rev22-second-1g     sosnar_attn   sign-off    +77     0      +8      0         0    2,804        rev22-second.rst
 rev22-second-1g     all levels    flat        +25     0      +3      --        --   --           rev22-second.rst
+release-2.2         all levels    release     +40     0      +8      0         0    --           release-2.2.rst
+release-2.2-1g      all levels    release     +25     0      +7      0         0    --           release-2.2.rst
 ==================  ============  ==========  ======  =====  ======  ========  ===  ===========  ======================
 
 Synthesis slacks are the synthesis estimate of the layout under a late

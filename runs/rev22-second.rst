@@ -110,6 +110,29 @@ first run fails: 10 wrong elements in row 2). The proof's own failure
 cases are those of ``prove_unequal`` (a proof that ends equal, or with no
 answer, fails the check).
 
+Bench rows after the run
+------------------------
+
+The top's mutant 30 survived this run as it did ``rev22-record``. Two rows
+were added to the bench's score-term test afterwards (``fb4afa2``): a probe
+whose sum of 128.0 saturates to 32767 (value +1.0) against a rival at
+127.0 (value -1.0), first in tile 0 and then with the same pair in all four
+tiles, each reading 0x3EAA in every element. With a scratch copy of the RTL
+that loads 0x7EFF in place of 0x7FFF in one tile, the new rows fail:
+
+.. code-block:: text
+
+   mismatch: row 109 beat 0 element 15 expected 3eaa seen bab0     (tile 0)
+   mismatch: row 110 beat 0 element 15 expected 3eaa seen 3e8b     (tile 1 or 2)
+
+The earlier rows had passed with that fault in tiles 0 to 2 (tile 3 fails
+on row 47). Sign-off's mutant 30 is a different fault: its inversion sits
+after the register's load mux, so it also flips bit 8 on every hold cycle,
+and the bit is right again when the weight stage reads bits 15 to 8. It
+survived the new rows in ``--only lock,design,bench,coverage,mutants`` of
+the 1 GHz top on ``fb4afa2`` (SIGNOFF PARTIAL with all five checks passed,
+the same six survivors as this run).
+
 Not done in this run
 --------------------
 
