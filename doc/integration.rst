@@ -271,16 +271,15 @@ share 1.34%, 5.87% and 2.04%.
 Revision 2.2: score terms and the NaN event
 -------------------------------------------
 
-Revision 2.2, on the repository's main line and not yet released, is
-revision 2.1 with two functional repairs. A score's block terms now reach
+Release 2.2 (commit ``040bec5``) is revision 2.1 with two functional
+repairs. A score's block terms now reach
 the sum without limit and only the sum saturates, so keys whose block terms
 lie outside the Q8.8 range and cancel get their exact score. One block with
 Inf or NaN sets ``STATUS.NAN`` on one core edge, so a write of 1 right after
 it clears the bit. Nothing changes at the block's ports, pins, outline,
 budgets or registers, and the partitions' views differ from revision 2.1's
-only by the tile's changed score stage. ``make handoff`` on the record run
-``rev22-record`` writes the hand-off of revision 2.2; release 2.0's stands
-as the last release.
+only by the tile's changed score stage. ``make handoff`` on the release
+run ``release-2.2`` writes its hand-off, whose manifest names ``040bec5``.
 
 Revision 2.1: clock gates
 -------------------------

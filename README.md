@@ -14,13 +14,20 @@ scripts.
 
 ![Top level, routed: four tiles, NORM under the central column, the keep-out north-east of centre](runs/pictures/sosnar_attn-routed.png)
 
-`main` holds revision 2.2, which is not released: release 2.0's block with
-revision 2.1's clock gates for power and two functional repairs, below. It
-was laid out again in both grades and signed off at every level in run
-`rev22-record` (commit `615e784`), and again from empty build folders in
-run `rev22-second` (commit `7866aa2`, its project checks from `c021a18`),
-which repeated every figure and in which every project script passed
-(figures in [Targets](#targets)). Release 2.0 remains the last release.
+Release 2.2 is commit `040bec5`: release 2.0's block with revision 2.1's
+clock gates for power and two functional repairs, below. It was laid out
+again in both grades and signed off at every level in run `rev22-record`
+(commit `615e784`), and again from empty build folders in run
+`rev22-second` (commit `7866aa2`, its project checks from `c021a18`), which
+repeated every figure and in which every project script passed (figures in
+[Targets](#targets)). Run `release-2.2` cloned `040bec5` once beside the
+lock and ran `make signoff SIGNOFF_RELEASE=--release` in both grades side
+by side: SIGNOFF PASS at `attn_tile`, `attn_norm` and `sosnar_attn` in each
+(29, 28 and 30 passed, record check included), every project script
+passed, and `make handoff` wrote 45 files and a manifest per grade naming
+`040bec5` ([runs/release-2.2.rst](runs/release-2.2.rst)). Its final DEFs
+and flat reports are byte for byte those of `rev22-second`. `main` after
+`040bec5` adds two bench rows and documents.
 
 Release 2.0 is revision 2, the full rebuild after release 1.3's late ECO,
 in both grades. The ECO's change (`ERR_INFO` at 0x024, which records the
@@ -77,7 +84,7 @@ SIGNOFF_RELEASE=--release` and `make handoff ECO=1`, each also with
 1.3's patch in `5a7f4c9`, and took revision 2.1's clock gates in `a03633f`
 and `440198a`.
 
-## Revision 2.2: score terms and the NaN event (not yet released)
+## Revision 2.2: score terms and the NaN event (release 2.2)
 
 Revision 2.2 mends two functional faults of revision 2.1
 ([runs/rev22-record.rst](runs/rev22-record.rst)):
@@ -165,8 +172,10 @@ with the lock beside the clone.
 
 Figures are those of run `rev22-record` (commit `615e784`; 850 MHz in the
 main build, 1 GHz from a clean clone, `rev22-record-1g`), which run
-`rev22-second` (`7866aa2`, checks from `c021a18`) repeated figure for
-figure ([runs/rev22-second.rst](runs/rev22-second.rst)). Flat figures
+`rev22-second` (`7866aa2`, checks from `c021a18`) and the release run
+`release-2.2` (`040bec5`) repeated figure for figure
+([runs/rev22-second.rst](runs/rev22-second.rst),
+[runs/release-2.2.rst](runs/release-2.2.rst)). Flat figures
 link the top over both partitions' final netlists with each level's
 extracted parasitics. SRAM timing and power rest on typical-only models
 with a 10% derate, so figures through the SRAMs are estimates.
@@ -244,11 +253,15 @@ Closed:
   `runs/signoff.csv`; SIGNOFF PASS at every level in both grades and every
   project script passed, the planted-gate check from `c021a18` (850 MHz:
   gate 0 passed over, gate 1 proven different; 1 GHz: gate 0 proven
-  different). The clock tables
+  different) ([runs/rev22-second.rst](runs/rev22-second.rst)).
+- Release 2.2 (`040bec5`, run `release-2.2`): `make signoff
+  SIGNOFF_RELEASE=--release` from one clean clone, SIGNOFF PASS at every
+  level in both grades (29, 28 and 30 passed) and every project script
+  passed. The clock tables
   ([runs/clock-table.rst](runs/clock-table.rst),
   [runs/clock-table-1g.rst](runs/clock-table-1g.rst)) and `make handoff`
   (45 files and a manifest per grade) are from that run
-  ([runs/rev22-second.rst](runs/rev22-second.rst)).
+  ([runs/release-2.2.rst](runs/release-2.2.rst)).
 - Revision 2.1's 850 MHz flat hold miss on the stream inputs: the top's
   layout times them against the chip's mean clock arrival (plan, "Stream
   inputs"), and flat hold at FF reads +2.8 ps (850 MHz) and +3.1 ps
@@ -380,17 +393,24 @@ Open and known weaknesses:
   that the netlist reads bit 20 only where they can differ is our reading
   of those runs, not a proof. In `rev22-record` this gate failed the check
   under its first-gate rule ([runs/rev22-second.rst](runs/rev22-second.rst)).
-- Neither revision 2.1 nor 2.2 is released. The stream inputs' flat hold
-  at FF is thin: +2.8 and +3.1 ps, since the top's estimate of the chip's
+- Revision 2.1 was never released; release 2.2 follows release 2.0. The
+  stream inputs' flat hold at FF is thin: +2.8 and +3.1 ps, since the top's estimate of the chip's
   mean arrival read 4.3 ps of the 8.0 ps by which its reference launched
   later than the chip's at 850 MHz.
 - The tile's starting utilization is 52.5% against the plan's 52%: the
   outline is frozen, and the repaired score stage added 575 cells (2.4%).
-- The top's mutant 30 (bit 8 of the score register's load value in a
-  tile, inverted) survives. By our reading of the netlist it also inverts
-  the register's hold path, so the bit is wrong only in the cycle in which
-  the weight stage reads bits 7 to 0, and no test can show it; this is
-  reasoning, not a proof.
+- The top's mutant 30 (bit 8 of the score register's next value in
+  `u_tile1`, inverted) survives. In sign-off's mutant netlist the inversion
+  sits after the load mux (`score <= terms_valid ? value : score`), so it
+  also inverts the hold path: bit 8 is wrong in the cycle in which the
+  weight stage reads bits 7 to 0 and right again when it reads bits 15 to
+  8. By that reading no test can show it, which is reasoning, not a proof.
+  Two bench rows (`fb4afa2`) in which a saturated score meets a rival one
+  unit lower, in tile 0 and in every tile, fail when the saturated value
+  itself loads wrong in bit 8 in any one tile (a scratch copy of the RTL;
+  the earlier rows let that fault through in tiles 0 to 2). Mutant 30
+  survived them in sign-off's bench, coverage and mutant check of the
+  1 GHz top on `fb4afa2`.
 - The skid's reader on revision 2.1's trees: the gates changed the
   partitions' insertion and the top's tree took another shape, so the
   shared-branch step moved 0 of 256 readers at 850 MHz and 128 at 1 GHz,
