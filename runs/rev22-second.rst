@@ -131,7 +131,9 @@ after the register's load mux, so it also flips bit 8 on every hold cycle,
 and the bit is right again when the weight stage reads bits 15 to 8. It
 survived the new rows in ``--only lock,design,bench,coverage,mutants`` of
 the 1 GHz top on ``fb4afa2`` (SIGNOFF PARTIAL with all five checks passed,
-the same six survivors as this run).
+the same six survivors as this run). The same five checks passed on the new
+bench at the 1 GHz tile and NORM (``fb4afa2``) and at every 850 MHz level
+in the CI dry run of ``83e3f76``, each with this run's survivors.
 
 Not done in this run
 --------------------

@@ -244,8 +244,8 @@ Closed:
   and at 850 MHz all but the planted-gate check
   ([runs/rev22-record.rst](runs/rev22-record.rst)).
 - The planted-gate check at 850 MHz: the first `XOR2x1` of the tile's
-  netlist drives `u_score.block_sum[20]`, which no bench run shows
-  changed (below), so no proof could end with a difference. The check
+  netlist drives `u_score.block_sum[20]`, whose complement no bench run
+  shows (below), and the proof found no trace of it. The check
   now plants the first `XOR2x1` whose complement fails the bench's
   `sum_range` run, with the final netlist passing it first (`c021a18`).
   Run `rev22-second` rebuilt everything from empty build folders on
@@ -493,14 +493,14 @@ floorplan check, the four-state reset check, the scan shift simulation of the ti
 for the 1 GHz grade the synthesis of every level and the grade's early
 sign-off. CI calls it from `.ci/run`. The ECO's CI steps (the ECO top's
 bench, coverage and mutants and its reset check) left with the fold. A dry
-run of `.ci/run` on a clean clone of `8093c3d` with the lock beside it, an
-empty HOME and nothing else running passed 18 steps, 0 failed, in 19 min
-12 s (`ci-partitions` 463 s, `ci-top` 427 s) on the machine of run
-`rev22-second`;
-the same bench took 30 min 24 s on a clean clone of `37058a6` on an
-earlier one (`ci-partitions` 612 s, `ci-top` 614 s), over the 20-minute
-aim. The bench's `errors` run, with its swept `STATUS` accesses, is about
-twice as long as in revision 2.1, and the mutant draws repeat it. The trial
+run of `.ci/run` on a clean clone of `83e3f76` (the tree but for this
+line) with the lock beside it, an empty HOME and nothing else running
+passed 18 steps, 0 failed, in 24 min 38 s (`ci-partitions` 611 s, `ci-top`
+472 s), over the 20-minute aim. On the same machine `8093c3d`, without the
+two saturated-score rows, took 19 min 12 s (463 s and 427 s), and on an
+earlier machine `37058a6` took 30 min 24 s. The bench's `errors` run, with
+its swept `STATUS` accesses, is about twice as long as in revision 2.1,
+and the mutant draws repeat it. The trial
 configurations of `make spare-eco` are read by CI's `validate` step only.
 
 `make signoff` rebuilds every level to GDS, the top over views of the routed
